@@ -1,0 +1,390 @@
+Liger-RFI specification
+=======================
+
+Liger-RFI removes narrowband radio interference from one polarization of the
+air-shower station's baseband stream. It cuts the complex 16-bit stream into
+512-sample frames at 50% overlap, applies a sine analysis window and a 512-point
+FFT, and estimates the background of every bin as the median of 25 stored log-power
+values (five bins of five history spectra). Bins that stand above background plus a
+programmed threshold are replaced by zero, and the stream is rebuilt with an inverse
+FFT, the same sine window and overlap-add. The chip carries two instances, one per
+polarization.
+
+The block is built in IHP SG13G2, closed flat as one level named ``liger_rfi``, at a
+125 MHz sample clock. Ports and registers are specified in the interface
+specification (doc/interface.rst); this document gives the function, the
+arithmetic that the reference model repeats bit for bit, the timing of the stream,
+the clocks and resets, and the floorplan.
+
+Stream and frames
+-----------------
+
+The input carries one complex sample every other ``clk`` cycle, with no backpressure.
+The first ``in_valid`` after the datapath starts (``rst_n`` released, or a schedule
+restart) is input slot 0, at cycle *c0*. Slot *t* is expected at cycle *c0 + 2t*, for
+ever after. We call *x[t]* the sample of slot *t*:
+
+* a valid in its slot gives *x[t]* = (``in_i``, ``in_q``);
+* a slot without a valid gives *x[t]* = 0 and sets the sticky cadence error;
+* a valid outside a slot is dropped and sets the sticky cadence error;
+* after four valids in a row outside their slots (with no valid in a slot between
+  them), the next valid is taken as slot 0 of a new schedule. The datapath restarts
+  exactly as after ``rst_n`` (frames, history, flag state and output all start
+  again), the configuration is kept, and the sticky schedule-restart event is set.
+
+Frame *m* (m = 0, 1, 2, ...) holds the 512 samples *x[256(m-1) + n]*, n = 0..511,
+where samples before slot 0 count as zero. So frame 0 is half zeros, and every
+sample *t* >= 0 lies in exactly two frames.
+
+Output slot *t* carries *y[t]*, the rebuilt sample of input slot *t*, and
+``out_valid`` is high in output slot *t* at cycle *c0 + 2t + L*. The latency *L* is
+one constant (see Latency). ``out_valid`` is low before output slot 0, in every
+cycle between slots, and from a restart until the new schedule's output slot 0.
+``out_i`` and ``out_q`` hold their value between slots and are zero after reset.
+
+Arithmetic
+----------
+
+*W* is ``DATAPATH_WIDTH`` in ``liger_rfi_pkg`` (12 to 16). All arithmetic is two's
+complement; ``>>`` is an arithmetic shift, which rounds towards minus infinity, and
+``sat(v, k)`` clamps *v* to the range of a signed *k*-bit number. The reference model
+repeats every step below exactly, so flags and output samples of the model and the
+RTL are equal bit for bit.
+
+Window
+~~~~~~
+
+The analysis and synthesis windows use one table of 512 unsigned *W*-bit values::
+
+    w[n] = min(2^W - 1, round(sin(pi * (n + 0.5) / 512) * 2^W))
+
+``round`` rounds halves away from zero, here and below. The windowed input of frame
+*m*, for each of I and Q, is::
+
+    a[n] = (x[256(m-1) + n] * w[n] + 2^15) >> 16          (W bits, no overflow)
+
+Forward FFT
+~~~~~~~~~~~
+
+The FFT is a decimation-in-frequency radix-2² transform of nine stages on the
+complex vector *a* in natural order. It is written here in place on an array
+``v[0..511]``; the single-path delay feedback pipeline streams the array in index
+order at every stage, so the stream order equals the array order below. Its output
+at array index *i* is bin ``bitrev9(i)``.
+
+For each stage pair *p* = 0..3, with block length *L* = 512 / 4^p and quarter
+*Q* = L/4, applied to every block of *L* elements (index *r* = 0..L-1 within a block):
+
+1. BF2I: for r < L/2, ``(v[r], v[r+L/2]) <- (S(v[r] + v[r+L/2]), S(v[r] - v[r+L/2]))``.
+2. BF2II: within each half of the block (index *h* = 0..L/2-1 within the half), for
+   h < Q, with ``b = v[h+Q]`` replaced by ``-j*b = (b.im, -b.re)`` in the second half
+   only: ``(v[h], v[h+Q]) <- (S(v[h] + b), S(v[h] - b))``.
+3. Twiddle: element *r* of the block is multiplied by ``T(L, e)`` with
+   ``e = (r mod Q) * k``, where *k* is 0, 2, 1, 3 for ``r div Q`` = 0, 1, 2, 3.
+
+Stage 8 is one more BF2I with *L* = 2 and no twiddle.
+
+``S`` is the butterfly's scaling, applied to real and imaginary parts alike. The
+forward transform halves at every stage, so a full-scale tone can never overflow::
+
+    S_forward(u) = sat((u + 1) >> 1, W)
+
+The twiddle table holds ``T(L, e) = c + j*s`` for L = 512, 128, 32 and 8, with::
+
+    c = round(cos(2*pi*e/L) * 2^(W-2)),   s = round(-sin(2*pi*e/L) * 2^(W-2))
+
+and the product of ``x = xr + j*xi`` by a twiddle is::
+
+    re = sat((xr*c - xi*s + 2^(W-3)) >> (W-2), W)
+    im = sat((xr*s + xi*c + 2^(W-3)) >> (W-2), W)
+
+Inverse FFT
+~~~~~~~~~~~
+
+The inverse is the same module with ``INVERSE = 1``. It negates the imaginary part of
+each input (``sat(-v, W)``), runs the nine stages above with
+``S_inverse(u) = sat(u, W)`` (no scaling, since the forward transform already divided
+by 512), and negates the imaginary part of each output in the same way. Its input is
+in natural bin order and its output is in bit-reversed time order.
+
+Log power
+~~~~~~~~~
+
+For a bin ``X = (I, Q)``, ``P = I^2 + Q^2`` (unsigned, 2W bits). The log power is
+16 bits, in units of 1/1024 octave of power (0.00294 dB, so 3 dB is 1,020.5 units
+and 10 dB is 3,402 units)::
+
+    if P == 0:  LP = 0
+    else:       e = floor(log2(P));  m = (floor(P * 2^10 / 2^e)) - 1024
+                LP = 1024*e + min(1023, round(1024 * log2(1 + (m + 0.5)/1024)))
+
+Background and flagging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bin indices wrap, so bin 511 neighbours bin 0. For frame *f*, with ``LP_f[b]`` its log
+power:
+
+* The recorded value is peak-suppressed,
+  ``R_f[b] = min(LP_f[b-3], LP_f[b], LP_f[b+3])``. A steady carrier on a bin centre
+  fills bins b-1 to b+1 of every spectrum; recording raw power would let it fill 15 of
+  the median's 25 values and set its own background. The sine window's response three
+  bins away is 31 dB down, so the minimum keeps the carrier's bins near the noise.
+* The background ``B_f[b]`` is the median (13th smallest) of the 25 values
+  ``R_s[b+d]``, d = -2..2, over the five spectra *s* of the read set.
+* Bin *b* is flagged when flagging is active in frame *f* and
+  ``LP_f[b] > B_f[b] + THRESHOLD`` (17-bit sum, no wrap).
+* A flagged bin is replaced by zero (I and Q) on its way to the inverse FFT.
+
+Recording and the read set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six history banks hold the read set (at most five spectra) and one write bank. Frame
+*f* is recorded when the recording counter is zero at its start; the counter then
+reloads with ``max(2, RECORD_INTERVAL) - 1`` and otherwise counts down by one each
+frame. A reset, a schedule restart or a history clear sets the counter to zero, so the
+first frame after it is recorded.
+
+A spectrum recorded in frame *f* joins the read set at the start of frame *f+2*: the
+oldest spectrum retires and its bank becomes the write bank. The written bank is
+therefore never read in the frame that writes it, and a retired bank is written only
+after its last read. The join count (0 to 5) counts spectra that have joined since
+the last reset, restart or clear, saturating at 5. Flagging is active in frame *f*
+when flagging is enabled in the applied configuration and the join count is 5 at the
+start of *f*. A history clear also cancels a join that is still pending, so a
+spectrum recorded before the clear never counts.
+
+With an interval of 2 after a clear, spectra are recorded in frames 0, 2, 4, 6 and 8
+(counting from the clear), the fifth joins at frame 10, and frame 10 is the first that
+can be flagged.
+
+Flag state
+~~~~~~~~~~
+
+The flag state memory holds one word per bin: bit 15 is the bin's flag in the last
+judged frame, and bits 14:0 count the frames in which the bin was flagged, saturating
+at 32,767. The word is read and written back for every bin of every frame; bit 15 is
+written as 0 while flagging is not active. Reset and schedule restart clear every
+word (the memory is masked until its first full frame is written). A history clear
+leaves it alone. The number of flagged bins in each frame (0 to 512) is sent to the
+``hclk`` domain with the frame's statistics.
+
+Overlap-add
+~~~~~~~~~~~
+
+For frame *m*, ``u_m[n]`` is the inverse FFT's output for time index *n* (I and Q),
+and ``g_m[n] = (u_m[n] * w[n] + 2^(W-1)) >> W``. Output sample *t*, with
+``t = 256m + n``, n = 0..255, is::
+
+    y[t] = sat(g_m[n + 256] + g_(m+1)[n], W) * 2^(16-W)
+
+The sine window satisfies w[n]^2 + w[n+256]^2 = 2^(2W) up to rounding, so with no
+flagged bins *y* equals *x* within the rounding of the transforms.
+
+Configuration in the clk domain
+-------------------------------
+
+The ``hclk`` side sends a configuration snapshot (flag enable, threshold, interval,
+history clear and the outstanding probe) over a four-phase handshake whenever one of
+them changes, after either reset, and when it sees the ``clk`` side come out of
+reset. The ``clk`` side keeps the newest snapshot that has arrived and takes it at
+the start of the next judged frame *j*; it applies from frame *j+1*. A history clear
+in a snapshot taken at *j* empties the history at the start of *j+1*. After
+``rst_n`` the ``clk`` side has no configuration, and flagging stays off until a
+snapshot has arrived and applied.
+
+For the testbench: a register write that completes within 300 ``clk`` cycles after
+FRAME_STATS first shows frame *k* is taken at the start of frame *k+2* and applies
+from frame *k+3*.
+
+The median pipeline's clock gate is open in frame *j* when flagging is enabled in
+the configuration taken at *j*, applied in *j*, or applied in *j-1*. It therefore
+opens one frame before flagging takes effect and closes one frame after it stops, so
+no bin is judged against a stale pipeline stage.
+
+Probe
+~~~~~
+
+A probe request names a bin. The ``clk`` side arms it when the snapshot that carries
+it arrives, captures the bin's flag-state word as written back in the next frame that
+judges the bin, and returns the word with the bin number in the next statistics
+message. The ``hclk`` side accepts a result only if its bin equals the outstanding
+request, so a stale result after either reset is dropped. The request stays in every
+snapshot until its result is accepted, so a ``clk``-side reset re-arms it.
+
+Units and pipeline
+------------------
+
+Every unit streams one bin or one sample per ``clk`` cycle, and a new frame starts
+every 512 cycles. Units pass a one-cycle ``start`` pulse with the first element of
+each frame, and the data of the following 511 cycles belongs to the same frame. A
+one-cycle ``restart`` pulse, from the framer, clears the control state of every unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_framer``
+     - ``input_framer``
+     - input capture, cadence check, frame schedule, circular sample buffer, analysis window
+   * - ``u_fft_fwd``
+     - ``fft_sdf``
+     - forward FFT, natural order in, bit-reversed out
+   * - ``u_reorder``
+     - ``bin_reorder``
+     - two single-port banks, bit-reversed in, natural order out
+   * - ``u_logpow``
+     - ``log_power``
+     - power and log2
+   * - ``u_history``
+     - ``history_banks``
+     - six banks, rotation, recording interval, five-bin windows
+   * - ``u_median``
+     - ``median25``
+     - pipelined median of 25 values
+   * - ``u_flagger``
+     - ``flagger``
+     - compare, flag state, zero mux, flag count, probe capture
+   * - ``u_fft_inv``
+     - ``fft_sdf``
+     - inverse FFT
+   * - ``u_overlap``
+     - ``overlap_add``
+     - synthesis window, overlap-add, output registers
+   * - ``u_regs``
+     - ``ahb_regs``
+     - AHB-Lite slave, registers, interrupt
+   * - ``u_config_sync``, ``u_status_sync``
+     - ``config_sync``, ``status_sync``
+     - four-phase handshakes between ``hclk`` and ``clk``
+
+The framer starts reading frame *m* at cycle *c0 + 512m + 3*, once the second half
+has begun to arrive and three cycles after sample 256 of the frame, so that the last
+sample has been written before it is read (the two-port macro has no write-through).
+The frame buffer is read once at full rate.
+
+The south band judges frame *j* in natural bin order. The history banks are read in
+the order 510, 511, 0 to 509, and bins 510, 511, 0 and 1 of each read bank are held
+in registers for the first and last windows, so each bank is read exactly once per
+frame. The history read runs ahead of the judged bin by two bins plus the median
+pipeline depth, and each bin is read from its reorder bank once, late enough that it
+waits in registers only through the log power and compare stages.
+
+The overlap-add store keeps, for each of the 256 output positions of a frame, first
+the windowed second half of frame *m* and then the sum with the first half of frame
+*m+1*, in two areas that alternate between frames. Output reads and the reads of the
+stored half share the read port on alternate cycles.
+
+Latency
+~~~~~~~
+
+The latency from an input slot to its output slot is one constant, *L* cycles,
+against a limit of 4,096. Its parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - to the start of the frame read (sample 256 of the frame plus 3 cycles)
+     - 515
+   * - window, then the forward FFT's fill (511) and pipeline
+     - FFT_LATENCY + framer pipeline
+   * - reorder from bit-reversed to natural order
+     - 512 + reorder pipeline
+   * - log power, median, compare and zero
+     - south band pipeline
+   * - inverse FFT fill and pipeline
+     - FFT_LATENCY
+   * - overlap-add: reorder of the bit-reversed output, window and sum
+     - overlap-add delay
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (8 ns) runs the whole datapath and ``hclk`` (20 ns) the AHB-Lite slave and
+register file. The clocks are asynchronous. In the ``shift`` mode both clocks run at
+40 ns from the tester, and ``scan_en`` and ``test_mode`` are 1.
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are
+active low, asserted asynchronously, and released through a two-stage synchronizer
+in their own domain. In ``test_mode`` the synchronizer is bypassed.
+
+What each reset does alone:
+
+* ``rst_n``: the datapath stops, ``out_valid`` falls at once and ``out_i``/``out_q``
+  go to zero; the history, the flag state and the frame schedule are cleared; the
+  ``clk`` side forgets its configuration and the armed probe. The registers keep
+  their values. After release the ``clk`` side raises its alive signal, the
+  ``hclk`` side sends a fresh snapshot (with any outstanding probe), and the next
+  ``in_valid`` starts a new schedule.
+* ``hresetn``: every register returns to its reset value, sticky status and the
+  outstanding probe are cleared, and the interrupt falls. The datapath keeps
+  running on its applied configuration until the snapshot of the reset values,
+  sent after release, is taken. A statistics message in flight is completed by the
+  ``clk`` side and dropped or accepted after release.
+
+Every handshake payload sits in flops without reset, loaded only when a request
+starts, so a reset of the sending side never changes data that the other side may be
+sampling. A handshake cut by either reset recovers on its own: the sender raises a
+new request only when both request and synchronized acknowledge are low.
+
+Minimum reset length: each reset must stay low for at least 10 ``hclk`` periods
+(200 ns, or 25 ``clk`` periods) with both clocks running. That covers the two-stage
+synchronizer of either domain, the receiver's synchronizer and capture of a request
+that was in flight (at most three ``hclk`` cycles), and one full four-phase handshake
+of the slower clock (about 8 ``hclk`` cycles), so the other side always sees the
+reset and finishes a transfer on stable data.
+
+The AHB-Lite slave captures each address phase in flops without reset, clocked by
+the free ``hclk``. A transfer whose address phase is captured while the internal
+``hclk`` reset is still asserted gets ``hreadyout`` low until the reset has ended,
+and is then performed, so an access in the first cycle after ``hresetn`` rises is
+neither lost nor accepted during reset.
+
+Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1``, with the
+test enable on ``scan_en``. They gate the input and output data registers (active
+every other cycle), the register file and the median pipeline. The valid flops at
+both ports run on the free clock.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_framer/u_frame_ram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - circular sample buffer
+   * - ``u_fft_fwd/u_delay256``, ``u_delay128``, ``u_delay64``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - delay lines of stages 1 to 3
+   * - ``u_reorder/u_bank0``, ``u_bank1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - bins wait here while they are judged
+   * - ``u_history/u_bank0`` to ``u_bank5``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - history spectra
+   * - ``u_flagger/u_state_ram``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - flag state
+   * - ``u_fft_inv/u_delay256``, ``u_delay128``, ``u_delay64``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - delay lines of stages 1 to 3
+   * - ``u_overlap/u_ola_ram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - overlap-add store
+
+Each macro sits behind a wrapper with its BIST inputs tied off and ``A_DLY`` and
+``B_DLY`` tied to 1. Two-port wrappers write on port A and read on port B. The
+single-port wrapper asserts that no cycle both reads and writes. Delay lines shorter
+than 64 are flops. No function depends on a memory's contents after reset.
+
+At the slow corner the read data of a 2P 512x32 arrives 6.6 ns after its clock. With
+240 ps of uncertainty, 5% derate and a flop's setup, that leaves about 0.55 ns for
+wire and skew, so every read data bit goes straight into one flop at the macro's pin
+edge, and the 26 macro clock pins are tapped about 0.4 ns ahead of the register tree.
