@@ -85,9 +85,12 @@ For each stage pair *p* = 0..3, with block length *L* = 512 / 4^p and quarter
 Stage 8 is one more BF2I with *L* = 2 and no twiddle.
 
 ``S`` is the butterfly's scaling, applied to real and imaginary parts alike. The
-forward transform halves at every stage, so a full-scale tone can never overflow::
+forward transform halves at every stage, so a full-scale tone can never overflow.
+It rounds halves to even, because rounding them up adds a quarter of an LSB at every
+stage, and the nine stages together leave a bias in every bin that the inverse
+transform turns into an impulse at each frame start::
 
-    S_forward(u) = sat((u + 1) >> 1, W)
+    S_forward(u) = sat((u >> 1) + (u & (u >> 1) & 1), W)
 
 The twiddle table holds ``T(L, e) = c + j*s`` for L = 512, 128, 32 and 8, with::
 
@@ -125,10 +128,14 @@ Bin indices wrap, so bin 511 neighbours bin 0. For frame *f*, with ``LP_f[b]`` i
 power:
 
 * The recorded value is peak-suppressed,
-  ``R_f[b] = min(LP_f[b-3], LP_f[b], LP_f[b+3])``. A steady carrier on a bin centre
-  fills bins b-1 to b+1 of every spectrum; recording raw power would let it fill 15 of
-  the median's 25 values and set its own background. The sine window's response three
-  bins away is 31 dB down, so the minimum keeps the carrier's bins near the noise.
+  ``R_f[b] = min(65535, min(LP_f[b-3], LP_f[b], LP_f[b+3]) + 1623)``. A steady
+  carrier on a bin centre fills bins b-1 to b+1 of every spectrum; recording raw power
+  would let it fill 15 of the median's 25 values and set its own background. The sine
+  window's response three bins away is 31 dB down, so the minimum keeps the carrier's
+  bins near the noise. The offset, log2(3) in log-power units (4.77 dB), removes the
+  minimum's bias on noise: the power of a noise bin is exponentially distributed, and
+  the lowest of three has a third of the mean, so without it the background would sit
+  4.77 dB low and a 10 dB threshold would flag about 12% of noise bins.
 * The background ``B_f[b]`` is the median (13th smallest) of the 25 values
   ``R_s[b+d]``, d = -2..2, over the five spectra *s* of the read set.
 * Bin *b* is flagged when flagging is active in frame *f* and
@@ -140,8 +147,9 @@ Recording and the read set
 
 Six history banks hold the read set (at most five spectra) and one write bank. Frame
 *f* is recorded when the recording counter is zero at its start; the counter then
-reloads with ``max(2, RECORD_INTERVAL) - 1`` and otherwise counts down by one each
-frame. A reset, a schedule restart or a history clear sets the counter to zero, so the
+reloads with ``max(2, I) - 1``, where *I* is the interval of the configuration taken
+at the start of *f* (the one that applies from *f+1*), and otherwise counts down by
+one each frame. A reset, a schedule restart or a history clear sets the counter to zero, so the
 first frame after it is recorded.
 
 A spectrum recorded in frame *f* joins the read set at the start of frame *f+2*: the
