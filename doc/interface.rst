@@ -127,6 +127,9 @@ access to an unmapped address gets the two-cycle ERROR response (``hreadyout`` l
 with ``hresp`` high, then both high). Nothing is written, and a read returns zero.
 A write to a read-only register is ignored with an OKAY response.
 
+The interconnect must hold ``hready`` high while ``hresetn`` is asserted, as AHB-Lite
+requires, so that the address-phase flops (which have no reset) start empty.
+
 Reset: while the internal ``hclk`` reset is asserted, ``hreadyout`` is high and
 ``hresp`` low, and no transfer is performed. A transfer whose address phase is taken
 in that time (for example in the first ``hclk`` cycle after ``hresetn`` rises, while
@@ -232,7 +235,8 @@ PROBE_RESULT
 HISTORY
   From the latest statistics message: JOINED is the join count (0 to 5), ACTIVE is 1
   when flagging was active in that frame, and CONFIGURED is 1 when the ``clk`` side
-  holds a configuration snapshot.
+  holds a configuration snapshot. After ``hresetn`` alone the register reads 0 until the next
+  statistics message.
 
 Requests that meet
 ------------------
@@ -265,3 +269,5 @@ Requests that meet
      - the probe is forgotten; its late result is dropped since no request matches
    * - ``rst_n`` while a probe is outstanding
      - the ``clk`` side forgets it; the snapshot sent after ``rst_n`` re-arms it
+   * - probe result arriving in the cycle of a PROBE write
+     - the result is dropped, even for the same bin; the new request is served

@@ -281,8 +281,15 @@ waits in registers only through the log power and compare stages.
 
 The overlap-add store keeps, for each of the 256 output positions of a frame, first
 the windowed second half of frame *m* and then the sum with the first half of frame
-*m+1*, in two areas that alternate between frames. Output reads and the reads of the
-stored half share the read port on alternate cycles.
+*m+1*, in two areas of 256 words that alternate between frames. Output reads and the
+reads of the stored half share the read port on alternate cycles. The first half of a
+frame arrives in bit-reversed order, so position 15 comes as element 480, and output
+slot *n* of a frame can only be read 459 + 2n cycles after the frame's first element
+(450 for that arrival order and 9 of pipeline). A fixed word for each position would
+then be overwritten by the second half of the frame after next before its output is
+read, so each area switches its word order between position order and arrival order
+on every reuse, and a new second half takes exactly the words that the output has
+just freed.
 
 Latency
 ~~~~~~~
