@@ -3,8 +3,6 @@ package liger_rfi_pkg;
   // internal datapath width, accepted from 12 to 16
   parameter int DATAPATH_WIDTH = 16;
 
-  parameter int SAMPLE_WIDTH = 16;
-  parameter int FRAME_LENGTH = 512;
   parameter int FRAME_BITS = 9;
   parameter int LOG_WIDTH = 16;
   parameter int LOG_FRACTION_BITS = 10;
