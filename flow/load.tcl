@@ -1,0 +1,66 @@
+# Opening and saving the database of a stage
+
+proc stage_dir {stage} {
+  return build/flow/$stage
+}
+
+proc read_libraries {} {
+  read_liberty $::slow_cell_lib
+  foreach lib $::slow_macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {previous {timed 1}} {
+  set_thread_count $::thread_count
+  read_libraries
+  read_db [stage_dir $previous]/$::design.odb
+  if {$timed} {
+    read_sdc $::func_sdc
+  }
+  source $::rc_settings
+}
+
+proc save_stage {stage} {
+  file mkdir [stage_dir $stage]
+  write_db [stage_dir $stage]/$::design.odb
+  write_def [stage_dir $stage]/$::design.def
+}
+
+# Footprint of a macro in microns, as placed in the orientation given
+proc footprint {name orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "macro $name is not in the netlist"
+  }
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {$orientation in {R90 R270 MXR90 MYR90}} {
+    return [list $height $width]
+  }
+  return [list $width $height]
+}
+
+# Least core width that holds a macro row under its rule
+proc least_row_width {row} {
+  set plan [dict get $::macro_rows $row]
+  set width 0.0
+  set count 0
+  foreach {name orientation} [dict get $plan macros] {
+    if {$name ne "gap"} {
+      set width [expr {$width + [lindex [footprint $name $orientation] 0]}]
+      incr count
+    }
+  }
+  if {[dict get $plan rule] eq "spread"} {
+    return [expr {$width + ($count - 1) * $::macro_halo}]
+  }
+  set gap $::bus_gap
+  if {[dict exists $plan least_gap]} {
+    set gap [dict get $plan least_gap]
+  }
+  return [expr {$width + ($count - 2) * $::macro_channel + $gap}]
+}

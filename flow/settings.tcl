@@ -1,0 +1,144 @@
+# Flow settings of liger_rfi, by stage
+
+# Design and kit
+set design liger_rfi
+set thread_count 8
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set rc_settings $platform_dir/setRC.tcl
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters { string cat $sram_dir/lef/$master.lef }]
+set slow_macro_libs [lmap master $macro_masters { string cat $sram_dir/lib/${master}_$slow_corner.lib }]
+set func_sdc flow/sdc/func.sdc
+
+# Synthesis
+set dont_use_cells {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
+set clock_gate_cell sg13g2_slgcp_1
+
+# Floorplan
+set synth_netlist build/flow/synth/$design.v
+set target_utilization 0.58
+set aspect_ratio 1.5
+set core_margin_y 11.34
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Macro placement
+# Rows run west to east, the top row at the north edge and the bottom row
+# at the south edge; a macro's pins face the logic band that its row
+# borders, and "gap" marks the channel that is sized by the row's rule.
+# The bottom row of nine macros needs 2,659 um before channels, more than
+# the core's width, so the flag state sits at the east end of the middle
+# row, turned to face its pins south onto the flagger in the south band.
+# Neighbouring macros share their 20 um halos, so a channel is 20 um wide;
+# at 58% utilization the core is only about 2,650 um wide, and 40 um
+# channels would not leave the top row its channel for the AHB wires.
+set macro_halo 20.0
+set macro_channel 20.0
+set bus_gap 80.0
+set macro_rows {
+  top {
+    rule flush
+    least_gap 40.0
+    macros {
+      u_framer.u_frame_ram.u_macro R90
+      u_fft_fwd.u_delay256.u_macro R0
+      u_fft_fwd.u_delay128.u_macro R0
+      gap -
+      u_fft_inv.u_delay256.u_macro R0
+      u_overlap.u_ola_ram.u_macro R270
+    }
+  }
+  middle {
+    rule centre
+    macros {
+      u_fft_fwd.u_delay64.u_macro MX
+      gap -
+      u_fft_inv.u_delay128.u_macro MX
+      u_fft_inv.u_delay64.u_macro MX
+      u_flagger.u_state_ram.u_macro R0
+    }
+  }
+  bottom {
+    rule spread
+    macros {
+      u_reorder.u_bank0.u_macro MX
+      u_reorder.u_bank1.u_macro MX
+      u_history.u_bank0.u_macro MX
+      u_history.u_bank1.u_macro MX
+      u_history.u_bank2.u_macro MX
+      u_history.u_bank3.u_macro MX
+      u_history.u_bank4.u_macro MX
+      u_history.u_bank5.u_macro MX
+    }
+  }
+}
+set south_band_units {u_reorder u_logpow u_history u_median u_flagger}
+
+# Pins
+# West and east pins sit between the middle row and the turned rams,
+# north pins in the channel between the two FFTs' top macros. That
+# channel is at least 40 um between the macros' bodies: its 103 pins take
+# every track of Metal2 and Metal4 (166 places) and route down over the
+# halos, since the macros' sides there carry no pins.
+set pin_sides {
+  west {clk rst_n in_valid in_i* in_q*}
+  east {out_valid out_i* out_q*}
+  north {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp irq scan_en test_mode scan_in* scan_out*}
+}
+set west_pin_macro u_framer.u_frame_ram.u_macro
+set east_pin_macro u_overlap.u_ola_ram.u_macro
+set north_pin_channel {u_fft_fwd.u_delay128.u_macro u_fft_inv.u_delay256.u_macro}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical {Metal2 Metal4}
+set signal_layers Metal2-Metal5
+
+# Scan
+set scan_enable_port scan_en
+set clock_gate_test_pin SCE
+
+# Power grid
+# Metal1 rails meet TopMetal1 straps, which carry the block's supply pins.
+# Metal5 straps over the upright macros cross their Metal4 supply pins and
+# join the TopMetal1 straps; over the turned rams those pins lie across,
+# so the TopMetal1 straps meet them directly. Metal5 is kept off the rest
+# of the core, where it blocked the rails' via stacks to TopMetal1.
+set rail_width 0.44
+set macro_metal5_width 2.0
+set macro_metal5_pitch 20.0
+set topmetal1_width 3.2
+set topmetal1_pitch 60.0
+set topmetal1_offset 10.0
+
+# Global placement
+# The median network above the history banks and the flagger above its
+# state memory are held below the core's average density, the first for
+# its wide crossing buses, the second for the later revision's cells.
+set place_density_margin 0.10
+set sparse_share 0.75
+set sparse_regions {
+  median {u_history.u_bank*}
+  flagger {u_flagger.u_state_ram.u_macro}
+}
+set place_seed 1
+set capture_rows 4
+
+# Placed timing
+set report_paths 20

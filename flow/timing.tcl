@@ -1,0 +1,58 @@
+# Electrical repair and timing of the placed design, slow corner
+source flow/settings.tcl
+source flow/load.tcl
+open_stage place
+
+set_routing_layers -signal $signal_layers
+file mkdir [stage_dir timing]
+set summary [open [stage_dir timing]/summary.rpt w]
+
+# Worst and total negative setup slack of each clock's path group
+proc report_clocks {label} {
+  global summary
+  foreach group {clk hclk} {
+    set file [stage_dir timing]/$group.end
+    report_checks -path_delay max -path_group $group -group_path_count 1000000 -format end > $file
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      set words [regexp -all -inline {\S+} $line]
+      if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
+      set slack [lindex $words end-1]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    close $channel
+    file delete $file
+    set line [format "%-14s %-5s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $label $group $worst $total $failing]
+    puts $line
+    puts $summary $line
+  }
+}
+
+estimate_parasitics -placement
+report_clocks placed
+
+repair_design
+estimate_parasitics -placement
+report_clocks buffered
+
+# Setup only: hold waits for the clock tree. Registers are not copied, so
+# that they still pair with the RTL's.
+repair_timing -setup -copy_registers off
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clocks repaired
+
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir timing]/worst_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir timing]/electrical.rpt
+report_design_area
+close $summary
+
+save_stage timing
