@@ -294,8 +294,10 @@ just freed.
 Latency
 ~~~~~~~
 
-The latency from an input slot to its output slot is one constant, *L* cycles,
-against a limit of 4,096. Its parts:
+The latency from an input slot to its output slot is constant, **L = 2,559 cycles**
+(20.5 us), against a limit of 4,096. Take the first sample of a frame's first half
+(n = 0); every later sample of that half arrives 2n cycles later and leaves 2n cycles
+later, so its latency is the same.
 
 .. list-table::
    :header-rows: 1
@@ -304,16 +306,19 @@ against a limit of 4,096. Its parts:
      - cycles
    * - to the start of the frame read (sample 256 of the frame plus 3 cycles)
      - 515
-   * - window, then the forward FFT's fill (511) and pipeline
-     - FFT_LATENCY + framer pipeline
-   * - reorder from bit-reversed to natural order
-     - 512 + reorder pipeline
-   * - log power, median, compare and zero
-     - south band pipeline
-   * - inverse FFT fill and pipeline
-     - FFT_LATENCY
-   * - overlap-add: reorder of the bit-reversed output, window and sum
-     - overlap-add delay
+   * - frame buffer read and analysis window, to ``frame_start``
+     - 4
+   * - forward FFT, 511 of fill and 19 of pipeline (FFT_LATENCY)
+     - 530
+   * - reorder (512), log power, median and compare, to ``cleaned_start``
+     - 521
+   * - inverse FFT
+     - 530
+   * - overlap-add, from the frame's first element to output slot 0 (450 for the
+       bit-reversed arrival and 9 of pipeline)
+     - 459
+   * - total
+     - 2,559
 
 Clocks, resets and modes
 ------------------------
@@ -325,6 +330,12 @@ register file. The clocks are asynchronous. In the ``shift`` mode both clocks ru
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are
 active low, asserted asynchronously, and released through a two-stage synchronizer
 in their own domain. In ``test_mode`` the synchronizer is bypassed.
+
+A reset ends for its domain at the second rising edge of the domain's clock after
+the pin rises; the first edge at which the logic accepts anything is the third. For
+the stream that means the first ``in_valid`` that can become slot 0 is the one sampled
+at the third ``clk`` edge after ``rst_n`` rises; a valid before it is ignored. The
+AHB-Lite slave, instead, holds a transfer taken in those cycles (see below).
 
 What each reset does alone:
 
@@ -403,3 +414,79 @@ At the slow corner the read data of a 2P 512x32 arrives 6.6 ns after its clock. 
 240 ps of uncertainty, 5% derate and a flop's setup, that leaves about 0.55 ns for
 wire and skew, so every read data bit goes straight into one flop at the macro's pin
 edge, and the 26 macro clock pins are tapped about 0.4 ns ahead of the register tree.
+
+Size
+----
+
+The first synthesis at ``DATAPATH_WIDTH`` = 16, the widest accepted, gave 76,136
+cells (74,102 without buffers) and 11,453 flops, and placement with repair gave
+84,787 instances (run r03). That is short of the 110,000 placed cells first planned,
+so the width stays at 16 and the planned size is corrected to about 85,000 placed
+cells before the clock tree, and an estimated 90,000 to 95,000 after the tree and
+hold repair. The FFTs hold about 25,000 cells each and the median network 12,300.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose core is sized for 58% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run r03)
+   * - cells from synthesis
+     - 1.162 mm2
+   * - scan flops, added area
+     - 0.166 mm2
+   * - macros
+     - 1.399 mm2
+   * - total
+     - 2.727 mm2
+   * - core for 58%
+     - 4.70 mm2, 2,653 x 1,769 um
+   * - die
+     - 2,688 x 1,792 um
+
+Macros sit in three rows with their pin edges toward the logic, and neighbouring
+macros share their 20 um halos, so channels are 20 um wide. The row lengths against
+the 2,653 um core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros
+     - length
+   * - top (R0, pins south; the two turned RAMs on the west and east edges)
+     - frame buffer 220, fwd delay256 703, fwd delay128 703, inv delay256 703,
+       overlap-add store 220
+     - 2,549 + 3 channels of 20 + the AHB channel (44) = 2,653 um
+   * - middle (MX, pins north; flag state R0, pins south)
+     - fwd delay64 703, inv delay128 703, inv delay64 703, flag state 403
+     - 2,512 + 2 channels of 20 + the bus gap (80) = 2,632 um
+   * - bottom (MX, pins north)
+     - reorder banks 2 x 417, history banks 6 x 237
+     - 2,256 um, with channels of 57 um
+
+The bottom row of the first plan held the flag state too: 2,659 um of macros alone,
+more than the core at 58%. The flag state therefore stands at the east end of the
+middle row, turned to face its pins south onto the flagger. The middle row's bus gap
+carries the FFT output down and the cleaned bins up. The AHB-Lite, interrupt, scan
+and ``hclk`` pins (103) use every Metal2 and Metal4 track of the 44 um channel in the
+top row. The stream pins sit on the west and east edges below the turned RAMs, and
+the south edge has no pins.
+
+The median network sits above the history banks and the flagger below the flag state,
+in regions held to three quarters of the average placement density (25.8% and 27.1%
+against 44.8% in r03).
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps over the
+upright macros (crossing their Metal4 supply pins) and TopMetal1 straps, which carry
+the supply pins; TopMetal2 belongs to the chip.
+
+SRAM read budget at the slow corner: the 2P 512x32 read data arrives 6.6 ns after the
+clock (6.98 ns with the 5% derate), against 8 ns less 240 ps of uncertainty and a
+scan flop's 0.36 ns setup, which leaves 0.41 ns with ideal clocks (r03). Each read
+data bit goes straight into a flop that the placement pins beside the macro's pin, and
+the macros' clock pins are tapped about 0.4 ns ahead of the register tree.

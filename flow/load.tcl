@@ -25,6 +25,7 @@ proc save_stage {stage} {
   file mkdir [stage_dir $stage]
   write_db [stage_dir $stage]/$::design.odb
   write_def [stage_dir $stage]/$::design.def
+  write_verilog [stage_dir $stage]/$::design.v
 }
 
 # Footprint of a macro in microns, as placed in the orientation given

@@ -68,6 +68,7 @@ module ahb_regs
   logic       phase_write;
   logic [2:0] phase_size;
   logic [7:0] phase_address;
+  logic       phase_in_reset;
 
   // These flops have no reset and load on every edge with hready high, also while rst_n is low, to
   // keep a transfer taken in the last cycles of the reset. They rely on the bus holding hready high
@@ -78,6 +79,7 @@ module ahb_regs
       phase_write    <= hwrite;
       phase_size     <= hsize;
       phase_address  <= haddr;
+      phase_in_reset <= ~rst_n;
     end
   end
 
@@ -124,8 +126,10 @@ module ahb_regs
   end
 
   always_comb begin
+    // Only a transfer taken during the reset is held; one whose data phase the
+    // reset cuts is dropped, so that hreadyout stays high while hresetn is low.
     if (!rst_n) begin
-      hreadyout = ~phase_transfer;
+      hreadyout = ~(phase_transfer & phase_in_reset);
       hresp     = 1'b0;
     end else if (error_second) begin
       hreadyout = 1'b1;

@@ -1,0 +1,22 @@
+# Layout picture of a stage's DEF, for the run records
+source flow/settings.tcl
+
+set def_file $::env(PICTURE_DEF)
+set image_file $::env(PICTURE_PNG)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopMetal2" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution 2.0 $image_file
