@@ -152,11 +152,11 @@ module tb_ahb_regs;
     end
   end
 
-  // While the domain is reset the slave answers OKAY and holds only a captured transfer.
+  // While the domain is reset the slave answers OKAY and holds only a transfer captured in reset.
   always @(posedge hclk) begin
     if (!rst_n) begin
       check(hresp == 1'b0, "hresp high during reset");
-      check(hreadyout == !u_dut.phase_transfer, "hreadyout during reset does not follow the held transfer");
+      check(hreadyout == !(u_dut.phase_transfer && u_dut.phase_in_reset), "hreadyout during reset does not follow the held transfer");
       check(config_changed == 1'b0, "config_changed during reset");
     end else if (rst_n === 1'b1) begin
       check(!$isunknown({hreadyout, hresp, irq, hrdata, config_changed, flag_en, threshold, interval,
