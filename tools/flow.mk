@@ -8,3 +8,9 @@ synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2)
 
 # layout STAGE_SCRIPT
 layout = $(LAYOUT_TOOL) -exit $(1)
+
+# check_equivalence NETLIST WORK_DIR, against the RTL with the synthesis hints
+check_equivalence = tools/eqcheck.sh $(1) $(BUILD)/synth/hints $(2)
+
+# check_broken_netlist NETLIST WORK_DIR, which passes only if one broken gate is found
+check_broken_netlist = tools/eqcheck.sh --broken $(1) $(BUILD)/synth/hints $(2)

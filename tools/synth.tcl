@@ -29,9 +29,11 @@ set_clock_gating -cells $clock_gate_cell
 read_rtl -top $design {*}$sources
 read_sdc -read_dir /opt/signoff $func_sdc
 
-synthesize -effort high
+# Stages and hints guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 report_results
 write_netlist $out_dir/$design.v
+write_hints $out_dir/hints
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 
