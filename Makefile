@@ -61,5 +61,13 @@ test-floorplan:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(BUILD)/floorplan_bad.log | xargs echo "floorplan_bad: failures found:"
 
+# Equivalence of the placed netlist with the RTL
+.PHONY: eqcheck test-eqcheck
+eqcheck: place
+	$(call check_equivalence,$(BUILD)/timing/$(DESIGN).v,$(BUILD)/eqcheck/timing)
+
+test-eqcheck: place
+	$(call check_broken_netlist,$(BUILD)/timing/$(DESIGN).v,$(BUILD)/eqcheck/broken)
+
 clean-flow:
 	rm -rf $(BUILD)
