@@ -73,7 +73,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tones",
+      "+test=bursts",
+      "+test=edges",
+      "+test=toggle",
+      "+test=interval",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_min",
+      "+test=ahb",
+      "+test=cadence"
     ]
   },
   "spec": "doc/plan.rst",
