@@ -71,3 +71,42 @@ test-eqcheck: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Checks that CI runs: the README's test command
+SIGNOFF_CONFIG := signoff/liger_rfi.toml
+UNIT_TESTS := unit-fft unit-median unit-south unit-ends unit-control
+
+.PHONY: check model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early
+
+check: model-test unit-tests signoff-function check-floorplan test-floorplan signoff-early eqcheck test-eqcheck
+	@echo "check: every step passed"
+
+model-test:
+	python3 model/test_model.py
+
+unit-tests: $(UNIT_TESTS)
+
+unit-fft:
+	python3 tests/unit/fft/test_fft_sdf.py
+
+unit-median:
+	$(MAKE) -C tests/unit/median
+
+unit-south:
+	python3 tests/unit/south/run_tests.py
+
+unit-ends:
+	python3 tests/unit/ends/run_ends.py
+
+unit-control:
+	$(MAKE) -f tests/unit/control/Makefile
+
+# The testbench on the RTL, its coverage and its mutants, by the sign-off command
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# Constraints of both modes on the placed design
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/timing/$(DESIGN).def -j 8 --out build/signoff/ci-early
+
+include flow/backend.mk
