@@ -142,3 +142,50 @@ set capture_rows 4
 
 # Placed timing
 set report_paths 20
+
+# Scan stitching
+# Chains 0 to 6 share the clk flops in strips of equal count, west to east,
+# and chain 7 takes the hclk flops. A chain runs down the west half of its
+# strip and back up the east half, in bands of rows, so that both of its
+# ends face the scan pins on the north edge.
+set scan_chains {clk {0 1 2 3 4 5 6} hclk {7}}
+set scan_data_pin SCD
+set scan_band_rows 9
+set scan_port_buffer sg13g2_buf_2
+set sync_first_stage {*.stage1$*}
+
+# Clock tree
+# Leaves drive at most 8 sinks, the kit's fanout limit, and in the flagger
+# and the register file at most 6, so that the revisions' new flops can
+# join them. The SRAM clock pins lead the register tree for the read path,
+# and hold into the SRAMs gets a margin.
+set clock_leaf_sinks 8
+set region_leaf_sinks 6
+set region_leaf_units {u_flagger u_regs}
+set ungated_leaf_unit u_regs
+set macro_clock_lead 0.4
+set clock_max_skew 0.15
+set fast_corner fast_1p32V_m40C
+set fast_macro_corner fast_1p32V_m55C
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set fast_macro_libs [lmap master $macro_masters { string cat $sram_dir/lib/${master}_$fast_macro_corner.lib }]
+set shift_sdc flow/sdc/shift.sdc
+set hold_margin 0.1
+
+# Routing
+# Global routing leaves room on Metal2 and Metal3, where the detailed
+# router spends most of its time. Metal1 holds the rails and the cells'
+# pins, which the router reaches from above.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Repair on the routed design
+# Hold is repaired to a small margin, since extraction at sign-off differs
+# a little from the router's.
+set eco_hold_margin 0.05
+
+# GDS merge
+set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map

@@ -1,0 +1,272 @@
+# Clock trees of clk and hclk, then setup and hold repair at both corners
+source flow/settings.tcl
+source flow/load.tcl
+open_stage stitch
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+file mkdir [stage_dir cts]
+
+# Macro clock pins lead the register tree
+# The tree builder takes a latency set on a sink as skew to build, and
+# removes the latency once the tree stands.
+set macro_clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    lappend macro_clock_pins $pin
+  }
+}
+puts "[llength $macro_clock_pins] macro clock pins lead by $macro_clock_lead ns"
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew -latency_as_skew
+
+# Clock net helpers
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+proc net_loads {net} {
+  lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }
+}
+proc is_clock_gate {inst} {
+  expr {[[$inst getMaster] getName] eq $::clock_gate_cell}
+}
+proc behind_gate {net} {
+  set driver [net_driver $net]
+  while {$driver ne "NULL"} {
+    if {[is_clock_gate $driver]} {
+      return 1
+    }
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return 0
+}
+proc in_units {inst units} {
+  foreach unit $units {
+    if {[string match $unit.* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Splits a clock net by a copy of its driver, which takes the half of the
+# loads on the far side of the wider span; a parent net that goes over the
+# fanout limit is split in turn.
+proc split_clock_net {net} {
+  global block clock_leaf_sinks split_count
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [is_clock_gate $driver]} {
+    error "clock net [$net getName] has no buffer to copy"
+  }
+  set places {}
+  foreach pin [net_loads $net] {
+    set box [[$pin getInst] getBBox]
+    lappend places [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set moved [lrange [lsort -integer -index $axis $places] [expr {[llength $places] / 2}] end]
+
+  incr split_count
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_count]
+  set half [odb::dbNet_create $block clock_split_net_$split_count]
+  $half setSigType CLOCK
+  foreach pin [$driver getITerms] {
+    if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} continue
+    if {[$pin isOutputSignal]} {
+      [$copy findITerm [[$pin getMTerm] getName]] connect $half
+    } else {
+      set parent [$pin getNet]
+      [$copy findITerm [[$pin getMTerm] getName]] connect $parent
+    }
+  }
+  set x 0
+  set y 0
+  foreach place $moved {
+    set pin [lindex $place 0]
+    set inst [$pin getInst]
+    set terminal [[$pin getMTerm] getName]
+    $pin disconnect
+    [$inst findITerm $terminal] connect $half
+    set x [expr {$x + [lindex $place 1]}]
+    set y [expr {$y + [lindex $place 2]}]
+  }
+  $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  if {[llength [net_loads $parent]] > $clock_leaf_sinks} {
+    split_clock_net $parent
+  }
+}
+
+# Leaves of the flagger and the register file keep room for new flops
+set split_count 0
+proc split_region_leaves {} {
+  global block region_leaf_units region_leaf_sinks
+  set splits 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$inst findITerm $::scan_data_pin] eq "NULL" || ![in_units $inst $region_leaf_units]} continue
+      set net [$clock_pin getNet]
+      if {[llength [net_loads $net]] > $region_leaf_sinks} {
+        split_clock_net $net
+        incr splits
+        set again 1
+      }
+    }
+  }
+  return $splits
+}
+puts "split [split_region_leaves] leaves in [join $region_leaf_units {, }]"
+detailed_placement
+check_placement
+
+# Propagated clocks, at both corners
+set ::clock_tree_built 1
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty $lib
+}
+set_mode func
+define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
+define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
+read_sdc -mode func $func_sdc
+estimate_parasitics -placement
+
+# Tree figures at the slow corner: register and macro latencies
+proc tree_figures {label} {
+  global macro_clock_pins summary
+  foreach clock {clk hclk} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in $::macro_masters} continue
+      lappend times [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%-10s %-5s registers %5d  latency %.3f to %.3f ns, mean %.3f ns" $label $clock \
+      [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+    if {$clock eq "clk"} {
+      set macro_times [lmap pin $macro_clock_pins { get_property $pin arrival_max_rise }]
+      append line [format ", macros %.3f to %.3f ns (lead %.3f ns)" [tcl::mathfunc::min {*}$macro_times] \
+        [tcl::mathfunc::max {*}$macro_times] [expr {$mean - [tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]]
+    }
+    puts $line
+    puts $summary $line
+  }
+}
+
+# Worst and total negative slack, and failing endpoints, of each clock and
+# scene, and over all path groups
+proc slack_figures {label scenes} {
+  global summary
+  foreach scene $scenes {
+    foreach group {clk hclk all} {
+      set line [format "%-10s %-10s %-5s" $label $scene $group]
+      foreach {side name} {max setup min hold} {
+        set file [stage_dir cts]/$scene.$group.$side.end
+        set groups [expr {$group eq "all" ? {} : [list -path_group $group]}]
+        report_checks -scenes $scene -path_delay $side {*}$groups -group_path_count 1000000 -format end > $file
+        set worst 1e30
+        set total 0.0
+        set failing 0
+        set channel [open $file]
+        foreach text [split [read $channel] \n] {
+          set words [regexp -all -inline {\S+} $text]
+          if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
+          set slack [lindex $words end-1]
+          set worst [expr {min($worst, $slack)}]
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        close $channel
+        file delete $file
+        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
+      }
+      puts $line
+      puts $summary $line
+    }
+  }
+}
+
+set summary [open [stage_dir cts]/summary.rpt w]
+tree_figures built
+slack_figures built {slow fast}
+
+# Setup first, on the functional mode alone, whose corners bind it
+repair_timing -setup -copy_registers off
+detailed_placement
+
+# Hold in both modes and at both corners. Shift paths from Q to the next
+# flop's scan data input are timed only in the shift mode.
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
+define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
+read_sdc -mode shift $shift_sdc
+set_mode func
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -copy_registers off
+detailed_placement
+check_placement
+
+# Repair may have moved sinks between leaves
+set splits [split_region_leaves]
+if {$splits} {
+  puts "split $splits leaves again after repair"
+  detailed_placement
+  check_placement
+}
+estimate_parasitics -placement
+
+tree_figures repaired
+slack_figures repaired {slow fast shift_slow shift_fast}
+close $summary
+
+# Clock nets within the fanout limit, room in the region leaves and an
+# ungated hclk leaf in the register file
+set widest 0
+set region_leaves 0
+set ungated_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [net_loads $net]
+  set widest [expr {max($widest, [llength $loads])}]
+  set sinks [lmap pin $loads { if {[[$pin getInst] findITerm $scan_data_pin] eq "NULL"} continue; $pin getInst }]
+  if {![llength $sinks]} continue
+  set regional [lmap inst $sinks { if {![in_units $inst $region_leaf_units]} continue; set inst }]
+  if {[llength $regional]} {
+    incr region_leaves
+    if {[llength $loads] > $region_leaf_sinks} {
+      error "leaf [$net getName] drives [llength $loads] pins in [join $region_leaf_units {, }]"
+    }
+  }
+  if {![behind_gate $net] && [llength [lmap inst $sinks { if {![in_units $inst $ungated_leaf_unit]} continue; set inst }]]} {
+    incr ungated_leaves
+  }
+}
+puts "clock nets: largest fanout $widest; $region_leaves leaves in [join $region_leaf_units {, }]; $ungated_leaves ungated leaves in $ungated_leaf_unit"
+if {$widest > $clock_leaf_sinks} {
+  error "a clock net drives $widest pins"
+}
+if {!$ungated_leaves} {
+  error "no ungated leaf reaches $ungated_leaf_unit"
+}
+
+report_cts -out_file [stage_dir cts]/cts.rpt
+report_clock_skew > [stage_dir cts]/skew.rpt
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir cts]/worst_paths.rpt
+report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [stage_dir cts]/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir cts]/electrical.rpt
+report_design_area
+
+save_stage cts

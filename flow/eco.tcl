@@ -1,0 +1,151 @@
+# Timing and electrical repair on the routed liger_rfi, rerouting only what moved
+source flow/settings.tcl
+source flow/load.tcl
+open_stage route
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+file mkdir [stage_dir eco]
+
+# Both corners of the functional mode, and the shift mode for hold
+set ::clock_tree_built 1
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty $lib
+}
+set_mode func
+define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
+define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
+read_sdc -mode func $func_sdc
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
+define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
+read_sdc -mode shift $shift_sdc
+set_mode func
+
+# Worst and total negative slack of each clock at each corner
+set summary [open [stage_dir eco]/summary.rpt w]
+proc slack_figures {label} {
+  global summary
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach group {clk hclk} {
+      set line [format "%-10s %-10s %-5s" $label $scene $group]
+      foreach {side name} {max setup min hold} {
+        set file [stage_dir eco]/$scene.$group.$side.end
+        report_checks -scenes $scene -path_delay $side -path_group $group -group_path_count 1000000 -format end > $file
+        set worst 1e30
+        set total 0.0
+        set failing 0
+        set channel [open $file]
+        foreach text [split [read $channel] \n] {
+          set words [regexp -all -inline {\S+} $text]
+          if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
+          set slack [lindex $words end-1]
+          set worst [expr {min($worst, $slack)}]
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        close $channel
+        file delete $file
+        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
+      }
+      puts $line
+      puts $summary $line
+    }
+  }
+}
+
+# Cells as routed: master and place of each
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+slack_figures routed
+
+# Repair with the routed parasitics, then legalize the new and resized
+# cells alone, around cells held in place.
+set before [cell_places]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -copy_registers off
+repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Wires of every net on a changed cell are drawn again
+set after [cell_places]
+set changed {}
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    lappend changed $name
+  }
+}
+set touched [dict create]
+foreach name $changed {
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name place} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
+detailed_route -output_drc [stage_dir eco]/drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Router figures
+set violations 0
+if {[file exists [stage_dir eco]/drc.rpt]} {
+  set channel [open [stage_dir eco]/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file [stage_dir eco]/antenna.rpt]
+set line "router violations $violations, antenna violations $antennas"
+puts $line
+puts $summary $line
+check_wiring
+
+save_stage eco
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+slack_figures repaired
+close $summary
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir eco]/worst_paths.rpt
+report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [stage_dir eco]/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir eco]/electrical.rpt
+report_design_area
