@@ -22,16 +22,18 @@ define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast
 read_sdc -mode shift $shift_sdc
 set_mode func
 
-# Worst and total negative slack of each clock at each corner
+# Worst and total negative slack of each clock, and of all path groups, at
+# each corner
 set summary [open [stage_dir eco]/summary.rpt w]
 proc slack_figures {label} {
   global summary
   foreach scene {slow fast shift_slow shift_fast} {
-    foreach group {clk hclk} {
+    foreach group {clk hclk all} {
       set line [format "%-10s %-10s %-5s" $label $scene $group]
+      set groups [expr {$group eq "all" ? {} : [list -path_group $group]}]
       foreach {side name} {max setup min hold} {
         set file [stage_dir eco]/$scene.$group.$side.end
-        report_checks -scenes $scene -path_delay $side -path_group $group -group_path_count 1000000 -format end > $file
+        report_checks -scenes $scene -path_delay $side {*}$groups -group_path_count 1000000 -format end > $file
         set worst 1e30
         set total 0.0
         set failing 0
@@ -74,8 +76,8 @@ slack_figures routed
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -copy_registers off
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
 repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {

@@ -182,9 +182,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Repair on the routed design
-# Hold is repaired to a small margin, since extraction at sign-off differs
-# a little from the router's.
-set eco_hold_margin 0.05
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# extraction rules give, and the fast corner with 12% less, so repair
+# keeps margins against both.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.08
+set eco_electrical_margin 20
 
 # GDS merge
 set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

@@ -38,6 +38,8 @@ proc report_clocks {label} {
 estimate_parasitics -placement
 report_clocks placed
 
+# Every port that switches gets its own buffer beside the pin.
+buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
 report_clocks buffered

@@ -20,6 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester also holds both resets inactive while it shifts, since a reset
+# would clear the chains. With the bypass on, a reset would otherwise reach
+# the AHB outputs through the register file's read and response logic.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+
 source [file join $sdc_dir board.sdc]
 
 source /opt/signoff/sdc.tcl
