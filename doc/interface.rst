@@ -130,8 +130,9 @@ A write to a read-only register is ignored with an OKAY response.
 The interconnect must hold ``hready`` high while ``hresetn`` is asserted, as AHB-Lite
 requires, so that the address-phase flops (which have no reset) start empty.
 
-Reset: while the internal ``hclk`` reset is asserted, ``hreadyout`` is high and
-``hresp`` low, and no transfer is performed. A transfer whose address phase is taken
+Reset: from the moment ``hresetn`` is asserted, and while the internal ``hclk``
+reset is asserted, ``hreadyout`` is high and ``hresp`` low, and no transfer is
+performed. A transfer whose address phase is taken
 in that time (for example in the first ``hclk`` cycle after ``hresetn`` rises, while
 the reset synchronizer still holds the domain) is held with ``hreadyout`` low until
 the internal reset ends, and then completes as usual.

@@ -367,7 +367,12 @@ The AHB-Lite slave captures each address phase in flops without reset, clocked b
 the free ``hclk``. A transfer whose address phase is captured while the internal
 ``hclk`` reset is still asserted gets ``hreadyout`` low until the reset has ended,
 and is then performed, so an access in the first cycle after ``hresetn`` rises is
-neither lost nor accepted during reset.
+neither lost nor accepted during reset. Before the first ``hclk`` edge those flops
+still hold their power-up state, so a flop cleared by ``hresetn`` itself and set by
+the first edge after it rises keeps ``hreadyout`` high from the moment ``hresetn`` is
+asserted, as AHB-Lite asks of every slave in reset. AHB-Lite releases ``hresetn``
+synchronously to ``hclk``, which gives that flop the same recovery margin as the
+first stage of the reset synchronizer.
 
 Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1``, with the
 test enable on ``scan_en``. They gate the input and output data registers (active

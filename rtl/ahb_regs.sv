@@ -8,6 +8,7 @@ module ahb_regs
   import liger_rfi_pkg::*;
 (
   input  logic                      hclk,
+  input  logic                      bus_rst_n,
   input  logic                      rst_n,
   input  logic                      scan_en,
 
@@ -83,6 +84,20 @@ module ahb_regs
     end
   end
 
+  // Set by the first hclk edge after hresetn rises. Until then the address-phase flops may
+  // still hold their power-up state, so hreadyout stays high from the moment hresetn is
+  // asserted. AHB-Lite releases hresetn synchronously to hclk, which gives this flop the same
+  // recovery margin as the first stage of the reset synchronizer.
+  logic bus_awake;
+
+  always_ff @(posedge hclk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      bus_awake <= 1'b0;
+    end else begin
+      bus_awake <= 1'b1;
+    end
+  end
+
   // data phase decode
   logic address_mapped;
   logic access_legal;
@@ -129,7 +144,7 @@ module ahb_regs
     // Only a transfer taken during the reset is held; one whose data phase the
     // reset cuts is dropped, so that hreadyout stays high while hresetn is low.
     if (!rst_n) begin
-      hreadyout = ~(phase_transfer & phase_in_reset);
+      hreadyout = ~(phase_transfer & phase_in_reset & bus_awake);
       hresp     = 1'b0;
     end else if (error_second) begin
       hreadyout = 1'b1;

@@ -100,6 +100,7 @@ module liger_rfi
 
   ahb_regs u_regs (
     .hclk                 (hclk),
+    .bus_rst_n            (hresetn),
     .rst_n                (hclk_rst_n),
     .scan_en              (scan_en),
     .hsel                 (hsel),

@@ -100,6 +100,7 @@ module tb_ahb_regs;
 
   ahb_regs u_dut (
     .hclk                 (hclk),
+    .bus_rst_n            (hresetn),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
     .hsel                 (hsel),
@@ -152,11 +153,12 @@ module tb_ahb_regs;
     end
   end
 
-  // While the domain is reset the slave answers OKAY and holds only a transfer captured in reset.
+  // While the domain is reset the slave answers OKAY and holds only a transfer captured in reset
+  // after hresetn has risen.
   always @(posedge hclk) begin
     if (!rst_n) begin
       check(hresp == 1'b0, "hresp high during reset");
-      check(hreadyout == !(u_dut.phase_transfer && u_dut.phase_in_reset), "hreadyout during reset does not follow the held transfer");
+      check(hreadyout == !(u_dut.phase_transfer && u_dut.phase_in_reset && u_dut.bus_awake), "hreadyout during reset does not follow the held transfer");
       check(config_changed == 1'b0, "config_changed during reset");
     end else if (rst_n === 1'b1) begin
       check(!$isunknown({hreadyout, hresp, irq, hrdata, config_changed, flag_en, threshold, interval,

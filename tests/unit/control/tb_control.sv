@@ -170,6 +170,7 @@ module tb_control;
 
   ahb_regs u_regs (
     .hclk                 (hclk),
+    .bus_rst_n            (hresetn),
     .rst_n                (hclk_rst_n),
     .scan_en              (1'b0),
     .hsel                 (hsel),
