@@ -79,6 +79,7 @@ global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
 repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED

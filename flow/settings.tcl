@@ -187,7 +187,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # keeps margins against both.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.08
-set eco_electrical_margin 20
+set eco_electrical_margin 30
 
 # GDS merge
 set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds

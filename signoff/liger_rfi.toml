@@ -42,3 +42,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Clock-domain crossings, as the specification's Crossings table gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.alive", "u_status_sync.request", "u_status_sync.acknowledge"]
+reason = "four-phase handshake levels and the clk side's alive flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.payload_*"]
+reason = "configuration snapshot, held in hclk flops while the request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.payload_*"]
+reason = "frame statistics, probe result and events, held in clk flops while the request is high and taken on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.bus_awake"]
+modes = ["func"]
+reason = "clears the flag that keeps hreadyout high before the first hclk edge of a reset; AHB-Lite releases hresetn synchronously to hclk, and the flag's recovery is timed like the synchronizer's first stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage reset synchronizer in each domain"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is at most 16 bits wide, and htrans[0] only tells SEQ from NONSEQ, which the slave treats alike"
