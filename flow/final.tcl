@@ -5,8 +5,13 @@ open_stage eco 0
 
 save_stage final
 
+# Parasitics for the project's own clock check
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [stage_dir final]/$design.spef
+
 # Layout views that the GDS merge reads
 set views [open [stage_dir final]/views.txt w]
+puts $views "tech $stream_technology"
 puts $views "map $layer_map"
 foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
   puts $views "lef $lef"

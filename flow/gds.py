@@ -4,29 +4,21 @@ import sys
 
 import pya
 
-view_files = {"map": [], "lef": [], "gds": []}
+view_files = {"tech": [], "map": [], "lef": [], "gds": []}
 with open(views) as listing:
     for line in listing:
         kind, path = line.split()
         view_files[kind].append(path)
 
-# Cell layouts
-libraries = []
-for path in view_files["gds"]:
-    library = pya.Layout()
-    library.read(path)
-    libraries.append(library)
-
-# LEF paths are given whole, since the reader would take them from the
-# DEF's folder and drop the vias with only a warning.
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.map_files = view_files["map"]
-config.lef_files = view_files["lef"]
-config.read_lef_with_def = False
-config.macro_layouts = libraries
-config.macro_resolution_mode = 2
-config.produce_cell_outlines = False
+# The kit's reader settings, with the map and LEF files given whole: the
+# reader would take them from the DEF's folder and drop the vias with only
+# a warning.
+technology = pya.Technology()
+technology.load(view_files["tech"][0])
+options = technology.load_layout_options
+options.lefdef_config.map_file = view_files["map"][0]
+options.lefdef_config.lef_files = view_files["lef"]
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(def_path, options)
@@ -34,13 +26,27 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"gds: FAIL: no cell {top} in {def_path}")
 
-# Every placed cell must have come from a layout, not from a LEF
+# Cells drawn from their LEF are emptied and filled from the kit's layouts.
+# The DEF's own vias stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in view_files["gds"]:
+    layout.read(path)
+
 used = set()
 for instance in top_cell.each_inst():
     used.add(instance.cell.name)
-missing = sorted(name for name in used if layout.cell(name).is_empty())
-if missing:
-    sys.exit(f"gds: FAIL: {len(missing)} cells without layout: {' '.join(missing[:10])}")
+empty = sorted(name for name in used if layout.cell(name).is_empty())
+if empty:
+    sys.exit(f"gds: FAIL: {len(empty)} cells without layout: {' '.join(empty[:10])}")
 
-layout.write(out)
-print(f"gds: {out}, {top_cell.child_instances()} instances of {len(used)} cells")
+# Only the top cell's tree is written.
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(top_cell)
+orphans = [cell.name for cell in merged.each_cell() if cell.name != top and cell.parent_cells() == 0]
+if orphans:
+    sys.exit(f"gds: FAIL: cells outside the top: {' '.join(orphans[:10])}")
+merged.write(out)
+print(f"gds: {out}, {len(used)} cells under {top}")

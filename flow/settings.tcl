@@ -165,6 +165,10 @@ set region_leaf_units {u_flagger u_regs}
 set ungated_leaf_unit u_regs
 set macro_clock_lead 0.4
 set clock_max_skew 0.15
+# The tree builder aims at 0.15 ns and reached 0.23 ns on clk (r05, extracted).
+# The layout check holds the registers of each clock to 0.3 ns, the spread
+# that sign-off allows its port registers around their mean.
+set clock_skew_limit 0.3
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
@@ -192,3 +196,4 @@ set eco_electrical_margin 30
 # GDS merge
 set stdcell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set layer_map $platform_dir/sg13g2.map
+set stream_technology $platform_dir/sg13g2.lyt
