@@ -61,13 +61,13 @@ test-floorplan:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(BUILD)/floorplan_bad.log | xargs echo "floorplan_bad: failures found:"
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the final routed netlist with the RTL
 .PHONY: eqcheck test-eqcheck
-eqcheck: place
-	$(call check_equivalence,$(BUILD)/timing/$(DESIGN).v,$(BUILD)/eqcheck/timing)
+eqcheck: final
+	$(call check_equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/eqcheck/final)
 
-test-eqcheck: place
-	$(call check_broken_netlist,$(BUILD)/timing/$(DESIGN).v,$(BUILD)/eqcheck/broken)
+test-eqcheck: final
+	$(call check_broken_netlist,$(BUILD)/final/$(DESIGN).v,$(BUILD)/eqcheck/broken)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -76,9 +76,13 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
 UNIT_TESTS := unit-fft unit-median unit-south unit-ends unit-control
 
-.PHONY: check model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early
+.PHONY: check model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early signoff-layout check-power-sources signoff
 
-check: model-test unit-tests signoff-function check-floorplan test-floorplan signoff-early eqcheck test-eqcheck
+LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
+GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
+
+check: model-test unit-tests signoff-function check-floorplan test-floorplan signoff-early \
+    gds signoff-layout check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) eqcheck test-eqcheck
 	@echo "check: every step passed"
 
 model-test:
@@ -109,4 +113,24 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/timing/$(DESIGN).def -j 8 --out build/signoff/ci-early
 
+# The routed layout: constraints, timing in every mode and corner, routing,
+# supplies, macros, netlist structure and crossings. A miss fails unless
+# signoff/pending lists it. The decks, power and drop run in make signoff.
+SIGNOFF_LAYOUT := lock,placement,macros,grid,routing,antenna,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+signoff-layout: gds
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -j 8 --out build/signoff/ci-layout
+
+# The supply feed points follow the routed grid.
+check-power-sources: final
+	python3 scripts/gen_power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/power.toml
+	@cmp -s signoff/liger_rfi.power.toml $(BUILD)/final/power.toml || { \
+	  echo "signoff/liger_rfi.power.toml differs from the routed grid; regenerate it"; exit 1; }
+
+# Every result from a clean checkout to GDS, the whole sign-off run and the
+# project's own layout and gate-level checks
+signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/liger_rfi
+
 include flow/backend.mk
+include tests/gates/gates.mk
+include scripts/checks.mk

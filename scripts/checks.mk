@@ -1,0 +1,75 @@
+# Layout and clock tree targets that sign-off does not measure
+
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+CHECKS_DIR ?= $(BUILD)/checks
+
+LAYOUT_DEF ?= $(BUILD)/final/$(DESIGN).def
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
+LAYOUT_GDS ?= $(BUILD)/final/$(DESIGN).gds
+CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
+CLOCK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+
+LAYOUT_BAD := tests/cases/layout_bad
+CHECK_LINES := grep -E '^(PASS|FAIL|check_|Error|ERROR|\[ERROR)'
+
+.PHONY: check-layout test-check-layout check-clocks test-check-clocks
+
+# The DEF and the GDS are both checked, whichever fails first.
+check-layout:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	LAYOUT_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -exit -no_init scripts/check_layout.tcl \
+	  > $(CHECKS_DIR)/layout.log 2>&1 || status=1; \
+	$(CHECK_LINES) $(CHECKS_DIR)/layout.log; \
+	$(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(LAYOUT_GDS) -rd top=$(DESIGN) \
+	  > $(CHECKS_DIR)/gds_layers.log 2>&1 || status=1; \
+	$(CHECK_LINES) $(CHECKS_DIR)/gds_layers.log; \
+	exit $$status
+
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	LAYOUT_DEF=$(CLOCK_DEF) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl \
+	  > $(CHECKS_DIR)/clocks.log 2>&1 || status=1; \
+	$(CHECK_LINES) $(CHECKS_DIR)/clocks.log; \
+	exit $$status
+
+# expect_failures LOG, COMMAND, CHECK NAMES
+# Passes only if the command fails and prints a FAIL line for every name.
+define expect_failures
+	@if $(2) > $(1) 2>&1; then echo "passed a bad input: $(1)"; exit 1; fi
+	@for name in $(3); do \
+	  grep -q "^FAIL $$name:" $(1) || { echo "no FAIL line for $$name in $(1)"; exit 1; }; done
+	@echo "$(notdir $(1)): failed as it must, `grep -c '^FAIL' $(1)` FAIL lines"
+endef
+
+test-check-layout:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failures,$(CHECKS_DIR)/layout_bad.log, \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/liger_rfi.def FLOORPLAN_DEF=$(LAYOUT_BAD)/floorplan.def \
+	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl, \
+	  outline utilization 'outline kept' pins 'macro u_fft_fwd.u_delay256.u_macro' \
+	  'macro u_history.u_bank0.u_macro' 'macro u_history.u_bank1.u_macro' 'signal layers' 'supply layers')
+	$(call expect_failures,$(CHECKS_DIR)/layout_missing.log, \
+	  LAYOUT_DEF=$(CHECKS_DIR)/missing.def FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl,)
+	@$(KLAYOUT) -zz -r $(LAYOUT_BAD)/make_gds.py -rd out=$(CHECKS_DIR)/chip_layer.gds
+	$(call expect_failures,$(CHECKS_DIR)/gds_bad.log, \
+	  $(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(CHECKS_DIR)/chip_layer.gds -rd top=$(DESIGN), \
+	  'chip layers')
+	$(call expect_failures,$(CHECKS_DIR)/gds_missing.log, \
+	  $(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(CHECKS_DIR)/missing.gds -rd top=$(DESIGN),)
+
+test-check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failures,$(CHECKS_DIR)/clocks_bad.log, \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl, \
+	  'clk skew' 'clk SRAM clock pins' 'clk SRAM lead' 'clk SRAM skew' 'leaf room' 'ungated hclk leaf')
+	$(call expect_failures,$(CHECKS_DIR)/clocks_spef_bad.log, \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc SPEF=$(LAYOUT_BAD)/clocks.spef \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl, \
+	  'clock parasitics')
+	$(call expect_failures,$(CHECKS_DIR)/clocks_missing.log, \
+	  LAYOUT_DEF=$(CHECKS_DIR)/missing.def $(OPENROAD) -exit -no_init scripts/check_clocks.tcl,)
