@@ -3,12 +3,14 @@ include = ["signoff/liger_rfi.limits.toml", "signoff/liger_rfi.power.toml"]
 design = "design.json"
 patience = 4
 
-# A run record points "layout" at a copy of the final views.
+# A run record points "layout" and "synthesis" at copies of the final views
+# and the synthesized netlist.
 [vars]
 layout = "build/flow/final"
+synthesis = "build/flow/synth"
 
 [files]
-synth = "build/flow/synth/liger_rfi.v"
+synth = "$synthesis/liger_rfi.v"
 def = "$layout/liger_rfi.def"
 gds = "$layout/liger_rfi.gds"
 
