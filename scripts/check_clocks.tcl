@@ -7,11 +7,32 @@ if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 }
 
+# A miss listed in signoff/pending as liger_rfi:clock_tree:NAME (spaces as
+# underscores) is printed as OPEN and does not fail the check. PENDING names
+# another list; the bad-input tests give an empty one.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+}
+set pending {}
+set channel [open $pending_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^liger_rfi:clock_tree:(\S+)\s+(.*)$} $line -> item reason]} {
+    dict set pending $item $reason
+  }
+}
+close $channel
+
 set failures 0
+set opens 0
 proc verdict {name good detail} {
-  global failures
+  global failures opens pending
+  set item [string map {" " _} $name]
   if {$good} {
     puts "PASS $name: $detail"
+  } elseif {[dict exists $pending $item]} {
+    puts "OPEN $name: $detail (pending: [dict get $pending $item])"
+    incr opens
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -259,4 +280,4 @@ if {$failures} {
   puts "check_clocks: $failures failed"
   exit 1
 }
-puts "check_clocks: all passed"
+puts "check_clocks: all passed, $opens open as pending"

@@ -11,7 +11,7 @@ CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CLOCK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 
 LAYOUT_BAD := tests/cases/layout_bad
-CHECK_LINES := grep -E '^(PASS|FAIL|check_|Error|ERROR|\[ERROR)'
+CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|check_|Error|ERROR|\[ERROR)'
 
 .PHONY: check-layout test-check-layout check-clocks test-check-clocks
 
@@ -64,11 +64,11 @@ test-check-layout:
 test-check-clocks:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failures,$(CHECKS_DIR)/clocks_bad.log, \
-	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc PENDING=/dev/null \
 	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl, \
 	  'clk skew' 'clk SRAM clock pins' 'clk SRAM lead' 'clk SRAM skew' 'leaf room' 'ungated hclk leaf')
 	$(call expect_failures,$(CHECKS_DIR)/clocks_spef_bad.log, \
-	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc SPEF=$(LAYOUT_BAD)/clocks.spef \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc SPEF=$(LAYOUT_BAD)/clocks.spef PENDING=/dev/null \
 	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl, \
 	  'clock parasitics')
 	$(call expect_failures,$(CHECKS_DIR)/clocks_missing.log, \
