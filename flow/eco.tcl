@@ -71,8 +71,9 @@ proc cell_places {} {
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 slack_figures routed
 
-# Repair with the routed parasitics, then legalize the new and resized
-# cells alone, around cells held in place.
+# Repair with the routed parasitics, then legalize. Cells already placed
+# may make room for new ones: held in place, they left the new hold
+# buffers of r06 far from their nets in the crowded history windows.
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
@@ -80,17 +81,7 @@ repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_ma
 repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
 repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement
 
 # Wires of every net on a changed cell are drawn again

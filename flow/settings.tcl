@@ -190,7 +190,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # extraction rules give, and the fast corner with 12% less, so repair
 # keeps margins against both.
 set eco_setup_margin 0.3
-set eco_hold_margin 0.08
+set eco_hold_margin 0.05
 set eco_electrical_margin 30
 
 # GDS merge
