@@ -68,6 +68,36 @@ proc cell_places {} {
   return $places
 }
 
+# Wires of every net on a new, resized or moved cell are drawn again.
+proc reroute_changed {before label} {
+  global block
+  set after [cell_places]
+  set changed {}
+  dict for {name place} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+      lappend changed $name
+    }
+  }
+  set touched [dict create]
+  foreach name $changed {
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco $label: [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion_$label.rpt
+  detailed_route -output_drc [stage_dir eco]/drc.rpt -verbose 1
+}
+
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 slack_figures routed
 
@@ -83,39 +113,18 @@ repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 detailed_placement
 check_placement
+reroute_changed $before timing
 
-# Wires of every net on a changed cell are drawn again
-set after [cell_places]
-set changed {}
-dict for {name place} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-    lappend changed $name
-  }
-}
-set touched [dict create]
-foreach name $changed {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name place} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells new or changed, $removed removed, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file [stage_dir eco]/congestion.rpt
-detailed_route -output_drc [stage_dir eco]/drc.rpt -verbose 1
+# Nets that the first round moved can come out longer than repair
+# estimated, so slew and capacitance are repaired once more on the new
+# wires.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+set before [cell_places]
+global_route -start_incremental
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+detailed_placement
+check_placement
+reroute_changed $before electrical
 
 filler_placement $fill_cells
 global_connect
