@@ -47,6 +47,7 @@ module liger_rfi_tb;
   localparam int STREAM_IDLE  = 0;
   localparam int STREAM_CASE  = 1;
   localparam int STREAM_NOISE = 2;
+  localparam int STREAM_PERIODIC = 3;
 
   localparam int END_RESET   = 1;
   localparam int END_RESTART = 2;
@@ -59,6 +60,12 @@ module liger_rfi_tb;
   localparam int FRAMES_DEPTH = 1024;
   localparam int LINES_DEPTH = 256;
   localparam int SLOT_DEPTH = 8192;
+
+  // Repeating stream of the bank-order check. From frame 12 on, the read set
+  // no longer holds frame 0, whose first half is zeros.
+  localparam int PERIOD_FRAMES = 38;
+  localparam int PERIOD_SLOTS = PERIOD_FRAMES * FRAME / 2;
+  localparam int PERIOD_STEADY_FRAME = 12;
 
   // Ports
   logic        clk;
@@ -138,6 +145,7 @@ module liger_rfi_tb;
   real hclk_phase;
   int seed;
   bit verbose;
+  bit powered_up;
   int fail_count;
   real watchdog_ns;
   int fail_print_limit;
@@ -308,6 +316,9 @@ module liger_rfi_tb;
   int tone_bin;
   int tone_phase;
   bit stream_override [longint];
+  logic [15:0] periodic_i [PERIOD_SLOTS];
+  logic [15:0] periodic_q [PERIOD_SLOTS];
+  int periodic_slot;
   int cosine [FRAME];
   int sine [FRAME];
 
@@ -369,14 +380,18 @@ module liger_rfi_tb;
         case_stream_done = 1;
         valid = 0;
       end
-    end else if (stream_mode == STREAM_NOISE) begin
+    end else if (stream_mode == STREAM_NOISE || stream_mode == STREAM_PERIODIC) begin
       valid = ((cycle % 2) == stream_parity);
     end
     if (stream_override.exists(cycle)) begin
       valid = stream_override[cycle];
       stream_override.delete(cycle);
     end
-    if (valid && stream_mode != STREAM_CASE) begin
+    if (valid && stream_mode == STREAM_PERIODIC) begin
+      value_i = periodic_i[periodic_slot];
+      value_q = periodic_q[periodic_slot];
+      periodic_slot = (periodic_slot + 1) % PERIOD_SLOTS;
+    end else if (valid && stream_mode != STREAM_CASE) begin
       value_i = stream_value(0);
       value_q = stream_value(1);
       tone_phase++;
@@ -421,6 +436,7 @@ module liger_rfi_tb;
   bit new_schedule_pending;
   bit history_cleared_by_start;
   int edges_out_of_reset;
+  int reset_first_edge;
   int ignored_after_reset;
 
   function automatic void record_event(input int bit_index, input longint cycle);
@@ -481,9 +497,9 @@ module liger_rfi_tb;
       edges_out_of_reset = 0;
       return;
     end
-    if (edges_out_of_reset < RESET_FIRST_EDGE)
+    if (edges_out_of_reset < reset_first_edge)
       edges_out_of_reset++;
-    if (edges_out_of_reset < RESET_FIRST_EDGE) begin
+    if (edges_out_of_reset < reset_first_edge) begin
       if (valid)
         ignored_after_reset++;
       return;
@@ -512,6 +528,10 @@ module liger_rfi_tb;
       record_event(0, cycle);
     end
   endfunction
+
+  // In test_mode the reset pin drives the domain directly, so the first
+  // edge after the release already takes a valid.
+  always @(posedge rst_n) reset_first_edge = test_mode ? 1 : RESET_FIRST_EDGE;
 
   always @(posedge clk) begin
     longint cycle;
@@ -574,6 +594,28 @@ module liger_rfi_tb;
     end
   endfunction
 
+  // Once frames and read set repeat, the output repeats with the stream.
+  bit periodic_check;
+  logic [31:0] periodic_output [PERIOD_SLOTS];
+  int periodic_slots_checked;
+  int periodic_mismatches;
+
+  function automatic void check_periodic(input longint slot);
+    int position;
+    if (!periodic_check)
+      return;
+    position = int'(slot % PERIOD_SLOTS);
+    if (slot >= longint'(FRAME / 2) * (PERIOD_STEADY_FRAME + 1) + PERIOD_SLOTS) begin
+      periodic_slots_checked++;
+      if ({out_i, out_q} != periodic_output[position]) begin
+        periodic_mismatches++;
+        fail($sformatf("output slot %0d is (%04h, %04h), %0d slots earlier it was (%04h, %04h)", slot, out_i, out_q,
+                       PERIOD_SLOTS, periodic_output[position][31:16], periodic_output[position][15:0]));
+      end
+    end
+    periodic_output[position] = {out_i, out_q};
+  endfunction
+
   function automatic void check_case_output(input longint slot, input longint cycle);
     logic [31:0] expected;
     if (slot >= expected_out_count)
@@ -613,6 +655,7 @@ module liger_rfi_tb;
       end
     end else begin
       check_identity(record, slot);
+      check_periodic(slot);
     end
     last_out_i = out_i;
     last_out_q = out_q;
@@ -633,7 +676,9 @@ module liger_rfi_tb;
     cycle = clk_cycle;
     record = schedule_count % 2;
     previous = (schedule_count + 1) % 2;
-    if (!rst_n) begin
+    if (!powered_up) begin
+      output_zero_state = 1;
+    end else if (!rst_n) begin
       if (out_valid)
         fail("out_valid high while rst_n is asserted");
       if (out_i !== 16'd0 || out_q !== 16'd0)
@@ -710,7 +755,7 @@ module liger_rfi_tb;
   longint hresetn_rise_cycle;
 
   always @(negedge clk) begin
-    if (x_checks && $isunknown({out_valid, out_i, out_q}))
+    if (powered_up && x_checks && $isunknown({out_valid, out_i, out_q}))
       fail("X or Z on out_valid, out_i or out_q");
   end
 
@@ -719,9 +764,12 @@ module liger_rfi_tb;
     bit error;
     ready = hreadyout;
     error = hresp;
-    if (x_checks && $isunknown({hrdata, hreadyout, hresp, irq, scan_out}))
+    if (powered_up && x_checks && $isunknown({hrdata, hreadyout, hresp, irq, scan_out}))
       fail("X or Z on hrdata, hreadyout, hresp, irq or scan_out");
-    if (!hresetn) begin
+    if (!powered_up) begin
+      ready = 1'b1;
+      error = 1'b0;
+    end else if (!hresetn) begin
       if (!ready || error)
         fail("hreadyout low or hresp high while hresetn is asserted");
     end else begin
@@ -788,6 +836,7 @@ module liger_rfi_tb;
   bit clear_relaxed;
   bit restart_tracking;
   int case_frames_checked;
+  int periodic_frames_checked;
   logic [31:0] last_status;
   int last_irq_enable;
 
@@ -1225,6 +1274,20 @@ module liger_rfi_tb;
       fail($sformatf("frame %0d: join count %0d", frame, joined));
     if (!configured)
       fail($sformatf("frame %0d: HISTORY.CONFIGURED is low", frame));
+    if (periodic_check && frame >= PERIOD_STEADY_FRAME) begin
+      if (!active)
+        fail($sformatf("frame %0d of the repeating stream: flagging not active", frame));
+      if (frame >= PERIOD_STEADY_FRAME + PERIOD_FRAMES) begin
+        periodic_frames_checked++;
+        if (!frame_count_seen.exists(frame - PERIOD_FRAMES))
+          fail($sformatf("bench: no flag count of frame %0d", frame - PERIOD_FRAMES));
+        else if (count != frame_count_seen[frame - PERIOD_FRAMES]) begin
+          periodic_mismatches++;
+          fail($sformatf("frame %0d: %0d bins flagged, %0d in frame %0d with the same spectrum and read set", frame,
+                         count, frame_count_seen[frame - PERIOD_FRAMES], frame - PERIOD_FRAMES));
+        end
+      end
+    end
 
     // Configuration applied in the clk domain equals the registers
     if (config_messages >= CONFIG_MESSAGES) begin
@@ -1663,6 +1726,53 @@ module liger_rfi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Background independent of the bank order
+  // ---------------------------------------------------------------------------
+
+  // The background is the median of 25 values, so it must not depend on
+  // which banks hold the five spectra. With interval 2 and a stream that
+  // repeats every 38 frames, frames f and f + 38 judge the same spectrum
+  // against the same read set, but the 19 recordings in between move every
+  // spectrum one bank on, and six periods show all six bank orders. A
+  // THRESHOLD near the typical height of a noise bin over its background
+  // (0.53 octave, 542 units) puts the most bins close to the decision.
+  localparam int BANK_ORDER_THRESHOLD = 16'h0200;
+  localparam int BANK_ORDER_FRAMES = PERIOD_STEADY_FRAME + 6 * PERIOD_FRAMES;
+
+  task automatic test_bank_order();
+    reset_both(20);
+    identity_enable = 0;
+    probe_rule = PROBE_ANY;
+    for (int index = 0; index < PERIOD_SLOTS; index++) begin
+      periodic_i[index] = 16'(random_range(-8192, 8191));
+      periodic_q[index] = 16'(random_range(-8192, 8191));
+    end
+    periodic_slot = 0;
+    periodic_frames_checked = 0;
+    periodic_slots_checked = 0;
+    periodic_mismatches = 0;
+    bus_write(ADDR_THRESHOLD, BANK_ORDER_THRESHOLD);
+    bus_write(ADDR_INTERVAL, 32'd2);
+    bus_write(ADDR_CTRL, 32'h1);
+    wait_clk(64);
+    @(posedge clk);
+    stream_parity = random_range(0, 1);
+    periodic_check = 1;
+    stream_mode = STREAM_PERIODIC;
+    wait_latency();
+    while ((messages_in_schedule == 0 || last_frame < BANK_ORDER_FRAMES) && periodic_mismatches == 0)
+      wait_messages(1, "repeating stream");
+    if (periodic_mismatches == 0 &&
+        (periodic_frames_checked < BANK_ORDER_FRAMES - PERIOD_STEADY_FRAME - PERIOD_FRAMES || periodic_slots_checked == 0))
+      fail($sformatf("bench: %0d frames and %0d output slots of the repeating stream compared",
+                     periodic_frames_checked, periodic_slots_checked));
+    note($sformatf("repeating stream: %0d frames and %0d output slots compared, %0d differ",
+                   periodic_frames_checked, periodic_slots_checked, periodic_mismatches));
+    periodic_check = 0;
+    stream_mode = STREAM_IDLE;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Register checks shared by the reset runs
   // ---------------------------------------------------------------------------
 
@@ -1721,8 +1831,12 @@ module liger_rfi_tb;
 
   // The valids sampled at the first and second clk edges after rst_n rises
   // are ignored, and the one at the third or fourth edge becomes slot 0.
-  task automatic clk_reset_in_traffic(input bit on_valid, input int probe);
+  // With the synchronizer bypassed in test_mode, the first or second edge
+  // takes slot 0.
+  task automatic clk_reset_in_traffic(input bit on_valid, input int probe, input bit bypass = 0);
     longint release_cycle;
+    longint expected_start;
+    string mode;
     int ignored;
     int record;
     bus_write(ADDR_PROBE, probe);
@@ -1736,14 +1850,26 @@ module liger_rfi_tb;
         rst_n = 1'b0;
         note("rst_n asserted");
         wait_clk(random_range(30, 40));
+        test_mode = bypass;
         release_clk_reset(on_valid, release_cycle);
-        note($sformatf("rst_n released in a cycle %s a stream valid", on_valid ? "with" : "without"));
-        wait_clk(40);
+        mode = on_valid ? "with" : "without";
+        if (bypass)
+          mode = {mode, " a stream valid, in test_mode"};
+        else
+          mode = {mode, " a stream valid"};
+        note($sformatf("rst_n released in a cycle %s", mode));
+
+        // Both synchronizers hold their domains out of reset again before
+        // test_mode falls, so that the switch back gives no reset pulse.
+        wait_clk(4);
+        test_mode = 1'b0;
+        wait_clk(36);
         traffic_stop = 1;
       end
     join
     record = schedule_count % 2;
-    if (schedule_start[record] != release_cycle + (on_valid ? 2 : 3) || ignored_after_reset != ignored + 1)
+    expected_start = release_cycle + (bypass ? 0 : 2) + (on_valid ? 0 : 1);
+    if (schedule_start[record] != expected_start || ignored_after_reset != ignored + (bypass ? 0 : 1))
       fail($sformatf("bench: schedule started at cycle %0d after the release in cycle %0d", schedule_start[record],
                      release_cycle));
     check_kept_registers("after rst_n");
@@ -1769,6 +1895,8 @@ module liger_rfi_tb;
     clk_reset_in_traffic(1, 333);
     wait_messages(1, "before the second rst_n");
     clk_reset_in_traffic(0, 17);
+    wait_messages(1, "before rst_n in test_mode");
+    clk_reset_in_traffic(1, 401, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1928,6 +2056,91 @@ module liger_rfi_tb;
     bus_write(ADDR_PROBE, 32'd78);
     enable_quiet("flagging after hresetn");
     wait_probe(6, "probe after hresetn");
+
+    check_long_hreset();
+  endtask
+
+  // hresetn held over several frames and a schedule restart. The clk side
+  // keeps one request waiting through the reset, and the frames judged
+  // meanwhile only replace its pending statistics. After the release the
+  // waiting message arrives, then the newest frame judged before the
+  // restart. Each carries the figures of its own frame, so a frame number
+  // never comes with two flag counts, and both frames were judged with five
+  // spectra joined under FLAG_EN, so HISTORY shows ACTIVE with them.
+  localparam int LONG_RESET_FRAMES = 3;
+  localparam int LONG_RESET_READS = 64;
+  localparam int LOW_THRESHOLD = 16'h0200;
+
+  task automatic check_long_hreset();
+    logic [31:0] values [LONG_RESET_READS];
+    logic [31:0] frame_stats;
+    logic [31:0] history;
+    int counts [int];
+    int frame;
+    int messages;
+    identity_enable = 0;
+    probe_rule = PROBE_ANY;
+    bus_write(ADDR_THRESHOLD, LOW_THRESHOLD);
+    wait_messages(CONFIG_MESSAGES, "low THRESHOLD before the long hresetn");
+    if (!last_active || last_count == 0)
+      fail("bench: no bins flagged before the long hresetn");
+
+    wait_clk(random_range(0, FRAME));
+    hresetn = 1'b0;
+    note("hresetn held over frames and a schedule restart");
+    wait_clk(LONG_RESET_FRAMES * FRAME);
+    @(posedge clk);
+    stream_parity = 1 - stream_parity;
+    wait_clk(64);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+
+    // FRAME_STATS and HISTORY in turn, back to back from the release
+    for (int round = 0; round < LONG_RESET_READS / BUS_DEPTH; round++) begin
+      bus_lock();
+      for (int index = 0; index < BUS_DEPTH; index++)
+        bus_add(0, (index % 2 == 0) ? ADDR_FRAME_STATS : ADDR_HISTORY, 32'd0);
+      bus_allow_waits = 1;
+      bus_run();
+      bus_allow_waits = 0;
+      if (bus_aborted)
+        fail("bench: reads after the long hresetn aborted");
+      for (int index = 0; index < BUS_DEPTH; index++)
+        values[round * BUS_DEPTH + index] = result_data[index];
+      bus_unlock();
+    end
+
+    messages = 0;
+    for (int index = 0; index < LONG_RESET_READS; index += 2) begin
+      frame_stats = values[index];
+      history = values[index + 1];
+      if (frame_stats != 32'd0) begin
+        frame = int'(frame_stats[31:16]);
+        if (index == 0 || frame_stats != values[index - 2])
+          messages++;
+        if (!counts.exists(frame)) begin
+          counts[frame] = int'(frame_stats[9:0]);
+        end else if (counts[frame] != int'(frame_stats[9:0])) begin
+          fail($sformatf("after the long hresetn FRAME_STATS reads frame %0d with flag count %0d, then %0d", frame,
+                         counts[frame], frame_stats[9:0]));
+          counts[frame] = int'(frame_stats[9:0]);
+        end
+      end
+      if (history[2:0] == 3'd5 && !history[4])
+        fail($sformatf("after the long hresetn HISTORY reads 0x%08h: five spectra joined under FLAG_EN, ACTIVE low",
+                       history));
+    end
+    if (messages < 2)
+      fail($sformatf("bench: %0d statistics messages seen after the long hresetn, expected the waiting one and the newest",
+                     messages));
+    foreach (counts[seen])
+      note($sformatf("after the long hresetn: frame %0d with %0d bins flagged", seen, counts[seen]));
+
+    // The monitor takes up the stream again with the new schedule
+    last_frame_stats = frame_stats;
+    last_history = history;
+    wait_messages(3, "after the long hresetn");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2769,9 +2982,24 @@ module liger_rfi_tb;
   // Run
   // ---------------------------------------------------------------------------
 
-  initial begin
+  // From an arbitrary start state a reset that is low from time 0 gives no
+  // falling edge inside, and a flop with an asynchronous reset behind a
+  // closed clock gate would keep its start value. So both resets fall once
+  // at the start, with test_mode passing the pins straight to the domains,
+  // before the first clock edge. Nothing is judged before that.
+  task automatic power_up();
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(0.05);
     rst_n = 1'b0;
     hresetn = 1'b0;
+    #(0.05);
+    test_mode = 1'b0;
+    powered_up = 1;
+  endtask
+
+  initial begin
     hsel = 1'b0;
     haddr = 8'd0;
     htrans = TRANS_IDLE;
@@ -2794,10 +3022,12 @@ module liger_rfi_tb;
     frame_cycles_min = 64'h7FFF_FFFF_FFFF_FFFF;
     frame_cycles_max = 0;
     output_zero_state = 1;
+    periodic_check = 0;
+    reset_first_edge = RESET_FIRST_EDGE;
     hresetn_rise_cycle = 0;
     previous_ready = 1;
     reset_shadows();
-    #(0.1);
+    power_up();
     note($sformatf("test %s, clk %0.3f ns, hclk phase %0.3f ns", test_name, clk_period, hclk_phase));
     watchdog_ns = (test_name == "reset_min") ? 8.0e6 : 4.0e6;
     fork
@@ -2816,6 +3046,7 @@ module liger_rfi_tb;
       "interval": begin
         run_case("interval", 0);
         run_case("interval_max", 0);
+        test_bank_order();
       end
       "reset_clk": test_reset_clk();
       "reset_hclk": test_reset_hclk();

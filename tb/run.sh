@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Builds the testbench in Verilator and runs each bench run, from the project root.
-# Usage: tb/run.sh [run ...]   (default: every run; BENCH_SOURCES replaces the design files)
+# Usage: tb/run.sh [run ...]   (default: every run; BENCH_SOURCES replaces the design files,
+# BENCH_BUILD the build folder)
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 runs=(workload tones bursts edges toggle interval reset_clk reset_hclk reset_min ahb cadence)
