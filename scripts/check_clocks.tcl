@@ -7,7 +7,7 @@ if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 }
 
-# A miss listed in signoff/pending as liger_rfi:clock_tree:NAME (spaces as
+# A miss listed in signoff/pending as check_clocks.NAME (spaces as
 # underscores) is printed as OPEN and does not fail the check. PENDING names
 # another list; the bad-input tests give an empty one.
 set pending_file signoff/pending
@@ -17,7 +17,7 @@ if {[info exists ::env(PENDING)]} {
 set pending {}
 set channel [open $pending_file]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^liger_rfi:clock_tree:(\S+)\s+(.*)$} $line -> item reason]} {
+  if {[regexp {^check_clocks\.(\S+)\s+(.*)$} $line -> item reason]} {
     dict set pending $item $reason
   }
 }
