@@ -164,44 +164,9 @@ proc tree_figures {label} {
   }
 }
 
-# Worst and total negative slack, and failing endpoints, of each clock and
-# scene, and over all path groups
-proc slack_figures {label scenes} {
-  global summary
-  foreach scene $scenes {
-    foreach group {clk hclk all} {
-      set line [format "%-10s %-10s %-5s" $label $scene $group]
-      foreach {side name} {max setup min hold} {
-        set file [stage_dir cts]/$scene.$group.$side.end
-        set groups [expr {$group eq "all" ? {} : [list -path_group $group]}]
-        report_checks -scenes $scene -path_delay $side {*}$groups -group_path_count 1000000 -format end > $file
-        set worst 1e30
-        set total 0.0
-        set failing 0
-        set channel [open $file]
-        foreach text [split [read $channel] \n] {
-          set words [regexp -all -inline {\S+} $text]
-          if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
-          set slack [lindex $words end-1]
-          set worst [expr {min($worst, $slack)}]
-          if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-          }
-        }
-        close $channel
-        file delete $file
-        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
-      }
-      puts $line
-      puts $summary $line
-    }
-  }
-}
-
 set summary [open [stage_dir cts]/summary.rpt w]
 tree_figures built
-slack_figures built {slow fast}
+slack_figures cts $summary built {slow fast} {clk hclk all}
 
 # Setup first, on the functional mode alone, whose corners bind it
 repair_timing -setup -copy_registers off
@@ -229,7 +194,7 @@ if {$splits} {
 estimate_parasitics -placement
 
 tree_figures repaired
-slack_figures repaired {slow fast shift_slow shift_fast}
+slack_figures cts $summary repaired {slow fast shift_slow shift_fast} {clk hclk all}
 close $summary
 
 # Clock nets within the fanout limit, room in the region leaves and an

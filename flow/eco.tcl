@@ -22,41 +22,7 @@ define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast
 read_sdc -mode shift $shift_sdc
 set_mode func
 
-# Worst and total negative slack of each clock, and of all path groups, at
-# each corner
 set summary [open [stage_dir eco]/summary.rpt w]
-proc slack_figures {label} {
-  global summary
-  foreach scene {slow fast shift_slow shift_fast} {
-    foreach group {clk hclk all} {
-      set line [format "%-10s %-10s %-5s" $label $scene $group]
-      set groups [expr {$group eq "all" ? {} : [list -path_group $group]}]
-      foreach {side name} {max setup min hold} {
-        set file [stage_dir eco]/$scene.$group.$side.end
-        report_checks -scenes $scene -path_delay $side {*}$groups -group_path_count 1000000 -format end > $file
-        set worst 1e30
-        set total 0.0
-        set failing 0
-        set channel [open $file]
-        foreach text [split [read $channel] \n] {
-          set words [regexp -all -inline {\S+} $text]
-          if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
-          set slack [lindex $words end-1]
-          set worst [expr {min($worst, $slack)}]
-          if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-          }
-        }
-        close $channel
-        file delete $file
-        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
-      }
-      puts $line
-      puts $summary $line
-    }
-  }
-}
 
 # Cells as routed: master and place of each
 proc cell_places {} {
@@ -99,7 +65,7 @@ proc reroute_changed {before label} {
 }
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-slack_figures routed
+slack_figures eco $summary routed {slow fast shift_slow shift_fast} {clk hclk all}
 
 # Repair with the routed parasitics, then legalize. Cells already placed
 # may make room for new ones: held in place, they left the new hold
@@ -146,7 +112,7 @@ check_wiring
 save_stage eco
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-slack_figures repaired
+slack_figures eco $summary repaired {slow fast shift_slow shift_fast} {clk hclk all}
 close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir eco]/worst_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [stage_dir eco]/worst_hold.rpt

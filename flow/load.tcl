@@ -65,3 +65,44 @@ proc least_row_width {row} {
   }
   return [expr {$width + ($count - 2) * $::macro_channel + $gap}]
 }
+
+# Worst slack, total negative slack and failing endpoints of one
+# report_checks query, read from its list of endpoints
+proc endpoint_slacks {file args} {
+  report_checks {*}$args -group_path_count 1000000 -format end > $file
+  set worst 1e30
+  set total 0.0
+  set failing 0
+  set channel [open $file]
+  foreach text [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $text]
+    if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
+    set slack [lindex $words end-1]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  close $channel
+  file delete $file
+  return [list $worst $total $failing]
+}
+
+# Setup and hold figures of each scene and path group ("all" for every
+# group), a line each, to the log and to the stage's summary
+proc slack_figures {stage summary label scenes groups} {
+  foreach scene $scenes {
+    foreach group $groups {
+      set line [format "%-12s %-10s %-5s" $label $scene $group]
+      set selection [expr {$group eq "all" ? {} : [list -path_group $group]}]
+      foreach {side name} {max setup min hold} {
+        lassign [endpoint_slacks [stage_dir $stage]/$scene.$group.$side.end -scenes $scene -path_delay $side {*}$selection] \
+          worst total failing
+        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
+      }
+      puts $line
+      puts $summary $line
+    }
+  }
+}

@@ -17,39 +17,7 @@ define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_
 define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
 read_sdc -mode func $func_sdc
 
-# Worst and total negative slack of each clock at each corner
 set summary [open [stage_dir route]/summary.rpt w]
-proc slack_figures {label} {
-  global summary
-  foreach scene {slow fast} {
-    foreach group {clk hclk} {
-      set line [format "%-14s %-5s %-5s" $label $scene $group]
-      foreach {side name} {max setup min hold} {
-        set file [stage_dir route]/$scene.$group.$side.end
-        report_checks -scenes $scene -path_delay $side -path_group $group -group_path_count 1000000 -format end > $file
-        set worst 1e30
-        set total 0.0
-        set failing 0
-        set channel [open $file]
-        foreach text [split [read $channel] \n] {
-          set words [regexp -all -inline {\S+} $text]
-          if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
-          set slack [lindex $words end-1]
-          set worst [expr {min($worst, $slack)}]
-          if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-          }
-        }
-        close $channel
-        file delete $file
-        append line [format "  %s WNS %7.3f TNS %9.3f (%d)" $name $worst $total $failing]
-      }
-      puts $line
-      puts $summary $line
-    }
-  }
-}
 
 # Global route, which stops on any overflow
 foreach {layer adjustment} $route_adjustments {
@@ -57,7 +25,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file [stage_dir route]/congestion.rpt -verbose
 estimate_parasitics -global_routing
-slack_figures global_route
+slack_figures route $summary global_route {slow fast} {clk hclk}
 
 # Antennas, then the detailed route
 repair_antennas $antenna_cell
@@ -88,7 +56,7 @@ save_stage route
 # Extraction drops the router's patches, so it comes after the database is
 # written.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-slack_figures extracted
+slack_figures route $summary extracted {slow fast} {clk hclk}
 close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir route]/worst_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [stage_dir route]/worst_hold.rpt

@@ -11,24 +11,7 @@ set summary [open [stage_dir timing]/summary.rpt w]
 proc report_clocks {label} {
   global summary
   foreach group {clk hclk} {
-    set file [stage_dir timing]/$group.end
-    report_checks -path_delay max -path_group $group -group_path_count 1000000 -format end > $file
-    set worst 1e30
-    set total 0.0
-    set failing 0
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-      set words [regexp -all -inline {\S+} $line]
-      if {[lindex $words end] ni {(MET) (VIOLATED)}} continue
-      set slack [lindex $words end-1]
-      set worst [expr {min($worst, $slack)}]
-      if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
-      }
-    }
-    close $channel
-    file delete $file
+    lassign [endpoint_slacks [stage_dir timing]/$group.end -path_delay max -path_group $group] worst total failing
     set line [format "%-14s %-5s WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $label $group $worst $total $failing]
     puts $line
     puts $summary $line
