@@ -62,12 +62,12 @@ test-floorplan:
 	@grep -c '^FAIL' $(BUILD)/floorplan_bad.log | xargs echo "floorplan_bad: failures found:"
 
 # Equivalence of the final routed netlist with the RTL
-.PHONY: eqcheck test-eqcheck
-eqcheck: final
-	$(call check_equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/eqcheck/final)
+.PHONY: equivalence test-equivalence
+equivalence: final
+	$(call check_equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/final)
 
-test-eqcheck: final
-	$(call check_broken_netlist,$(BUILD)/final/$(DESIGN).v,$(BUILD)/eqcheck/broken)
+test-equivalence: final
+	$(call check_broken_netlist,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/broken)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -82,7 +82,7 @@ LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
 
 check: model-test unit-tests signoff-function check-floorplan test-floorplan signoff-early \
-    gds signoff-layout check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) eqcheck test-eqcheck
+    gds signoff-layout check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence test-equivalence
 	@echo "check: every step passed"
 
 model-test:
