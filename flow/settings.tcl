@@ -152,6 +152,8 @@ set scan_chains {clk {0 1 2 3 4 5 6} hclk {7}}
 set scan_data_pin SCD
 set scan_band_rows 9
 set scan_port_buffer sg13g2_buf_2
+set scan_enable_fanout 8
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sync_first_stage {*.stage1$*}
 
 # Clock tree

@@ -226,7 +226,87 @@ dict for {chain flops} $chain_of {
 close $order
 puts [format "scan wire between flops: %.0f mm" [expr {$scan_wire / double($dbu) / 1000}]]
 
-# scan_en is held by case analysis, so its tree is built on request.
+# scan_en tree, built by location: the enable pins are split in halves
+# across the wider side until groups of at most 8 remain, each group gets a
+# buffer at its centre, and the buffers are grouped the same way up to the
+# port's buffer. repair_design alone strung buffers in long chains across
+# the macro rows (r08).
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The port buffer: the placed repair skips ports held by case analysis.
+set enable_port [$block findBTerm $scan_enable_port]
+set port_net [$enable_port getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set enable_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+} else {
+  set root [port_buffer scan_en_port_buffer $enable_port]
+  set enable_net [odb::dbNet_create $block scan_en_buffered]
+  foreach pin $port_loads {
+    $pin disconnect
+    $pin connect $enable_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $enable_net
+}
+set items {}
+foreach pin [$enable_net getITerms] {
+  if {[$pin isOutputSignal]} continue
+  lappend items [list $pin {*}[inst_centre [$pin getInst]]]
+}
+set level 0
+set tree_buffers 0
+while {[llength $items] > $scan_enable_fanout} {
+  set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+  set next {}
+  foreach group [split_groups $items $scan_enable_fanout] {
+    set x 0
+    set y 0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$tree_buffers]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_tree_${level}_$tree_buffers]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set pin [lindex $item 0]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr tree_buffers
+  }
+  set items $next
+  incr level
+}
+foreach item $items {
+  set pin [lindex $item 0]
+  $pin disconnect
+  $pin connect $enable_net
+}
+puts "scan_en tree: $tree_buffers buffers on $level levels below the port buffer"
+
+# The other case-held port, test_mode, is buffered on request.
 global_connect
 repair_design -case_ports
 detailed_placement
