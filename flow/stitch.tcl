@@ -252,8 +252,10 @@ proc inst_centre {inst} {
 set enable_port [$block findBTerm $scan_enable_port]
 set port_net [$enable_port getNet]
 set port_loads [$port_net getITerms]
-if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
-  set enable_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+set first_load [[lindex $port_loads 0] getInst]
+set first_master [[$first_load getMaster] getName]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* $first_master]} {
+  set enable_net [[$first_load findITerm X] getNet]
 } else {
   set root [port_buffer scan_en_port_buffer $enable_port]
   set enable_net [odb::dbNet_create $block scan_en_buffered]
@@ -264,11 +266,41 @@ if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[lindex $port_loa
   [$root findITerm A] connect $port_net
   [$root findITerm X] connect $enable_net
 }
-set items {}
-foreach pin [$enable_net getITerms] {
-  if {[$pin isOutputSignal]} continue
-  lappend items [list $pin {*}[inst_centre [$pin getInst]]]
+# Buffers that the placed repair put on the enable go, and their loads
+# hang on the port buffer's net.
+proc enable_sinks {net} {
+  global old_buffers
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set master [[[$pin getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend old_buffers [$pin getInst]
+      lappend sinks {*}[enable_sinks [[[$pin getInst] findITerm X] getNet]]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      error "an inverter [[$pin getInst] getName] drives part of $::scan_enable_port"
+    } else {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
 }
+set old_buffers {}
+set sinks [enable_sinks $enable_net]
+foreach pin $sinks {
+  $pin disconnect
+  $pin connect $enable_net
+}
+foreach buffer $old_buffers {
+  set net [[$buffer findITerm X] getNet]
+  odb::dbInst_destroy $buffer
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_en: [llength $sinks] enable pins, [llength $old_buffers] repair buffers removed"
+
+set items [lmap pin $sinks { list $pin {*}[inst_centre [$pin getInst]] }]
 set level 0
 set tree_buffers 0
 while {[llength $items] > $scan_enable_fanout} {
