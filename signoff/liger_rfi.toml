@@ -29,6 +29,11 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# The kit's extra DRC rules run on one core and take over an hour on this die;
+# they are left out, as a release leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
