@@ -315,10 +315,10 @@ while {[llength $items] > $scan_enable_fanout} {
     }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$tree_buffers]
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$tree_buffers]
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_en_tree_${level}_$tree_buffers]
+    set net [odb::dbNet_create $block scan_en_branch_${level}_$tree_buffers]
     [$buffer findITerm X] connect $net
     foreach item $group {
       set pin [lindex $item 0]
