@@ -87,7 +87,8 @@ First review
      - medium
      - Leaves in the ``u_flagger`` and ``u_regs`` regions carry at most 6 sinks, and
        ``u_regs`` keeps an ungated ``hclk`` leaf.
-     - the clock tree check after the tree is built (not built yet)
+     - the layout's clock check (leaf room and the ungated ``hclk`` leaf), run on
+       every routed layout in CI
    * - R10
      - The frame read, started as the second half begins arriving, read positions 510
        and 511 one and two cycles before they were written, since the two-port macro
@@ -137,8 +138,8 @@ the specification before the RTL was written.
      - Every handshake payload is held in flops without reset, loaded only when a
        request starts. The minimum reset length covers the receiver's synchronizer and
        capture.
-     - run ``reset_min`` (each reset in every cycle of both transfers); gate-level
-       runs; the crossings check
+     - run ``reset_min`` (each reset in every cycle of both transfers); sign-off's
+       gate-level runs and its crossings check
    * - S3
      - A master on the same ``hresetn`` presents a transfer in the first ``hclk`` cycle
        after release, while the slave's reset synchronizer still holds it in reset. The

@@ -495,3 +495,36 @@ clock (6.98 ns with the 5% derate), against 8 ns less 240 ps of uncertainty and 
 scan flop's 0.36 ns setup, which leaves 0.41 ns with ideal clocks (r03). Each read
 data bit goes straight into a flop that the placement pins beside the macro's pin, and
 the macros' clock pins are tapped about 0.4 ns ahead of the register tree.
+
+Scan and clock trees
+--------------------
+
+Every flop is a scan flop. Eight chains are stitched by location after global
+placement. Chains 0 to 6 share the 11,235 ``clk`` flops in strips of 1,605, west to
+east, and chain 7 takes the 220 ``hclk`` flops. Each chain runs down the west half of
+its strip and back up the east half, so both of its ends face the scan pins on the
+north edge. No chain crosses clocks, so none needs a lockup latch, and none ends on a
+synchronizer's first stage. ``scan_en`` reaches the scan flops and the clock gates'
+test enables through a buffer tree of at most 8 loads a net. While it shifts, the
+tester holds both resets inactive, since a reset would clear the chains.
+
+Clock tree leaves drive at most 8 sinks, the kit's fanout limit. In the ``u_flagger``
+and ``u_regs`` regions a leaf drives at most 6, so that a revision can hang new flops
+on existing leaves, and two ``hclk`` leaves in ``u_regs`` have no clock gate (review
+finding R9). The 26 SRAM clock pins are built about 0.4 ns ahead of the registers, for
+the read budget above, and the trees are built to 0.15 ns of skew. The layout check
+holds each clock's registers to 0.3 ns of spread in insertion delay and the SRAM
+lead to 0.4 ns within 0.075 ns.
+
+The chip's TopMetal2 straps are taken to cross the block every 200 um, the first
+100 um from the south edge, and each supply is fed only where one of its own
+TopMetal1 straps crosses them. Sign-off's drop analysis uses exactly those feed
+points.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 71c897e, which keeps ``hreadyout`` high from the moment
+``hresetn`` is asserted, the one change that the reports of the first full pass
+called for (sign-off's gate-level runs). A later RTL change needs a reason from a
+report, a review or a failing test, and its commit gives that reason.

@@ -3,8 +3,10 @@ Runs
 
 One line for each run of the flow that decided something. Slack is at the slow
 corner (1.08 V, 125 C) with scan flops, clock gates, 5% derates and the clock
-uncertainty, with ideal clocks and wires estimated from placement. Hold, overflow
-and DRC wait for the clock tree and routing.
+uncertainty. Up to r03 clocks are ideal and wires estimated from placement; from r04
+on, clocks are propagated and the figures are the sign-off command's, on its own
+extraction, unless the row says "flow". Hold is the worst at the fast corner (1.32 V,
+-40 C), overflow is global routing's, and DRC counts the router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +47,21 @@ and DRC wait for the clock tree and routing.
      - not run
      - core 2,653 x 1,769 um, 58.1%; 84,787 placed instances
      - r03_placed_58
+   * - r04
+     - routed, GDS (sign-off: 7 checks fail)
+     - -0.19 / +7.16 (flow +0.08 / +7.16)
+     - -0.50
+     - flow +0.06
+     - 0
+     - 0
+     - 2.825 mm2 of cells and macros, 60%; 86,846 placed instances
+     - r04_first_route
+   * - r05
+     - routed, GDS (sign-off on timing and netlist only)
+     - met in every mode and corner (flow +0.36 / +6.83)
+     - 0
+     - met (flow +0.12)
+     - 0
+     - 0
+     - about 60%
+     - r05_port_buffers
