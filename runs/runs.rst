@@ -65,3 +65,39 @@ extraction, unless the row says "flow". Hold is the worst at the fast corner (1.
      - 0
      - about 60%
      - r05_port_buffers
+   * - r06
+     - routed, GDS, whole sign-off (stopped in the extra DRC rules)
+     - met in every mode and corner (flow +0.46 / +6.6)
+     - 0
+     - met (flow +0.11)
+     - 0
+     - 0
+     - about 60%
+     - r06_whole_signoff
+   * - r07, r08
+     - routed, GDS (sign-off on timing, netlist and gate-level runs)
+     - +0.074 (flow +0.40 / +6.63)
+     - 0
+     - +0.070 (flow +0.08)
+     - 0
+     - 0
+     - about 60%
+     - r08_electrical_rounds
+   * - r09, r10
+     - routed (r10's netlist unreadable by sign-off)
+     - flow +0.46 / +7.27
+     - 0
+     - flow +0.08
+     - 0
+     - 0
+     - about 60%
+     - r11_signoff
+   * - r11
+     - routed, GDS, whole sign-off: 29 pass, ``record`` not yet recorded
+     - +0.251 (flow +0.46 / +7.27)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1.428 mm2 of cells, 87,204 placed cells, 66.2%
+     - r11_signoff

@@ -9,33 +9,51 @@ It is a flat block in IHP SG13G2 at a 125 MHz sample clock with 17 SRAM macros a
 AHB-Lite register interface. The specification is doc/plan.rst, the ports and
 registers are in doc/interface.rst, and the design review is doc/design_review.rst.
 
-![placed layout, run r03](runs/img/r03_placed.png)
+![routed layout, run r11](runs/img/r11_routed.png)
 
-The block is **not signed off**: it is placed, not yet clock-tree built or routed.
+The block is **not signed off** yet. It is routed and merged to GDS, and the whole
+sign-off run on r11 passed 29 checks and failed only `record`, since no figures were
+recorded before it (see runs/r11_signoff.rst). signoff/pending lists what else is
+open.
 
 ## Targets and results
 
 | target | specification | result | from |
 | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns, slow corner, 240 ps setup uncertainty | WNS +0.41 ns after placement (ideal clocks) | run r03 |
-| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | WNS +6.89 ns after placement | run r03 |
-| hold, both clocks | 50 ps, slow and fast corners | not run (no clock tree yet) | |
-| modes | `func`, `shift` at 25 MHz | both SDCs pass sign-off's early constraint checks | CI, `signoff run --early` |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.251 ns | sign-off, r11 |
+| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met (+6.6 ns in the flow) | sign-off, r11 |
+| hold | slow, typical and fast corners, 50 ps uncertainty | slack +0.054 ns (fast corner, shift mode) | sign-off, r11 |
+| modes | `func`, and `shift` at 25 MHz | both met at every corner | sign-off, r11 |
 | throughput | one frame per 512 cycles | 512 cycles | testbench run `workload` |
 | latency | constant, at most 4,096 cycles | 2,559 cycles, spread 0 | testbench run `workload` |
-| outline | 3:2 at 58% starting utilization | 2,688 x 1,792 um die, 58.10% | run r03 |
-| size | about 110,000 placed cells (planned) | 84,787 placed instances at DATAPATH_WIDTH 16 | run r03 |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan check | run r03 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| outline | 3:2 at 58% starting utilization | 2,688 x 1,792 um die, 58.04% at the floorplan | layout check, r11 |
+| size | about 110,000 placed cells (planned) | 87,204 placed cells at DATAPATH_WIDTH 16, 66.2% utilization | sign-off, r11 |
+| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | sign-off `routing`, layout check, r11 |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.5 mV) | sign-off, r11 |
+| power | | 227 mW on the workload (typical corner) | sign-off, r11 |
+| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | sign-off, r11 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off, r11 |
+| coverage | 90% of lines and branches | 99.9%, 99.9% | sign-off, r11 |
+| clock skew | 0.3 ns in each clock (layout check) | clk 0.27 ns, hclk 0.07 ns; SRAM pins 0.37 ns ahead | layout check, r11 |
 
 ## What is closed and what is open
 
-Closed: the full RTL of every unit at full size, the reference model and its
-generated cases, the self-checking testbench, constraints by mode, synthesis,
-floorplan, macro and pin placement, power grid, scan flop swap, global placement and
-placed timing. Open: scan stitching, the clock trees, hold repair, routing, GDS,
-power and IR drop, and the whole sign-off run (see signoff/pending once it exists).
+Closed: the full RTL of every unit at full size, frozen at commit 71c897e (see the
+specification, RTL freeze), the reference model and its generated cases, the
+self-checking testbench, constraints by mode, synthesis, floorplan, macro and pin
+placement, power grid, scan stitching, clock trees, routing, routed repair and the GDS
+merge. Sign-off's function, logic, layout, deck and timing checks all pass on r11.
+
+Open:
+
+- `record`: the figures of r11 are recorded only now, so a whole run that compares
+  them is still to come.
+- The grid has Metal5 straps over the upright macros only, not across the whole core
+  as the floorplan plan first drew them, because they blocked the rails' via stacks
+  to TopMetal1. The drop is 0.30%.
+- The kit's extra DRC rules and the density rules were not run.
+- The block has 87,204 placed cells, short of the planned 110,000, at the widest
+  datapath of 16 bits.
 
 The block is closed flat as one level, so no timing script across levels is needed.
 
@@ -45,14 +63,22 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-test, the unit tests, the sign-off command on the RTL
-(`lock`, `design`, `bench` and mutants), synthesis and layout at full size through
-placed timing, the floorplan check and its bad-input test, sign-off's early checks on
-the placed DEF, and the equivalence check of the placed netlist against the RTL.
-`make place` builds the layout alone; every stage reruns only when the content of
-its inputs changes.
+It runs the model's self-test, the unit tests and the sign-off command on the RTL
+(`lock`, `design`, `bench`, `coverage` and `mutants`), then builds the layout at full
+size from synthesis to GDS. On the placed design it runs the floorplan check and
+sign-off's early constraint checks. On the routed design it runs sign-off's layout,
+netlist and timing checks in both modes and at every corner, the project's layout
+and clock checks, the scan shift and reset simulations of the routed netlist, and
+the equivalence check of the routed netlist against the RTL. Each of the project's
+checks also runs once on a bad input, where it must fail. A miss fails CI unless
+signoff/pending lists it.
+
+`make signoff` rebuilds every result from a clean checkout to GDS, runs the project's
+checks and then the whole sign-off run (about an hour, mostly the DRC deck), which
+CI leaves out. `make gds` builds the layout alone. Every stage saves its database,
+and reruns only when the content of its inputs changes.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), Python
-3 with NumPy, Verilator, OpenROAD and KLayout, and the synthesis, layout, simulation
-and equivalence tools that tools/README.rst names, with their versions and the steps
-they run.
+3 with NumPy, Verilator, OpenROAD, KLayout and Tcl, and the synthesis, layout,
+simulation and equivalence tools that tools/README.rst names, with their versions
+and the steps they run.
