@@ -132,13 +132,7 @@ check_placement
 
 # Propagated clocks, at both corners
 set ::clock_tree_built 1
-foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
-  read_liberty $lib
-}
-set_mode func
-define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
-define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
-read_sdc -mode func $func_sdc
+define_corners func $func_sdc
 estimate_parasitics -placement
 
 # Tree figures at the slow corner: register and macro latencies
@@ -174,10 +168,7 @@ detailed_placement
 
 # Hold in both modes and at both corners. Shift paths from Q to the next
 # flop's scan data input are timed only in the shift mode.
-set_mode shift
-define_scene shift_slow -mode shift -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
-define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
-read_sdc -mode shift $shift_sdc
+define_corners shift $shift_sdc shift_
 set_mode func
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -copy_registers off

@@ -9,17 +9,8 @@ file mkdir [stage_dir eco]
 
 # Both corners of the functional mode, and the shift mode for hold
 set ::clock_tree_built 1
-foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
-  read_liberty $lib
-}
-set_mode func
-define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
-define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
-read_sdc -mode func $func_sdc
-set_mode shift
-define_scene shift_slow -mode shift -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
-define_scene shift_fast -mode shift -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
-read_sdc -mode shift $shift_sdc
+define_corners func $func_sdc
+define_corners shift $shift_sdc shift_
 set_mode func
 
 set summary [open [stage_dir eco]/summary.rpt w]

@@ -106,3 +106,18 @@ proc slack_figures {stage summary label scenes groups} {
     }
   }
 }
+
+# Slow and fast scenes of a mode. The fast corner's libraries are read with
+# the first call.
+proc define_corners {mode sdc {prefix ""}} {
+  if {![info exists ::fast_libraries_read]} {
+    foreach lib [concat [list $::fast_cell_lib] $::fast_macro_libs] {
+      read_liberty $lib
+    }
+    set ::fast_libraries_read 1
+  }
+  set_mode $mode
+  define_scene ${prefix}slow -mode $mode -liberty [concat [list $::slow_cell_lib] $::slow_macro_libs]
+  define_scene ${prefix}fast -mode $mode -liberty [concat [list $::fast_cell_lib] $::fast_macro_libs]
+  read_sdc -mode $mode $sdc
+}

@@ -9,13 +9,7 @@ file mkdir [stage_dir route]
 
 # Both corners of the functional mode, behind the built trees
 set ::clock_tree_built 1
-foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
-  read_liberty $lib
-}
-set_mode func
-define_scene slow -mode func -liberty [concat [list $slow_cell_lib] $slow_macro_libs]
-define_scene fast -mode func -liberty [concat [list $fast_cell_lib] $fast_macro_libs]
-read_sdc -mode func $func_sdc
+define_corners func $func_sdc
 
 set summary [open [stage_dir route]/summary.rpt w]
 

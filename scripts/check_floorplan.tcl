@@ -15,30 +15,8 @@ set least_halo 20.0
 set highest_signal_layer Metal5
 set chip_layer TopMetal2
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_def $::env(PLACED_DEF)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set failures 0
-proc verdict {name good detail} {
-  global failures
-  if {$good} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-proc microns {value} {
-  global dbu
-  expr {$value / double($dbu)}
-}
+source scripts/check_common.tcl
+read_layout $::env(PLACED_DEF)
 
 # Outline and core
 set die [$block getDieArea]

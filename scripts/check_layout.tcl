@@ -26,29 +26,9 @@ set port_edges {
 set front_depth 40.0
 set least_front_cover 0.05
 
+source scripts/check_common.tcl
+read_layout $::env(LAYOUT_DEF)
 set lefs [concat [list $tech_lef $cell_lef] $macro_lefs]
-foreach lef $lefs {
-  read_lef $lef
-}
-read_def $::env(LAYOUT_DEF)
-
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set failures 0
-proc verdict {name good detail} {
-  global failures
-  if {$good} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-proc microns {value} {
-  global dbu
-  expr {$value / double($dbu)}
-}
 
 # Outline
 set die [$block getDieArea]
