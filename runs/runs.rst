@@ -7,6 +7,8 @@ uncertainty. Up to r03 clocks are ideal and wires estimated from placement; from
 on, clocks are propagated and the figures are the sign-off command's, on its own
 extraction, unless the row says "flow". Hold is the worst at the fast corner (1.32 V,
 -40 C), overflow is global routing's, and DRC counts the router's violations.
+The sign-off command's ``--record`` run of r11 wrote runs/signoff.csv, the main
+figures that later whole runs are held to.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,17 @@
+name,figure,value
+liger_rfi,bench_frame_cycles,512
+liger_rfi,bench_latency_cycles,2559
+liger_rfi,bench_latency_spread_cycles,0
+liger_rfi,cell_area_um2,1.42794e+06
+liger_rfi,core_area_um2,4.27278e+06
+liger_rfi,die_area_um2,4.81614e+06
+liger_rfi,excepted_endpoints,410
+liger_rfi,exceptions,15
+liger_rfi,hold_slack_ns,0.053948
+liger_rfi,max_delays_ns,8
+liger_rfi,period_ns,8
+liger_rfi,power_mw,227.201
+liger_rfi,setup_slack_ns,0.251139
+liger_rfi,synth_cells,75810
+liger_rfi,timed_endpoints,48167
+liger_rfi,wire_length_um,4.5962e+06
