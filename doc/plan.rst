@@ -428,7 +428,9 @@ cells (74,102 without buffers) and 11,453 flops, and placement with repair gave
 84,787 instances (run r03). That is short of the 110,000 placed cells first planned,
 so the width stays at 16 and the planned size is corrected to about 85,000 placed
 cells before the clock tree, and an estimated 90,000 to 95,000 after the tree and
-hold repair. The FFTs hold about 25,000 cells each and the median network 12,300.
+hold repair. The routed layout came out at 87,204 placed cells, fill aside (run r11),
+because the routed repair adds fewer cells than estimated. The FFTs hold about
+25,000 cells each and the median network 12,300.
 
 Floorplan
 ---------
