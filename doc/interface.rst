@@ -127,8 +127,10 @@ access to an unmapped address gets the two-cycle ERROR response (``hreadyout`` l
 with ``hresp`` high, then both high). Nothing is written, and a read returns zero.
 A write to a read-only register is ignored with an OKAY response.
 
-The interconnect must hold ``hready`` high while ``hresetn`` is asserted, as AHB-Lite
-requires, so that the address-phase flops (which have no reset) start empty.
+The interconnect must hold ``hready`` high while ``hresetn`` is asserted, and the
+master must drive ``htrans`` IDLE then, as AHB-Lite requires, so that the
+address-phase flops (which have no reset) start empty at the first ``hclk`` edge of
+the reset.
 
 Reset: from the moment ``hresetn`` is asserted, and while the internal ``hclk``
 reset is asserted, ``hreadyout`` is high and ``hresp`` low, and no transfer is
