@@ -38,6 +38,14 @@ file), so its pending row of r06 (0.328 ns) is dropped; the scan shift passes al
 of 220) and the reset simulation from X finds no unknown control output. The routed
 netlist is proved equal to the RTL.
 
+The run with ``--record`` then wrote runs/signoff.csv and ended ``SIGNOFF PASS
+liger_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. A
+fresh checkout of commit f281538 rebuilt the same routed DEF (same SHA-256), and
+the whole run on it compared the figures too (22 minutes on 8 threads)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run: the kit's extra DRC rules and its density rules, and any fill.
 
 .. image:: img/r11_routed.png

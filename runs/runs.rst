@@ -95,7 +95,7 @@ figures that later whole runs are held to.
      - about 60%
      - r11_signoff
    * - r11
-     - routed, GDS, whole sign-off: 29 pass, ``record`` not yet recorded
+     - routed, GDS, whole sign-off: SIGNOFF PASS (30 checks)
      - +0.251 (flow +0.46 / +7.27)
      - 0
      - +0.054

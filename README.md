@@ -11,10 +11,11 @@ registers are in doc/interface.rst, and the design review is doc/design_review.r
 
 ![routed layout, run r11](runs/img/r11_routed.png)
 
-The block is **not signed off** yet. It is routed and merged to GDS, and the whole
-sign-off run on r11 passed 29 checks and failed only `record`, since no figures were
-recorded before it (see runs/r11_signoff.rst). signoff/pending lists what else is
-open.
+The block is **signed off** at its targets: the whole sign-off run on layout r11,
+rebuilt from a clean checkout of commit f281538, ended `SIGNOFF PASS liger_rfi: 30
+passed` (frozen, rebuilt, levels and faults had nothing to judge). The kit's extra
+DRC rules and its density rules were not part of it (see below), and signoff/pending
+is empty.
 
 ## Targets and results
 
@@ -42,16 +43,18 @@ Closed: the full RTL of every unit at full size, frozen at commit 71c897e (see t
 specification, RTL freeze), the reference model and its generated cases, the
 self-checking testbench, constraints by mode, synthesis, floorplan, macro and pin
 placement, power grid, scan stitching, clock trees, routing, routed repair and the GDS
-merge. Sign-off's function, logic, layout, deck and timing checks all pass on r11.
+merge. Every check of the sign-off command passes on r11, and runs/signoff.csv holds
+its main figures.
 
 Open:
 
-- `record`: the figures of r11 are recorded only now, so a whole run that compares
-  them is still to come.
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.30%.
-- The kit's extra DRC rules and the density rules were not run.
+- The kit's extra DRC rules are left out of the whole run, as a release leaves them
+  out above 10,000 cells; they take over an hour on this die. Five of their six rule
+  sets found nothing on r06 before that run was stopped. The density rules and metal
+  fill were not run.
 - The block has 87,204 placed cells, short of the planned 110,000, at the widest
   datapath of 16 bits.
 
