@@ -65,3 +65,5 @@ Failing checks by class, and what followed:
 The DRC deck was stopped after 12 minutes, because it ran on the broken GDS. The
 design has 86,846 placed instances besides fill (2.825 mm2 of cells and macros, 60%
 of the core).
+
+.. image:: img/r04_routed.png

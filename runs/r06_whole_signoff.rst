@@ -32,3 +32,5 @@ repair buffers ran in chains across the die (r10 builds the tree by location).
 
 The extra DRC rules take over an hour on this die on one core, so later whole runs
 leave them out, as a release does above 10,000 cells.
+
+.. image:: img/r06_routed.png
