@@ -46,6 +46,12 @@ the whole run on it compared the figures too (22 minutes on 8 threads)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Not run: the kit's extra DRC rules and its density rules, and any fill.
+The kit's DRC deck with its extra rules, run once on r11 from a copy of the
+configuration with ``extra_rules = true`` (``--only drc``, 62 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3735 s
+            note: density was not checked
+
+Not run: the kit's density rules, and any fill.
 
 .. image:: img/r11_routed.png

@@ -14,8 +14,8 @@ registers are in doc/interface.rst, and the design review is doc/design_review.r
 The block is **signed off** at its targets: the whole sign-off run on layout r11,
 rebuilt from a clean checkout of commit f281538, ended `SIGNOFF PASS liger_rfi: 30
 passed` (frozen, rebuilt, levels and faults had nothing to judge). The kit's extra
-DRC rules and its density rules were not part of it (see below), and signoff/pending
-is empty.
+DRC rules ran apart from it and also passed; its density rules were not run (see
+below). signoff/pending is empty.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ is empty.
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | sign-off `routing`, layout check, r11 |
 | static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.5 mV) | sign-off, r11 |
 | power | | 227 mW on the workload (typical corner) | sign-off, r11 |
-| DRC, LVS, antennas | clean | clean (the kit's extra DRC rules left out, as at a release) | sign-off, r11 |
+| DRC, LVS, antennas | clean | clean, with the kit's extra DRC rules too | sign-off, r11 |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off, r11 |
 | coverage | 90% of lines and branches | 99.9%, 99.9% | sign-off, r11 |
 | clock skew | 0.3 ns in each clock (layout check) | clk 0.27 ns, hclk 0.07 ns; SRAM pins 0.37 ns ahead | layout check, r11 |
@@ -52,9 +52,9 @@ Open:
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.30%.
 - The kit's extra DRC rules are left out of the whole run, as a release leaves them
-  out above 10,000 cells; they take over an hour on this die. Five of their six rule
-  sets found nothing on r06 before that run was stopped. The density rules and metal
-  fill were not run.
+  out above 10,000 cells, because they take an hour on this die. A separate
+  `--only drc` run with them on r11 passed. The density rules and metal fill were
+  not run.
 - The block has 87,204 placed cells, short of the planned 110,000, at the widest
   datapath of 16 bits.
 
