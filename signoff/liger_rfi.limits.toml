@@ -108,3 +108,9 @@ max = 4096
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: the 3:2 die that 58% starting utilization
+# gives (2,688 x 1,792 um). Every later revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 4817000
