@@ -14,3 +14,6 @@ check_equivalence = tools/eqcheck.sh $(1) $(BUILD)/synth/hints $(2)
 
 # check_broken_netlist NETLIST WORK_DIR, which passes only if one broken gate is found
 check_broken_netlist = tools/eqcheck.sh --broken $(1) $(BUILD)/synth/hints $(2)
+
+# synthesize_change OUT_DIR TOP SDC SOURCES, a revision's change logic alone
+synthesize_change = $(SYNTHESIS_TOOL) tools/synth_change.tcl $(1) $(2) $(3) $(4)
