@@ -514,14 +514,75 @@ Clock tree leaves drive at most 8 sinks, the kit's fanout limit. In the ``u_flag
 and ``u_regs`` regions a leaf drives at most 6, so that a revision can hang new flops
 on existing leaves, and two ``hclk`` leaves in ``u_regs`` have no clock gate (review
 finding R9). The 26 SRAM clock pins are built about 0.4 ns ahead of the registers, for
-the read budget above, and the trees are built to 0.15 ns of skew. The layout check
+the read budget above. The tree builder aims at 0.15 ns of skew and met it before
+routing (0.142 ns over the ``clk`` registers on estimated wires). The layout check
 holds each clock's registers to 0.3 ns of spread in insertion delay and the SRAM
 lead to 0.4 ns within 0.075 ns.
 
-The chip's TopMetal2 straps are taken to cross the block every 200 um, the first
-100 um from the south edge, and each supply is fed only where one of its own
-TopMetal1 straps crosses them. Sign-off's drop analysis uses exactly those feed
-points.
+Routed, the ``clk`` registers spread over 0.269 ns with the flow's extraction and
+0.356 ns with sign-off's (its ``clock_skew_ns``, r11), while ``hclk`` spreads over
+0.070 ns. Nearly all of it is one branch. The trunk net that feeds
+``clkbuf_4_5_0_clk`` and its neighbours crosses the middle macro row, and the router
+takes it round the macros through the 80 um bus gap: 1,753 um of wire for a span of
+911 um. The 826 registers below ``clkbuf_4_5_0_clk``, just north of
+``u_fft_inv.u_delay128``, arrive 0.178 ns after the clock's mean with sign-off's
+parasitics. Within each level-5 subtree the spread stays at 0.05 to 0.12 ns, and the
+gated branches sit in the middle of the distribution. All 20 worst hold paths at the
+fast corner (from +0.053 ns) capture on that branch. They are either SRAM address
+inputs of ``u_history.u_bank1``, whose clock pin has lost most of its lead there,
+or register pairs with the capture clock up to 0.2 ns late. Centring the subtrees on
+the routed parasitics would bring the spread to about 0.13 ns by estimate, but it
+changes the base's tree and hold repair, which the revisions freeze. The base keeps
+its tree, and the figures above are the plan's. The revisions' new flops join leaves
+in ``u_flagger`` and ``u_regs``, which lie on early subtrees (1.70 to 1.74 ns against
+a mean of 1.78 ns). The layout check reads the flow's extraction, whose via
+resistance is lower than sign-off's, so its skew figure is the lower of the two.
+
+Power grid
+----------
+
+The grid has Metal1 rails (0.44 um) in every row, TopMetal1 straps of 3.2 um at a
+60 um pitch for each supply, which carry the block's supply pins, and Metal5 straps
+(2.0 um at 20 um) over the upright macros, which cross their Metal4 supply pins and
+join the TopMetal1 straps. Each rail meets every TopMetal1 strap of its own supply
+through a via stack. The chip's TopMetal2 straps are taken to cross the block every
+200 um, the first 100 um from the south edge, and each supply is fed only where one
+of its own TopMetal1 straps crosses them. Sign-off's drop analysis uses exactly those
+feed points (50 VDD and 51 VSS straps, 402 and 411 points).
+
+The straps are sized from the block's current. The workload draws 227 mW at the
+typical corner (r11), which is 189 mA at 1.2 V, and the drop budget is 3% (36 mV) on
+each rail, shared with the chip's grid. With the figures of the kit's technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - current
+     - estimated drop
+   * - Metal1 rail, 60 um between two straps of its supply (0.135 ohm/sq), fed at both
+       ends
+     - 10 uA a segment (its 227 um2 of the 4.27 mm2 core)
+     - 0.02 mV
+   * - via stack from a rail to TopMetal1 (four cuts of 20 ohm and a TopVia1 of 4 ohm,
+       one cut each)
+     - 5 uA
+     - 0.4 mV
+   * - TopMetal1 strap (0.021 ohm/sq, 3.2 um), 200 um between feed points
+     - 3.8 mA a strap (189 mA over 50 straps)
+     - 0.08 mV
+
+A strap of 3.2 um carries 3.8 mA against the LEF's limit of 15 mA/um (48 mA), and a
+via cut of the stack 5 uA against 0.4 mA. The pitch of 60 um keeps every rail segment
+short, so the drop in logic rows is set by the via stacks, and each TopMetal1 strap
+is fed at nine points along its 1,792 um, one under each TopMetal2 strap of the chip.
+The measured drop is higher than this estimate where the current is concentrated:
+0.07% (0.84 mV) on VDD and 0.30% (3.54 mV) on VSS, worst at the west edge beside the
+reorder banks (r11). The SRAMs take 83 mW of the total through their own pins.
+
+The block therefore uses 0.30% of the 3% budget, and leaves 2.70% (32 mV) on each
+rail to the chip's grid between its supply pads and the block's TopMetal1 straps.
+The two drops add.
 
 RTL freeze
 ----------
