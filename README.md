@@ -28,7 +28,7 @@ below). signoff/pending is empty.
 | throughput | one frame per 512 cycles | 512 cycles | testbench run `workload` |
 | latency | constant, at most 4,096 cycles | 2,559 cycles, spread 0 | testbench run `workload` |
 | outline | 3:2 at 58% starting utilization | 2,688 x 1,792 um die, 58.04% at the floorplan | layout check, r11 |
-| size | about 110,000 placed cells (planned) | 87,204 placed cells at DATAPATH_WIDTH 16, 66.2% utilization | sign-off, r11 |
+| size | 90,000 to 95,000 placed cells, the specification's Size section (corrected from 110,000, which the widest datapath of 16 bits can't reach) | 87,204 placed cells, 66.2% utilization | sign-off, r11 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | sign-off `routing`, layout check, r11 |
 | static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.5 mV) | sign-off, r11 |
 | power | | 227 mW on the workload (typical corner) | sign-off, r11 |
