@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# eqcheck of a layout netlist against the RTL of design.json
+# eqcheck of a layout netlist against the RTL of design.json (or of $DESIGN_JSON)
 # tools/eqcheck.sh [--broken] NETLIST HINTS_DIR WORK_DIR
 set -uo pipefail
 
@@ -14,6 +14,7 @@ if [ $# -ne 3 ]; then
 fi
 netlist=$1
 hints=$2
+design_json=${DESIGN_JSON:-design.json}
 
 fail() {
   echo "eqcheck: FAIL: $*" >&2
@@ -21,13 +22,13 @@ fail() {
 }
 
 # Inputs
-for file in "$netlist" "$hints/hints.lec" design.json flow/settings.tcl; do
+for file in "$netlist" "$hints/hints.lec" "$design_json" flow/settings.tcl; do
   [ -e "$file" ] || fail "missing $file"
 done
 read -r top sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
-print(design["top"], " ".join(design["files"]))')
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(design["top"], " ".join(design["files"]))' "$design_json")
 libraries=$(tclsh <<'EOF'
 source flow/settings.tcl
 puts [join [concat [list $slow_cell_lib] $slow_macro_libs]]
