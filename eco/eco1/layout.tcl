@@ -1,0 +1,40 @@
+# Revision 1: the previous frame's flag is registered from the flag-state
+# memory's bit 15, beside the flag compare that reads it rather than beside
+# the memory, and the compare reads the threshold through the change cells.
+# These take over the loads of the threshold registers that lead to the
+# registers behind the flag, while each register's own hold path and its
+# scan chain stay on it.
+set register_names {state_flag u_flagger.state_word[15]}
+set flag_registers {
+  u_flagger.cleaned_re* u_flagger.cleaned_im* u_flagger.state_write_data* u_flagger.flag_q*
+}
+
+join_later clk
+join_input read_flag [instance_pin_net u_flagger.u_state_ram.u_macro {B_DOUT[15]}]
+join_input state_ready [register_output u_flagger.state_ready]
+for {set bit 0} {$bit < 16} {incr bit} {
+  set threshold [register_output "u_history.judge_threshold\[$bit\]"]
+  join_input "threshold\[$bit\]" $threshold
+  join_loads "threshold_eff\[$bit\]" $threshold $flag_registers
+}
+
+# revision field of the ID register
+join_input reset_n [register_net {u_regs.status[2]} RESET_B]
+join_input phase_transfer [register_output u_regs.phase_transfer]
+join_input phase_write [register_output u_regs.phase_write]
+for {set bit 0} {$bit < 3} {incr bit} {
+  join_input "phase_size\[$bit\]" [register_output "u_regs.phase_size\[$bit\]"]
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  join_input "phase_address\[$bit\]" [register_output "u_regs.phase_address\[$bit\]"]
+}
+join_driver read_bit0 [output_logic_net {hrdata[0]}] base_read_bit0
+join_driver read_bit1 [output_logic_net {hrdata[1]}] base_read_bit1
+
+proc after_insert {cells} {
+  foreach inst $cells {
+    if {[string match {u_flagger.state_word*} [$inst getName]]} {
+      lappend ::extra_nets {*}[join_register $inst {u_flagger.*} clk]
+    }
+  }
+}
