@@ -103,3 +103,13 @@ figures that later whole runs are held to.
      - 0
      - 1.428 mm2 of cells, 87,204 placed cells, 66.2%
      - r11_signoff
+   * - r12
+     - r11 rebuilt from a clean checkout, whole run and release run: both SIGNOFF PASS
+       (30 checks, outline goal judged)
+     - +0.251 (flow +0.46 / +7.27)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1.428 mm2 of cells, 87,204 placed cells, 66.2%, die 4,816,141 um2
+     - r12_closure
