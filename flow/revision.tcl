@@ -154,16 +154,10 @@ proc matches_any {name patterns} {
 }
 
 proc join_driver {port net input} {
-  set block [ord::get_db_block]
-  set old [odb::dbNet_create $block "${::revision}_${input}"]
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      $pin disconnect
-      $pin connect $old
-    }
-  }
+  set old [odb::dbNet_create [ord::get_db_block] "${::revision}_${input}"]
   dict set ::port_nets $input $old
   dict set ::port_nets $port $net
+  lappend ::driver_moves $net $old
 }
 
 # Puts the change's cells into the base, each at the mean place of the
@@ -176,6 +170,16 @@ proc insert_change {cells ports} {
       error "revision: change port $port is not joined"
     }
   }
+  # old drivers onto the nets that feed the change
+  foreach {net old} $::driver_moves {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin disconnect
+        $pin connect $old
+      }
+    }
+  }
+
   set new {}
   foreach cell $cells {
     lassign $cell master_name name pins
@@ -526,4 +530,26 @@ proc output_logic_net {name} {
 proc input_logic_net {name} {
   set buffer [port_buffer [port_net $name] input]
   return [[$buffer findITerm X] getNet]
+}
+
+# Worst setup and hold slack at the endpoints that the change touches, each
+# given as register pins or ports
+proc point_slacks {summary label points} {
+  foreach point $points {
+    if {[string match */* $point]} {
+      set objects [get_pins $point]
+    } else {
+      set objects [get_ports $point]
+    }
+    if {[llength $objects] == 0} {
+      error "revision: timing point $point matches nothing"
+    }
+    set line [format "%-10s %-34s" $label $point]
+    foreach {scene side name} {slow max setup fast min hold shift_fast min shift_hold} {
+      lassign [endpoint_slacks [revision_dir final]/point.end -scenes $scene -path_delay $side -to $objects] worst
+      append line [format "  %s %7.3f" $name $worst]
+    }
+    puts $line
+    puts $summary $line
+  }
 }

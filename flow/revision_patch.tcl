@@ -25,19 +25,22 @@ define_corners shift $shift_sdc shift_
 set_mode func
 set summary [open [revision_dir final]/summary.rpt w]
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-slack_figures final $summary base {slow fast shift_slow shift_fast} {clk hclk all}
-
 # Joins of the change, from the revision's own script
 set registers [register_index]
 set port_nets [dict create]
 set load_moves {}
+set driver_moves {}
 set moved_loads {}
 set register_names [dict create]
 set extra_nets {}
 set chain_inserts {}
+set timing_points {}
 lassign [read_change_netlist $change_netlist] change_cells change_ports
 source eco/$revision/layout.tcl
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+slack_figures final $summary base {slow fast shift_slow shift_fast} {clk hclk all}
+point_slacks $summary base $timing_points
 
 # Cells, places and the nets to draw again
 set before [cell_places]
@@ -113,6 +116,7 @@ write_chains $::env(REVISION_CHAINS) [revision_dir final]/chains.txt
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 slack_figures final $summary patched {slow fast shift_slow shift_fast} {clk hclk all}
+point_slacks $summary patched $timing_points
 close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [revision_dir final]/worst_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [revision_dir final]/worst_hold.rpt

@@ -38,3 +38,9 @@ proc after_insert {cells} {
     }
   }
 }
+
+# Endpoints behind the flag compare and the ID register's read data
+set timing_points {
+  u_flagger.cleaned_re*/D u_flagger.cleaned_im*/D u_flagger.state_write_data*/D u_flagger.flag_q*/D
+  u_flagger.state_write_data*/SCD hrdata[0] hrdata[1]
+}

@@ -32,3 +32,8 @@ proc after_insert {cells} {
     }
   }
 }
+
+# Endpoints of the changed read data and interrupt, and the STATUS bits
+set timing_points {
+  u_regs.status*/D u_regs.irq_enable*/D hrdata[1] hrdata[3] irq
+}
