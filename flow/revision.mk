@@ -1,0 +1,84 @@
+# The revisions: each is the base's sources with its patch, resynthesized
+# for the equivalence proof, and a scripted change on the routed base.
+
+REVISIONS := eco1 eco2
+REVISION_START := $(BUILD)/final/$(DESIGN).odb
+REVISION_SOURCES := design.json $(shell find rtl tb model doc tests/cases -type f 2> /dev/null | sort)
+REVISION_SCRIPTS := flow/revision.tcl flow/revision_patch.tcl $(FLOW_COMMON)
+
+.PHONY: revisions revision-benches revisions-checked revisions-signoff $(REVISIONS)
+.PHONY: $(foreach suffix,sources gds bench checked signoff,$(addsuffix -$(suffix),$(REVISIONS)))
+
+revisions: $(addsuffix -gds,$(REVISIONS))
+revision-benches: $(addsuffix -bench,$(REVISIONS))
+revisions-checked: $(addsuffix -checked,$(REVISIONS))
+
+# One whole sign-off run at a time
+revisions-signoff:
+	for name in $(REVISIONS); do $(MAKE) $$name-signoff || exit 1; done
+
+# revision NAME CHANGE_TOP
+define revision
+$(1)-sources: build/$(1)/design.json
+$(1): build/$(1)/final/$(DESIGN).def
+$(1)-gds: build/$(1)/final/$(DESIGN).gds
+
+# The testbench's runs on the revision's RTL, as CI runs them
+$(1)-bench: build/$(1)/design.json
+	signoff run signoff/liger_rfi_$(1).toml --only lock,design,bench -j 4 --out build/signoff/ci-$(1)-bench
+
+# The project's own checks of the revision's routed layout: equivalence with
+# its RTL, scan shift through its chains and reset from X
+$(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/synth/$(DESIGN).v
+	$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence)
+	$$(MAKE) scan-shift xprop NETLIST=build/$(1)/final/$(DESIGN).v SCAN_CHAINS=build/$(1)/final/chains.txt GATES_BUILD=build/$(1)/gates
+
+$(1)-signoff: $(1)-checked
+	signoff run signoff/liger_rfi_$(1).toml -j 8 --out build/signoff/liger_rfi_$(1)
+
+build/$(1)/sources.stamp: eco/$(1)/change.patch scripts/revision_source.py $(REVISION_SOURCES) FORCE
+	$$(call stamp,revision_source $(1))
+
+build/$(1)/design.json: build/$(1)/sources.stamp
+	python3 scripts/revision_source.py $(1)
+
+# The revision's RTL, synthesized as the base is, for the equivalence proof
+build/$(1)/synth.stamp: build/$(1)/sources.stamp tools/synth.tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$$(call synthesize,build/$(1)/synth,revision sources))
+
+build/$(1)/synth/$(DESIGN).v: build/$(1)/synth.stamp build/$(1)/design.json
+	@mkdir -p $$(@D)
+	$$(call synthesize,$$(@D),$$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')) \
+	  > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	@grep '^synthesis:' build/$(1)/synth.log
+
+# The change logic alone
+build/$(1)/change.stamp: eco/$(1)/change.v eco/$(1)/change.sdc tools/synth_change.tcl flow/settings.tcl FORCE
+	$$(call stamp,$$(call synthesize_change,build/$(1)/change,$(2),eco/$(1)/change.sdc,eco/$(1)/change.v))
+
+build/$(1)/change/$(2).v: build/$(1)/change.stamp
+	@mkdir -p $$(@D)
+	$$(call synthesize_change,$$(@D),$(2),eco/$(1)/change.sdc,eco/$(1)/change.v) > build/$(1)/change.log 2>&1 \
+	  || { tail -20 build/$(1)/change.log; exit 1; }
+
+# The change on the routed base, placed and routed
+build/$(1)/final.stamp: $(REVISION_START) $(BUILD)/stitch/chains.txt build/$(1)/change/$(2).v eco/$(1)/layout.tcl $(REVISION_SCRIPTS) FORCE
+	$$(call stamp,$$(call layout,flow/revision_patch.tcl))
+
+build/$(1)/final/$(DESIGN).odb: build/$(1)/final.stamp
+	@mkdir -p $$(@D)
+	REVISION=$(1) REVISION_BUILD=build/$(1) REVISION_CHANGE=build/$(1)/change/$(2).v REVISION_START=$(REVISION_START) REVISION_CHAINS=$(BUILD)/stitch/chains.txt \
+	  $$(call layout,flow/revision_patch.tcl) > build/$(1)/final.log 2>&1 || { tail -20 build/$(1)/final.log; exit 1; }
+	@grep '^patch:\|^router violations' build/$(1)/final.log
+
+build/$(1)/final/$(DESIGN).def build/$(1)/final/$(DESIGN).v: build/$(1)/final/$(DESIGN).odb ;
+
+build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).def flow/gds.py $(BUILD)/final/views.txt
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_path=$$< -rd views=$(BUILD)/final/views.txt \
+	  -rd top=$(DESIGN) -rd out=$$(@:.gds=.part.gds) > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+	mv $$(@:.gds=.part.gds) $$@
+	@grep '^gds:' build/$(1)/gds.log
+endef
+
+$(eval $(call revision,eco1,liger_rfi_eco1_change))
+$(eval $(call revision,eco2,liger_rfi_eco2_change))
