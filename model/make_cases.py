@@ -203,6 +203,112 @@ def describe(case, samples, clipped, result, notes):
     return "\n".join(lines) + "\n"
 
 
+# Exact spectra
+
+# An impulse at frame position 0, 128, 256 or 384 meets only trivial twiddle factors, and a
+# windowed value of 512 times an integer halves without rounding in all nine stages. The bins
+# of a frame built from such impulses are then exactly their four-point transform.
+
+@dataclass
+class ExactCase(Case):
+    """A silent case with impulses, each given as (slot, frame position, bin value)."""
+    impulses: list = field(default_factory=list)
+
+
+def exact_input(value, position):
+    """Input value whose windowed value at frame position `position` is exactly `value` (width 16)."""
+    weight = int(model.window_table(16)[position])
+    guess = round(value * 65536 / weight)
+    for candidate in sorted(range(guess - 2, guess + 3), key=lambda candidate: abs(candidate - guess)):
+        if (candidate * weight + (1 << 15)) >> 16 == value and -32768 <= candidate <= 32767:
+            return candidate
+    raise ValueError(f"no input gives the windowed value {value} at position {position}")
+
+
+def place_impulses(samples, impulses):
+    for slot, position, level in impulses:
+        samples[slot] = [exact_input(512 * int(level.real), position), exact_input(512 * int(level.imag), position)]
+
+
+def exact_spectrum(quarter, middle, three_quarters):
+    """Log power of every bin for impulses at frame positions 128, 256 and 384."""
+    phases = [quarter + middle + three_quarters, -1j * quarter - middle + 1j * three_quarters,
+              -quarter + middle - three_quarters, 1j * quarter - middle - 1j * three_quarters]
+    bins = [phases[index % 4] for index in range(model.BINS)]
+    return model.log_power([int(value.real) for value in bins], [int(value.imag) for value in bins])
+
+
+def flat_levels():
+    """Bin value of a lone impulse at frame position 256, for each log power it can reach."""
+    levels = {}
+    for real in range(64):
+        for imag in range(64):
+            power = int(model.log_power([real], [imag])[0])
+            levels.setdefault(power, complex(real, imag))
+    return levels
+
+
+# Five recorded spectra with four-bin patterns between 11400 and 11431. Their recorded values
+# lie between 13023 and 13046, so the median of every window is decided among near-ties. The
+# patterns are picked so that these near-ties reach the inner cells of the median network: a
+# cell that misorders values up to 8 units apart moves the background by 6 units here (the
+# case that the mutants of run r11 showed untested).
+BOUNDARY_HISTORY = [
+    (1j, 30 + 37j, -1),
+    (-2 + 1j, 45 + 15j, 1 + 2j),
+    (-1 - 1j, -31 + 36j, -1 - 1j),
+    (1 - 3j, -34 + 33j, -3 + 1j),
+    (-3, -44 + 18j, 2 - 2j),
+]
+BOUNDARY_THRESHOLD = 16
+BOUNDARY_FIRST_JUDGED = 12
+
+
+def boundary_background():
+    read_set = [model.peak_suppressed(exact_spectrum(*levels)) for levels in BOUNDARY_HISTORY]
+    background = model.median25(read_set)
+    if background.min() != background.max():
+        raise SystemExit("boundary case: the background of the recorded spectra is not flat")
+    return int(background[0])
+
+
+def boundary_levels():
+    background = boundary_background()
+    return [level for level in sorted(flat_levels())
+            if background - 10 <= level <= background + BOUNDARY_THRESHOLD + 8]
+
+
+def boundary_impulses():
+    # Frame 2k holds hops 2k-1 and 2k, so the frames that RECORD_INTERVAL 2 records from
+    # frame 2 to 10 see only the impulses of their own two hops. A judged impulse is also at
+    # position 0 of the next frame, where the window weight of 201 leaves it below half an LSB.
+    impulses = []
+    for index, (quarter, middle, three_quarters) in enumerate(BOUNDARY_HISTORY):
+        hop = 2 * (index + 1)
+        impulses += [(model.HOP * (hop - 1) + 128, 128, quarter), (model.HOP * hop, 256, middle),
+                     (model.HOP * hop + 128, 384, three_quarters)]
+    reachable = flat_levels()
+    for step, level in enumerate(boundary_levels()):
+        impulses.append((model.HOP * (BOUNDARY_FIRST_JUDGED + step), 256, reachable[level]))
+    return impulses
+
+
+def exact_notes(case, result):
+    if case.name != "boundary" or result.width != 16:
+        return []
+    background = boundary_background()
+    levels = boundary_levels()
+    for step, level in enumerate(levels):
+        frame = BOUNDARY_FIRST_JUDGED + step
+        spectrum = result.spectra[frame]
+        if spectrum.min() != level or spectrum.max() != level or result.backgrounds[frame].max() != background:
+            raise SystemExit(f"boundary case: frame {frame} is not flat at {level} over a background of {background}")
+    steps = ", ".join(f"{BOUNDARY_FIRST_JUDGED + step}: {level}" for step, level in enumerate(levels))
+    return [f"Background {background} in every bin of frames {BOUNDARY_FIRST_JUDGED} to "
+            f"{BOUNDARY_FIRST_JUDGED + len(levels) - 1}, THRESHOLD {BOUNDARY_THRESHOLD}.",
+            f"Judged level by frame: {steps}."]
+
+
 # Cases
 
 def write_at(frame, address, data):
@@ -289,6 +395,19 @@ def case_list():
         writes=standard_setup(interval=63) + [write_at(60, PROBE, 100)],
         carriers=[Carrier(100, 40)]))
 
+    # RECORD_INTERVAL 63, taken at frame 10, keeps the read set of frames 2 to 10 until the
+    # case ends. Each judged frame from frame 12 on is one impulse, flat at its own level.
+    cases.append(ExactCase(
+        "boundary",
+        "Exact spectra at the decision. Impulses on the quarter-frame grid transform without "
+        "rounding, so the five recorded spectra give the same background in every bin, to the unit, "
+        "from 25 values a few units apart. The judged frames step through every level that one "
+        "impulse reaches, from just below the background to just above background plus THRESHOLD, "
+        "so every bin is first flagged in the frame whose level exceeds that sum.",
+        seed=9, frames=BOUNDARY_FIRST_JUDGED + len(boundary_levels()) + 1, noise_rms=0.0,
+        writes=standard_setup(threshold=BOUNDARY_THRESHOLD) + [write_at(8, INTERVAL, 63), write_at(16, PROBE, 5)],
+        impulses=boundary_impulses()))
+
     cases.append(Case(
         "toggle",
         "Flagging enabled and disabled twice mid-stream (CTRL writes at frames 8, 16, 24 and 32), "
@@ -332,12 +451,14 @@ def case_notes(case, result):
 
 def generate(case, directory, width):
     samples, clipped = build_samples(case)
+    if isinstance(case, ExactCase):
+        place_impulses(samples, case.impulses)
     result = model.run(samples, case.writes, width)
     directory.mkdir(parents=True, exist_ok=True)
     write_lines(directory / "stimulus.hex", stimulus_lines(samples))
     write_lines(directory / "config.hex", config_lines(case.writes))
     write_expected(directory, result)
-    summary = describe(case, samples, clipped, result, case_notes(case, result))
+    summary = describe(case, samples, clipped, result, case_notes(case, result) + exact_notes(case, result))
     (directory / "case.txt").write_text(summary)
     return result
 

@@ -3041,7 +3041,10 @@ module liger_rfi_tb;
       "workload": run_case("workload", 1);
       "tones": run_case("tones", 0);
       "bursts": run_case("bursts", 0);
-      "edges": run_case("edges", 0);
+      "edges": begin
+        run_case("edges", 0);
+        run_case("boundary", 0);
+      end
       "toggle": run_case("toggle", 0);
       "interval": begin
         run_case("interval", 0);
