@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 20:37:37.435861720 +0000
-+++ b/design.json	2026-12-24 21:26:45.488316907 +0000
+--- a/design.json	2026-12-24 22:55:18.693849022 +0000
++++ b/design.json	2026-12-24 22:55:18.792862137 +0000
 @@ -83,7 +83,8 @@
        "+test=reset_hclk",
        "+test=reset_min",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-24 20:37:37.438383237 +0000
-+++ b/doc/interface.rst	2026-12-24 21:49:29.407230374 +0000
+--- a/doc/interface.rst	2026-12-24 22:55:18.704495774 +0000
++++ b/doc/interface.rst	2026-12-24 22:55:18.796220312 +0000
 @@ -153,8 +153,8 @@
     * - 0x00
       - ID
@@ -77,8 +77,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - probe result arriving in the cycle of a PROBE write
       - the result is dropped, even for the same bin; the new request is served
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-24 21:48:44.983770488 +0000
-+++ b/doc/plan.rst	2026-12-24 21:49:56.881064370 +0000
+--- a/doc/plan.rst	2026-12-24 22:55:18.715731570 +0000
++++ b/doc/plan.rst	2026-12-24 22:55:18.804804078 +0000
 @@ -591,3 +591,96 @@
  ``hresetn`` is asserted, the one change that the reports of the first full pass
  called for (sign-off's gate-level runs). A later RTL change needs a reason from a
@@ -177,8 +177,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +from ``status[3]`` and ``irq_enable[3]`` through the read mux to ``hrdata`` and
 +through the OR to ``irq``. Slack on these paths: to be filled from the base's slack.
 diff -ruN a/model/liger_model.py b/model/liger_model.py
---- a/model/liger_model.py	2026-12-24 20:37:37.439760000 +0000
-+++ b/model/liger_model.py	2026-12-24 21:20:08.992156087 +0000
+--- a/model/liger_model.py	2026-12-24 22:55:18.725940752 +0000
++++ b/model/liger_model.py	2026-12-24 22:55:18.808220312 +0000
 @@ -17,6 +17,7 @@
  MEDIAN_RANK = 12
  COUNT_LIMIT = 0x7FFF
@@ -200,8 +200,8 @@ diff -ruN a/model/liger_model.py b/model/liger_model.py
  @dataclass
  class Result:
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-24 20:37:37.440451637 +0000
-+++ b/model/make_cases.py	2026-12-24 21:20:25.083127501 +0000
+--- a/model/make_cases.py	2026-12-24 22:55:18.736491072 +0000
++++ b/model/make_cases.py	2026-12-24 22:55:18.816501852 +0000
 @@ -27,6 +27,14 @@
  
  
@@ -284,7 +284,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          f"Flag count per frame: min {min(counts)}, max {max(counts)}, total {sum(counts)}.",
      ]
      for bin_index, first, second in result.probes:
-@@ -299,6 +334,18 @@
+@@ -418,6 +453,18 @@
              write_at(24, CTRL, 1), write_at(29, PROBE, 300), write_at(32, CTRL, 0), write_at(36, PROBE, 100)],
          carriers=[Carrier(300, 40), Carrier(100.5, 35)]))
  
@@ -304,8 +304,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 20:37:37.440451637 +0000
-+++ b/model/test_model.py	2026-12-24 21:21:53.490945960 +0000
+--- a/model/test_model.py	2026-12-24 22:55:18.747102087 +0000
++++ b/model/test_model.py	2026-12-24 22:55:18.820220313 +0000
 @@ -392,6 +392,21 @@
      assert 0.001 < rate < 0.01
  
@@ -329,8 +329,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  @test
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-24 20:37:37.440451637 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-24 21:20:02.637657640 +0000
+--- a/rtl/ahb_regs.sv	2026-12-24 22:55:18.757535880 +0000
++++ b/rtl/ahb_regs.sv	2026-12-24 22:55:18.827522114 +0000
 @@ -59,10 +59,11 @@
    localparam logic [7:0] PROBE_RESULT_ADDRESS    = 8'h20;
    localparam logic [7:0] HISTORY_ADDRESS         = 8'h24;
@@ -409,8 +409,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
        PROBE_ADDRESS:           read_value = {15'd0, probe_valid, 7'd0, probe_bin};
        PROBE_RESULT_ADDRESS:    read_value = {result_valid, 6'd0, result_bin, result_word};
 diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
---- a/tb/liger_rfi_tb.sv	2026-12-24 20:37:37.449126871 +0000
-+++ b/tb/liger_rfi_tb.sv	2026-12-24 21:44:00.585151654 +0000
+--- a/tb/liger_rfi_tb.sv	2026-12-24 22:55:18.768541324 +0000
++++ b/tb/liger_rfi_tb.sv	2026-12-24 22:55:18.832220313 +0000
 @@ -14,6 +14,7 @@
    localparam int RESET_MIN_HCLK = 10;
    localparam int RESET_FIRST_EDGE = 3;
@@ -844,7 +844,7 @@ diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
    // Run
    // ---------------------------------------------------------------------------
  
-@@ -3053,6 +3390,7 @@
+@@ -3056,6 +3393,7 @@
        "reset_min": test_reset_min();
        "ahb": test_ahb();
        "cadence": test_cadence();
@@ -853,8 +853,8 @@ diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
      endcase
      wait_clk(8);
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-24 20:37:37.450037058 +0000
-+++ b/tb/run.sh	2026-12-24 21:26:45.488876206 +0000
+--- a/tb/run.sh	2026-12-24 22:55:18.779184710 +0000
++++ b/tb/run.sh	2026-12-24 22:55:18.840220313 +0000
 @@ -8,7 +8,7 @@
  build=${BENCH_BUILD:-build/bench}
  mkdir -p "$build"
