@@ -168,3 +168,112 @@ the specification before the RTL was written.
        joined. Reset and history clear cancel a pending join.
      - run ``interval`` (join count and first flagged frame after a clear); the
        model's self-test
+
+Reading of the landed design
+----------------------------
+
+A reading of the signed-off base (r11, rebuilt as r12) against the plan found four
+gaps. Each was settled by a test, a run or a corrected document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Four of the 30 general mutants and three of the 20 control mutants survive
+       (r11), and no document names them.
+     - medium
+     - One is killed by a sharper test, one is proved equivalent, and five stay,
+       each with its reason in the table below. The bench now catches 27 of 30
+       and 17 of 20.
+     - run ``edges`` (case ``boundary``); sign-off ``mutants``
+   * - L2
+     - The plan says the clock trees are built to 0.15 ns of skew, but the routed
+       ``clk`` registers spread over 0.269 ns (flow extraction) and 0.356 ns
+       (sign-off's ``clock_skew_ns``). The revisions hang new flops on these trees.
+     - medium
+     - Measured and corrected in the specification (Scan and clock trees): the
+       tree met 0.142 ns before routing, and one trunk branch routed round the
+       middle macro row arrives 0.18 ns late. All 20 worst hold paths at the fast
+       corner capture on that branch. The base keeps its tree; the revisions' flops
+       join early leaves in ``u_flagger`` and ``u_regs``. The layout check reads the
+       flow's extraction, whose via resistance is lower than sign-off's, so it
+       reads the lower figure.
+     - layout check ``check_clocks``; sign-off ``clocks``
+   * - L3
+     - The README's size target still reads about 110,000 placed cells after the
+       specification corrected it.
+     - low
+     - The target is the specification's 90,000 to 95,000 placed cells at
+       ``DATAPATH_WIDTH`` 16.
+     - README
+   * - L4
+     - The grid section neither derives the strap width and pitch from the block's
+       current nor says how much of the 3% drop the block uses, which chip
+       integration needs, since the drops add.
+     - medium
+     - The specification's Power grid section derives both from 189 mA and the 3%
+       budget, and gives the block's share (0.30%, leaving 2.70% to the chip).
+     - sign-off ``ir`` (r12)
+
+The seven survivors of r11, by the number that sign-off's mutants list gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - outcome
+   * - 11 (all)
+     - ``compare_exchange.sv``: ``b[3]`` stuck at 1 in ``b < a`` of a cell in level 5
+       of median stage 3, so the cell fails to swap values up to 8 units apart
+     - Killed. Case ``boundary`` in run ``edges`` records five spectra whose values
+       lie between 13,023 and 13,046, so every window's median is decided among
+       near-ties, and then judges flat frames that step through the levels around
+       background plus THRESHOLD. The mutant flags 256 bins in a frame where the
+       model flags none, and the flag count, the output and the probe each show it.
+   * - 7 (all)
+     - ``fft_twiddle.sv``: bit 8 of ``shifted`` inverted in ``shifted > MAXIMUM``
+     - Equivalent. For an 18-bit signed value the compare with 32,767 depends on bits
+       17 to 15 alone, and a change of 256 never crosses a multiple of 32,768. A
+       Yosys ``sat -prove`` over all inputs holds, and the same proof with bit 15
+       inverted finds a counterexample.
+   * - 5 (all)
+     - ``input_framer.sv``: ``frame_start`` loses its reset
+     - Stays. Its only reader is the forward FFT's start, which the same reset holds
+       while the flop keeps its old value; at the first ``clk`` edge inside the reset
+       it loads 0 as the design does. Only a ``rst_n`` pulse shorter than one
+       period could differ, which the minimum reset length excludes. Traces of every
+       output are identical in all 11 runs.
+   * - 21 (all)
+     - ``sync_bit.sv``: the ``hclk`` side's first request synchronizer stage loses
+       its reset
+     - Stays, listed. A request that is high when ``hresetn`` ends is taken one
+       ``hclk`` edge earlier, so a message after a reset arrives one cycle sooner;
+       contents and order do not change. The specification bounds this crossing's
+       latency from above only, so no test written from it can tell the two apart.
+   * - 95 (control)
+     - ``history_banks.sv``: ``reading_data`` stuck at 1 in ``window_load``
+     - Stays. The extra loads happen only between a reset or restart and the first
+       frame boundary, and the first real read reloads the window taps before any
+       judged window uses them. Traces identical.
+   * - 105 (control)
+     - ``history_banks.sv``: the clear of ``reading_data`` stuck at 0
+     - Stays. After a restart ``reading_data`` stays high one cycle longer, and what
+       it loads is overwritten by the first real read. Traces identical.
+   * - 112 (control)
+     - ``history_banks.sv``: the clear of ``read_addr`` stuck at 0
+     - Stays. After a restart the address keeps counting until the first boundary
+       loads 510, and until then it reaches only the banks' address pins in idle
+       cycles. Traces identical.
+
+Mutants 5, 95, 105 and 112 rest on the reasons above and on identical port traces
+in every run, not on a proof. The kill of 11 depends on the median network and on
+the recorded values that ``model/make_cases.py`` writes into the case, so a change
+of either needs the case checked again.
