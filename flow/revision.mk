@@ -17,7 +17,7 @@ revisions-checked: $(addsuffix -checked,$(REVISIONS))
 revisions-signoff:
 	for name in $(REVISIONS); do $(MAKE) $$name-signoff || exit 1; done
 
-# revision NAME CHANGE_TOP
+# revision NAME CHANGE_TOP ID_VALUE
 define revision
 $(1)-sources: build/$(1)/design.json
 $(1): build/$(1)/final/$(DESIGN).def
@@ -31,7 +31,8 @@ $(1)-bench: build/$(1)/design.json
 # its RTL, scan shift through its chains and reset from X
 $(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/synth/$(DESIGN).v
 	$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence)
-	$$(MAKE) scan-shift xprop NETLIST=build/$(1)/final/$(DESIGN).v SCAN_CHAINS=build/$(1)/final/chains.txt GATES_BUILD=build/$(1)/gates
+	$$(MAKE) scan-shift xprop NETLIST=build/$(1)/final/$(DESIGN).v SCAN_CHAINS=build/$(1)/final/chains.txt \
+	  GATES_BUILD=build/$(1)/gates ID_VALUE=$(3)
 
 $(1)-signoff: $(1)-checked
 	signoff run signoff/liger_rfi_$(1).toml -j 8 --out build/signoff/liger_rfi_$(1)
@@ -80,5 +81,5 @@ build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).def flow/gds.py $(BUI
 	@grep '^gds:' build/$(1)/gds.log
 endef
 
-$(eval $(call revision,eco1,liger_rfi_eco1_change))
-$(eval $(call revision,eco2,liger_rfi_eco2_change))
+$(eval $(call revision,eco1,liger_rfi_eco1_change,0x4C524602))
+$(eval $(call revision,eco2,liger_rfi_eco2_change,0x4C524603))

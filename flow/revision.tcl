@@ -245,6 +245,41 @@ proc insert_change {cells ports} {
     }
   }
 
+  # A base net that the change's loads take over the kit's fanout limit
+  # gets a buffer for the change's loads, and for as many of its own as the
+  # limit needs.
+  set buffers {}
+  dict for {port net} $::port_nets {
+    if {$net eq "" || [dict get $ports $port] ne "input"} continue
+    if {[net_load_count $net] <= $::max_fanout} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $::fanout_buffer] "${::revision}_fanout_[llength $buffers]"]
+    set branch [odb::dbNet_create $block "${::revision}_fanout_net_[llength $buffers]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set own {}
+    set others {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] || [$pin getInst] eq $buffer} continue
+      if {[lsearch -exact $new [$pin getInst]] >= 0} {
+        lappend own $pin
+      } elseif {[[$pin getMTerm] getName] ne $::scan_data_pin} {
+        lappend others $pin
+      }
+    }
+    set excess [expr {[net_load_count $net] - $::max_fanout - [llength $own]}]
+    set moving [concat $own [lrange $others 0 [expr {$excess - 1}]]]
+    if {[llength $moving] > $::max_fanout} {
+      error "revision: [$net getName] needs more than one fanout buffer"
+    }
+    foreach pin $moving {
+      $pin disconnect
+      $pin connect $branch
+    }
+    lappend buffers $buffer
+    puts "revision: [$buffer getName] takes [llength $moving] loads of [$net getName]"
+  }
+  lappend new {*}$buffers
+
   # places
   set pending $new
   set placed [dict create]

@@ -10,6 +10,7 @@ NETLIST ?= $(BUILD)/final/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD)/stitch/chains.txt
 GATES_BUILD ?= $(BUILD)/gates
 GATE_TIME_LIMIT := 600
+ID_VALUE ?= 0x4C524601
 
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -72,7 +73,7 @@ test-scan-shift: $(NETLIST)
 xprop: $(NETLIST)
 	@$(call gate_inputs,$(NETLIST) $(GATE_MODELS))
 	@mkdir -p $(GATES_BUILD)/xprop
-	@$(call gate_simulation,xprop_tb,$(NETLIST),$(GATES_BUILD)/xprop,XPROP PASS)
+	@$(call gate_simulation,xprop_tb,-GID_VALUE=$(shell printf %d $(ID_VALUE)) $(NETLIST),$(GATES_BUILD)/xprop,XPROP PASS)
 
 test-xprop: $(NETLIST)
 	@$(call gate_inputs,$(NETLIST) $(GATE_MODELS))

@@ -1,7 +1,10 @@
 // Reset of the liger_rfi netlist from an unknown state: no control output may stay unknown
 `timescale 1ns/1ps
 
-module xprop_tb;
+module xprop_tb #(
+  // the ID register's value, which each revision sets
+  parameter logic [31:0] ID_VALUE = 32'h4C52_4601
+);
 
   localparam real CLK_PERIOD = 8.0;
   localparam real HCLK_PERIOD = 20.0;
@@ -155,7 +158,7 @@ module xprop_tb;
   } register_read_t;
 
   register_read_t reads [] = '{
-    '{8'h00, "ID", 1'b1, 32'h4C52_4601},
+    '{8'h00, "ID", 1'b1, ID_VALUE},
     '{8'h04, "CTRL", 1'b1, 32'h0000_0000},
     '{8'h08, "THRESHOLD", 1'b1, 32'h0000_0D4A},
     '{8'h0C, "RECORD_INTERVAL", 1'b1, 32'h0000_0008},
