@@ -76,14 +76,21 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
 UNIT_TESTS := unit-fft unit-median unit-south unit-ends unit-control
 
-.PHONY: check model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early signoff-layout check-power-sources signoff
+.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early signoff-layout check-power-sources signoff release
 
 LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
 
-check: model-test unit-tests signoff-function check-floorplan test-floorplan signoff-early \
-    gds signoff-layout check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence test-equivalence
+# The RTL's checks and the layout run side by side, each step at its pinned
+# thread count: the flow's stages at 8, the sign-off runs on the RTL at 6.
+check:
+	$(MAKE) -j 4 check-rtl check-routed
 	@echo "check: every step passed"
+
+check-rtl: model-test unit-tests signoff-function revision-benches
+
+check-routed: check-floorplan test-floorplan signoff-early gds signoff-layout check-power-sources \
+    $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence test-equivalence check-views-base test-check-views
 
 model-test:
 	python3 model/test_model.py
@@ -107,7 +114,7 @@ unit-control:
 
 # The testbench on the RTL, its coverage and its mutants, by the sign-off command
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 
 # Constraints of both modes on the placed design
 signoff-early: place
@@ -126,11 +133,18 @@ check-power-sources: final
 	@cmp -s signoff/liger_rfi.power.toml $(BUILD)/final/power.toml || { \
 	  echo "signoff/liger_rfi.power.toml differs from the routed grid; regenerate it"; exit 1; }
 
-# Every result from a clean checkout to GDS, the whole sign-off run and the
-# project's own layout and gate-level checks
-signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS)
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/liger_rfi
+# Every result from a clean checkout to GDS, the base and both revisions,
+# the project's own layout, gate-level and view checks, and the whole
+# sign-off run of each, one at a time. A release runs them with --release.
+signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revisions-checked check-views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi
+	$(MAKE) revisions-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 include flow/backend.mk
+include flow/revision.mk
 include tests/gates/gates.mk
 include scripts/checks.mk
+include flow/views.mk

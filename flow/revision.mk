@@ -35,7 +35,7 @@ $(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/synth/$(DESIGN).v
 	  GATES_BUILD=build/$(1)/gates ID_VALUE=$(3)
 
 $(1)-signoff: $(1)-checked
-	signoff run signoff/liger_rfi_$(1).toml -j 8 --out build/signoff/liger_rfi_$(1)
+	signoff run signoff/liger_rfi_$(1).toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi_$(1)
 
 build/$(1)/sources.stamp: eco/$(1)/change.patch scripts/revision_source.py $(REVISION_SOURCES) FORCE
 	$$(call stamp,revision_source $(1))
