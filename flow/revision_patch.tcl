@@ -7,6 +7,10 @@ set revision $::env(REVISION)
 set revision_build $::env(REVISION_BUILD)
 set change_netlist $::env(REVISION_CHANGE)
 set base_database $::env(REVISION_START)
+# The kit's fanout limit, which the change's joins keep
+set max_fanout 8
+set fanout_buffer sg13g2_buf_2
+
 proc stage_dir {stage} {
   return [revision_dir $stage]
 }
