@@ -584,6 +584,17 @@ The block therefore uses 0.30% of the 3% budget, and leaves 2.70% (32 mV) on eac
 rail to the chip's grid between its supply pads and the block's TopMetal1 straps.
 The two drops add.
 
+Revisions
+---------
+
+Two functional revisions are built on the routed base of run r12 (commit e03ef66,
+routed DEF SHA-256 baca95fd…) and delivered beside it: revision 1, flag hysteresis,
+and revision 2, the flag-count alarm. Each has a section of its own in this
+specification, which its patch in eco/eco1 or eco/eco2 adds to a copy of the sources,
+together with its RTL, model and testbench changes. The base's layout changes after
+r12 only for a reason written in a run record, and both revisions are then built
+again on it.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,672 @@
+Liger-RFI integration notes
+===========================
+
+Liger-RFI is a hard block of 2,688 x 1,791.72 um in IHP SG13G2 that cleans one
+polarization of the station's baseband stream. The chip carries two instances, one
+for each polarization. Each takes the down-converter's stream on its west edge,
+returns the cleaned stream to the trigger on its east edge, and has its AHB-Lite
+slave, interrupt, scan ports and ``hclk`` on its north edge. Its south edge has no
+pins, because it abuts the other instance. The ports and registers are specified in
+the interface specification, and the function in the specification.
+
+Coordinates below are in um, with the origin at the south-west corner of the block,
+as in its LEF and DEF, and a pin's coordinate is the centre of its shape along the
+edge. Figures marked r12 come from the base layout of run r12, which is the layout of
+r11 rebuilt from a clean checkout, and from the sign-off run on it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base layout into ``build/views/base/``. The
+revisions get their own folders (see Revisions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``liger_rfi.lef``
+   * - layout
+     - ``liger_rfi.gds``
+   * - netlist
+     - ``liger_rfi.v``
+   * - timing model, one for each corner
+     - ``liger_rfi.CORNER.lib``
+   * - parasitics, one for each corner
+     - ``liger_rfi.CORNER.spef``
+   * - constraints, one for each mode and corner
+     - ``liger_rfi.func.CORNER.sdc``, ``liger_rfi.shift.CORNER.sdc``
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
+SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner. The
+SPEF files carry sign-off's capacitance scale of 1.12 at the slow corner and 0.88 at
+the fast one in their ``*C_UNIT`` line, so a reader must honour that line to get the
+capacitance that the block was signed off with.
+
+The abstract blocks Metal1 to Metal5 over the whole outline, so chip wires reach the
+signal pins from outside the edges. On TopMetal1 it holds only the supply straps,
+which are the supply pins, and the chip crosses the block on TopMetal2.
+
+Two instances
+-------------
+
+The first instance is placed upright (R0). The second is mirrored about the x axis
+(MX, which LEF and DEF call FS) and placed directly south of the first, so that the
+two south edges meet. Nothing of the block lies closer to its south edge than a
+Metal5 signal wire at y = 4.62 (routed DEF, r12), so the two instances can abut with
+no gap and keep 9.24 um between their nearest shapes.
+
+Mirroring keeps the x coordinates and turns a block coordinate y into 1,791.72 - y,
+counted from the lower edge of the mirrored footprint. A point of either instance is
+therefore as far from the shared edge as its counterpart in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item in the block
+     - upright instance (R0)
+     - mirrored instance (MX)
+   * - west pin at block y
+     - west edge, at y above the shared edge
+     - west edge, at y below the shared edge
+   * - east pin at block y
+     - east edge, at y above the shared edge
+     - east edge, at y below the shared edge
+   * - north pin at block x
+     - north edge of the pair, at x
+     - south edge of the pair, at x
+   * - TopMetal1 supply strap at block x
+     - at x
+     - at x
+
+The west and east pins keep their edge and their layer, and their order along the
+edge reverses when it is read from the chip's south to its north. In the upright
+instance the west edge carries, from south to north, ``clk`` (922.32), then the stream
+band from ``in_i[7]`` (1,057.14) to ``rst_n`` (1,074.78). In the mirrored instance the
+same pins lie at 869.40, and from 734.58 down to 716.94, so from south to north it
+reads ``rst_n`` first and ``clk`` last. The north pins of the mirrored instance face
+the south of the chip, keep their layers, and keep their order from west to east.
+
+Signal pins
+-----------
+
+The west and east pins are on Metal3 at its track pitch of 0.42 um. They sit in the
+logic band between the middle macro row and the turned RAMs. The north pins are on
+Metal2 and Metal4 at the vertical track pitch of 0.48 um, in the channel between the
+top macros of the two FFTs (x = 1,682.88 to 1,728.00). Many tracks there carry one
+pin on Metal2 and a second pin on Metal4 at the same x. Each pin is a rectangle
+touching the die edge, 0.20 um wide and 0.72 um deep.
+
+The pins were placed for short wires, not in bus order, so the bits of a bus are
+interleaved with each other and with other groups. For example, the west band reads
+``in_i[7]``, ``in_i[1]``, ``in_i[8]``, ``in_i[12]`` from its south end. The table
+gives the extent of each group, taken from the routed DEF of r12. The abstract holds
+the position of each bit, and the abstract check finds the pins as in the routed
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - pins
+     - first (um)
+     - last (um)
+   * - ``clk``
+     - west
+     - Metal3
+     - 1
+     - y 922.32
+     -
+   * - ``in_i[15:0]``
+     - west
+     - Metal3
+     - 16
+     - y 1,057.14 (``in_i[7]``)
+     - y 1,074.36 (``in_i[15]``)
+   * - ``in_q[15:0]``
+     - west
+     - Metal3
+     - 16
+     - y 1,060.92 (``in_q[13]``)
+     - y 1,071.84 (``in_q[11]``)
+   * - ``in_valid``
+     - west
+     - Metal3
+     - 1
+     - y 1,071.00
+     -
+   * - ``rst_n``
+     - west
+     - Metal3
+     - 1
+     - y 1,074.78
+     -
+   * - ``out_valid``
+     - east
+     - Metal3
+     - 1
+     - y 1,044.12
+     -
+   * - ``out_q[15:0]``
+     - east
+     - Metal3
+     - 16
+     - y 1,053.78 (``out_q[10]``)
+     - y 1,074.36 (``out_q[7]``)
+   * - ``out_i[15:0]``
+     - east
+     - Metal3
+     - 16
+     - y 1,055.46 (``out_i[14]``)
+     - y 1,074.78 (``out_i[7]``)
+   * - ``hwdata[31:0]``
+     - north
+     - Metal2 (18), Metal4 (14)
+     - 32
+     - x 1,682.88 (``hwdata[10]``)
+     - x 1,724.16 (``hwdata[16]``)
+   * - ``test_mode``
+     - north
+     - Metal4
+     - 1
+     - x 1,685.76
+     -
+   * - ``hresetn``
+     - north
+     - Metal4
+     - 1
+     - x 1,686.72
+     -
+   * - ``scan_en``
+     - north
+     - Metal2
+     - 1
+     - x 1,687.20
+     -
+   * - ``hwrite``
+     - north
+     - Metal4
+     - 1
+     - x 1,694.40
+     -
+   * - ``irq``
+     - north
+     - Metal2
+     - 1
+     - x 1,694.40
+     -
+   * - ``haddr[7:0]``
+     - north
+     - Metal2 (5), Metal4 (3)
+     - 8
+     - x 1,696.32 (``haddr[3]``)
+     - x 1,698.72 (``haddr[6]``)
+   * - ``hsize[2:0]``
+     - north
+     - Metal4
+     - 3
+     - x 1,698.24 (``hsize[0]``)
+     - x 1,699.20 (``hsize[2]``)
+   * - ``hready``
+     - north
+     - Metal2
+     - 1
+     - x 1,699.20
+     -
+   * - ``htrans[1:0]``
+     - north
+     - Metal2
+     - 2
+     - x 1,699.68 (``htrans[1]``)
+     - x 1,724.16 (``htrans[0]``)
+   * - ``hsel``
+     - north
+     - Metal2
+     - 1
+     - x 1,700.64
+     -
+   * - ``hrdata[31:0]``
+     - north
+     - Metal2 (18), Metal4 (14)
+     - 32
+     - x 1,703.52 (``hrdata[5]``)
+     - x 1,728.00 (``hrdata[16]``, ``hrdata[17]``)
+   * - ``hclk``
+     - north
+     - Metal2
+     - 1
+     - x 1,705.92
+     -
+   * - ``scan_out[7:0]``
+     - north
+     - Metal2 (5), Metal4 (3)
+     - 8
+     - x 1,710.24 (``scan_out[5]``)
+     - x 1,719.36 (``scan_out[3]``)
+   * - ``scan_in[7:0]``
+     - north
+     - Metal2 (3), Metal4 (5)
+     - 8
+     - x 1,714.08 (``scan_in[6]``)
+     - x 1,716.48 (``scan_in[1]``)
+   * - ``hresp``
+     - north
+     - Metal2
+     - 1
+     - x 1,714.56
+     -
+   * - ``hreadyout``
+     - north
+     - Metal2
+     - 1
+     - x 1,716.00
+     -
+
+The west edge carries 35 pins, the east edge 33 and the north edge 103, which makes
+171 signal pins. With the two supplies the abstract has 173.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, which run north to south over the
+whole core, macros included. The chip meets them from TopMetal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - full-height straps
+     - short straps
+   * - VSS
+     - 45, centred at x = 27.28 + 60k (k = 0 to 44, last at 2,667.28)
+     - 5 in the channels between the bottom-row macros (x = 466.58, 943.10,
+       1,811.20, 2,115.02 and 2,406.86, from y = 10.71 to about 227), and 1 in the
+       middle row's bus gap (x = 760.70, y = 358.47 to 548.73)
+   * - VDD
+     - 44, centred at x = 57.28 + 60k (k = 0 to 43, last at 2,637.28)
+     - 6 in the channels between the bottom-row macros (x = 459.74, 936.26,
+       1,234.94, 1,519.94, 1,816.34 and 2,108.18, from y = 11.12 to 227.43)
+
+The straps are 3.2 um wide. Each supply repeats at a 60 um pitch, and a VDD strap
+lies 30 um east of each VSS strap. The full-height straps run from y = 11.12 to
+1,780.60, which is 11.12 um inside both the south and the north edge, so they map
+onto themselves in the mirrored instance. The abstract has 50 VDD and 51 VSS pin
+shapes (routed DEF of r12, and the abstract check).
+
+Chip straps and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block assumes that the chip's TopMetal2 straps run east to west across it every
+200 um, the first 100 um from its south edge, at y = 100, 300, ..., 1,700. That is
+nine lines on each instance (specification, Power grid). In the pair they lie 100,
+300, ..., 1,700 um on either side of the shared edge, which is a single grid of
+200 um pitch across both instances.
+
+Sign-off's drop analysis fed each supply wherever one of its TopMetal1 straps
+crosses one of these lines. That gives 402 VDD points (44 x 9 on the full
+straps and 6 on the short ones at y = 100) and 411 VSS points (45 x 9, 5 at y = 100
+and the bus-gap strap at y = 500). The analysis thus fed both supplies on all nine
+lines, so the chip must bring VDD and VSS to each line, for example as two straps
+side by side. A grid that puts VDD and VSS on alternate lines feeds each supply only
+every 400 um, and the block's drop would have to be analysed again with those feed
+points.
+
+Drop budget
+~~~~~~~~~~~
+
+The limit is 3% of the 1.2 V supply on each rail (36 mV), shared between the chip's
+grid and the block's, whose drops add. The block uses 0.30% and leaves the chip
+2.70% (32.4 mV) on each rail, from the supply pads to the feed points above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop (sign-off, r12)
+     - worst point in the block
+     - left to the chip
+   * - VSS
+     - 0.30% (3.54 mV)
+     - (35.9, 223.3), beside the reorder banks at the west edge
+     - 2.70%
+   * - VDD
+     - 0.07% (0.84 mV)
+     - (753.2, 430.6)
+     - 2.70%
+
+The block draws 227 mW at the typical corner on the testbench's sustained workload
+(sign-off, r12), which is 189 mA from 1.2 V for each instance. The SRAMs take 83 mW
+of it.
+
+TopMetal2, fill and density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TopMetal2 belongs to the chip. The block has no shape on TopMetal2 or TopVia2 (layout
+check and sign-off's routing check, r12), and its abstract leaves TopMetal2 open. The
+straps, rings and long wires that the chip draws over the block must therefore meet
+the kit's rule TM2.bR by themselves. That rule asks for 5 um, instead of the 2 um of
+TM2.b, between two TopMetal2 lines that run side by side for more than 50 um where at
+least one of them is wider than 5 um. The kit's KLayout deck checks it among its
+recommended rules, and not inside inductor regions. A VDD and a VSS strap along one
+line over the block run side by side for the full 2,688 um, so they fall under it.
+
+The block carries no metal fill, and the kit's density rules were not run on it
+(runs r11 and r12). Its TopMetal1 straps cover about 11% of its outline, against the
+kit's global TopMetal1 window of 25% to 70% (TM1.c and TM1.d), and TopMetal2 has the
+same window (TM2.c and TM2.d). Fill and the density check are the chip's to do, over
+the blocks' area too. The abstract blocks Metal1 to Metal5 over the whole block and
+shows only the straps on TopMetal1, so fill for those layers has to be drawn on the
+merged layout rather than from the abstract.
+
+Clocks
+------
+
+``clk`` is the 125 MHz sample clock and ``hclk`` the 50 MHz AHB-Lite clock. The two
+are asynchronous to each other. The block was timed with an ``sg13g2_buf_8`` driving
+each clock pin.
+
+The insertion delay is the mean arrival at the block's registers, midway between the
+early and late arrival at each register and taken without the SRAMs. The timing models
+carry it in their clock tree arcs. To line up the chip's interface registers with the
+block's, the chip's tree should reach the block's clock pin earlier than those
+registers by this delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk``
+     - 1.783 ns
+     - 1.150 ns
+     - 0.793 ns
+   * - ``hclk``
+     - 0.661 ns
+     - 0.419 ns
+     - 0.283 ns
+
+The figures are sign-off's ``clock_arrival`` figures of r12, and the ``func`` and
+``shift`` modes give the same, since they share the tree. The hand-off SDC holds the
+same arrivals measured on the hand-off parasitics, which differ from these by at most
+0.014 ns (1.797 ns for ``clk`` at the slow corner, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew figure
+     - value
+     - source
+   * - ``clk`` registers, spread of insertion delay
+     - 0.356 ns
+     - sign-off ``clock_skew_ns``, r12
+   * - ``clk`` registers, spread with the flow's extraction at the slow corner
+     - 0.269 ns (1.532 to 1.801 ns)
+     - layout clock check, r12
+   * - ``hclk`` registers, spread with the flow's extraction
+     - 0.070 ns
+     - layout clock check, r11
+   * - ``clk`` port registers (80) around the mean, slow, typical and fast
+     - 0.094, 0.059 and 0.039 ns (limit 0.5 ns)
+     - sign-off, r12
+   * - ``hclk`` port registers (114) around the mean, slow, typical and fast
+     - 0.036, 0.028 and 0.022 ns (limit 0.6 ns)
+     - sign-off, r12
+   * - SRAM clock pins ahead of the ``clk`` register mean
+     - 0.373 ns (planned 0.4 ns)
+     - layout clock check, r12
+
+Nearly all of the ``clk`` spread comes from one late branch (specification, Scan and
+clock trees). The registers behind the ports sit within 0.1 ns of the mean.
+
+Port budgets
+------------
+
+The block was closed to the budgets below (the specification's limits). A delay of a
+port counts from the edge of its clock as it arrives at the block's registers, at the
+mean insertion delay above. The functional constraints take their reference from the
+sign-off command's ``at_mean_arrival`` procedure. It names the clock and, as the
+reference pin, the clock pin of one rising-edge register of that clock whose
+insertion delay is nearest that clock's mean, judged by its worst deviation over the
+corners. The hand-off SDC in ``build/views/NAME/`` stands alone. It replaces the
+reference pin with the mean arrival as a number for its corner (``clk_arrival`` and
+``hclk_arrival``), added to each port delay, and propagates the clocks.
+
+For example, at the slow corner the ``clk`` edge reaches the block's registers
+1.783 ns after it reaches the ``clk`` pin. ``in_i`` must then be stable at its pin
+3.6 ns after that mean arrival, and may change from the mean arrival on (minimum
+delay 0). For an output, the chip has 3.2 ns from the pin to its capturing register,
+setup included, when that register's clock is aligned with the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay (min, max)
+     - output delay (min, max)
+     - driver or load
+   * - ``in_valid``, ``in_i``, ``in_q``
+     - ``func``
+     - ``clk``
+     - 0, 3.6 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``out_valid``, ``out_i``, ``out_q``
+     - ``func``
+     - ``clk``
+     -
+     - 0, 3.2 ns
+     - 20 fF
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - ``func``
+     - ``hclk``
+     - 0, 10.0 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - ``func``
+     - ``hclk``
+     -
+     - 0, 9.0 ns
+     - 20 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``func``
+     - ``clk``
+     - 0, 3.2 ns (40%)
+     - 0, 3.2 ns (40%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``func``
+     - ``hclk``
+     - 0, 8.0 ns (40%)
+     - 0, 8.0 ns (40%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - stream ports, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``shift``
+     - ``clk``
+     - 0, 16.0 ns (40%)
+     - 0, 16.0 ns (40%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - AHB-Lite ports, ``irq``, ``scan_in[7]``, ``scan_out[7]``
+     - ``shift``
+     - ``hclk``
+     - 0, 16.0 ns (40%)
+     - 0, 16.0 ns (40%)
+     - ``sg13g2_buf_4``, 20 fF
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - both
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+
+``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``, and both
+resets are held at 1 in ``shift``, so these pins are not timed against a clock. In
+``func`` the delay from each reset pin to its flops is bounded to 8.0 ns, with no
+hold check. The block was timed with 240 ps of setup uncertainty on ``clk``, 600 ps
+on ``hclk``, 50 ps of hold uncertainty on both, and a 5% derate on cells and wires.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are active
+low. Each is asserted asynchronously and released through a two-stage synchronizer
+in its own domain, which ``test_mode`` bypasses. A reset ends at the second rising
+edge of its domain's clock after the pin rises, and the logic accepts input from the
+third. Either reset can be applied alone or with the other (specification, Clocks,
+resets and modes).
+
+Each reset must stay low for at least 10 ``hclk`` periods (200 ns, or 25 ``clk``
+periods) with both clocks running. That covers the synchronizers and the handshakes
+between the two domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - after release
+   * - ``rst_n``
+     - The datapath stops, ``out_valid`` falls at once and ``out_i`` and ``out_q`` go
+       to zero. The history, the flag state and the frame schedule are cleared, and
+       the ``clk`` side forgets its configuration and any armed probe. The registers
+       keep their values.
+     - The ``hclk`` side sends a fresh configuration. The first ``in_valid`` that can
+       start the new schedule is the one sampled at the third ``clk`` edge after
+       ``rst_n`` rises.
+   * - ``hresetn``
+     - Every register returns to its reset value, the sticky status and an
+       outstanding probe are cleared, and ``irq`` falls. ``hreadyout`` is high and
+       ``hresp`` low from the moment ``hresetn`` is asserted. The datapath keeps
+       running on its applied configuration.
+     - The reset values are sent to the ``clk`` side and taken at a frame boundary. A
+       transfer whose address phase falls in the first ``hclk`` cycle after release is
+       held with ``hreadyout`` low until the internal reset ends, then performed.
+
+The chip must hold ``hready`` high and drive ``htrans`` IDLE while ``hresetn`` is
+asserted, and release ``hresetn`` synchronously to ``hclk``, as AHB-Lite requires
+(interface specification, AHB-Lite slave, and specification, Clocks, resets and
+modes). ``rst_n`` needs no relation to ``clk``.
+
+Scan
+----
+
+All flops are scan flops, on eight chains stitched by location. Chain *n* runs
+from ``scan_in[n]`` to ``scan_out[n]``, and no chain crosses clocks, so none has a
+lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, base
+     - revision 1
+     - revision 2
+   * - 0 to 3, 5 and 6
+     - ``clk``
+     - 1,605 each
+     - 1,605 each
+     - 1,605 each
+   * - 4
+     - ``clk``
+     - 1,605
+     - 1,606
+     - 1,605
+   * - 7
+     - ``hclk``
+     - 220
+     - 220
+     - 222
+
+The figures of the base are from the stitched layout of r11 and r12, and the scan
+shift simulation of the routed netlist of r12 passes through all eight chains. Those
+of the revisions are from their present builds. Each
+build writes its chain order, counted from ``scan_in``, next to its routed layout
+(``chains.txt``), and the tester takes the order of a revision from that revision's
+build.
+
+In shift, ``scan_en`` and ``test_mode`` are 1, and the tester runs both clocks at
+40 ns (25 MHz). It must hold ``rst_n`` and ``hresetn`` high for the whole shift,
+because a reset would clear the chains. ``scan_en`` also drives the test enable of
+the clock gates, and it reaches its loads through a buffer tree inside the block.
+Only the shift is a timed mode. Capture runs through the functional paths, which are
+timed at the functional periods with ``test_mode`` at 0, and neither mode times a
+change of ``scan_en`` or ``test_mode``.
+
+Revisions
+---------
+
+The block is delivered in three revisions, each in the same outline and with the
+same pins. Software tells them apart by the ID register, whose bits 7:0 read 1, 2
+and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - change
+     - registers
+     - new flops
+   * - base
+     - 0x4C524601
+     -
+     -
+     -
+   * - revision 1, flag hysteresis (``eco1``)
+     - 0x4C524602
+     - A bin flagged in the previous frame stays flagged while its log power exceeds
+       background plus THRESHOLD minus 1,021 units (3 dB, rounded up). The lowered
+       threshold is zero where THRESHOLD is 1,021 or less.
+     - only ID changes
+     - ``u_flagger.state_word[15]``, on a ``clk`` leaf in ``u_flagger``, scan chain 4
+   * - revision 2, flag-count alarm (``eco2``)
+     - 0x4C524603
+     - A sticky status bit is set when one frame flags more than 64 bins, and is ORed
+       into ``irq``.
+     - STATUS bit 3 FLAG_ALARM (write 1 to clear), IRQ_ENABLE bit 3
+     - ``u_regs.status[3]`` and ``u_regs.irq_enable[3]``, on ``hclk`` leaves in
+       ``u_regs``, scan chain 7
+
+Neither revision changes a port, a pin, the outline, the power grid or the clock
+tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
+leaves both as they are.
+
+Each revision is a separate deliverable, with a GDS, LEF, Liberty models and
+netlist of its own in ``build/views/eco1/`` and ``build/views/eco2/``. The outline,
+the pins and the supply straps in its LEF are those of the base, so one chip
+floorplan, grid and routing serve all three, and the chip chooses a revision by
+taking that revision's views. Revision 1 needs the trigger group's approval on field
+data, and revision 2 the approval of the station controller's owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 1
+     - revision 2
+     - limit
+   * - cells added
+     - see README
+     - see README
+     - 150
+   * - instances moved
+     - see README
+     - see README
+     - 1,744 (2% of the base's 87,204)
+   * - equivalence with the revision's RTL
+     - see README
+     - see README
+     -
+   * - sign-off
+     - see README
+     - see README
+     -
