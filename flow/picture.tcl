@@ -19,4 +19,14 @@ gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 2.0 $image_file
+
+# A revision's picture shows the area of its change. Highlighting its new
+# cells needs the GUI's session (openroad -gui), without a window.
+if {[info exists ::env(PICTURE_CELLS)]} {
+  select -type Inst -name $::env(PICTURE_CELLS) -highlight 0
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  save_image -resolution 0.25 -area $::env(PICTURE_AREA) $image_file
+} else {
+  save_image -resolution 2.0 $image_file
+}
