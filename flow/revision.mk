@@ -70,7 +70,7 @@ build/$(1)/final/$(DESIGN).odb: build/$(1)/final.stamp
 	@mkdir -p $$(@D)
 	REVISION=$(1) REVISION_BUILD=build/$(1) REVISION_CHANGE=build/$(1)/change/$(2).v REVISION_START=$(REVISION_START) REVISION_CHAINS=$(BUILD)/stitch/chains.txt \
 	  $$(call layout,flow/revision_patch.tcl) > build/$(1)/final.log 2>&1 || { tail -20 build/$(1)/final.log; exit 1; }
-	@grep '^patch:\|^router violations' build/$(1)/final.log
+	@grep '^patch:\|^repair:\|^router violations\|^electrical violations' build/$(1)/final.log
 
 build/$(1)/final/$(DESIGN).def build/$(1)/final/$(DESIGN).v: build/$(1)/final/$(DESIGN).odb ;
 

@@ -64,13 +64,15 @@ destroy_wires $nets
 global_route -end_incremental -congestion_report_file [revision_dir final]/congestion.rpt
 detailed_route -output_drc [revision_dir final]/drc.rpt -verbose 1
 
-# Repair of the paths that the change slowed, on its extracted wires. The
-# margins are the routed repair's, and the cells that repair adds, resizes
-# or moves are the only ones legalized.
+# Repair of the nets and paths that the change loaded or slowed, on its
+# extracted wires. The margins are the routed repair's, so the base, which
+# meets them, is left as it is, and the cells that repair adds, resizes or
+# moves are the only ones legalized.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 slack_figures final $summary changed {slow fast shift_slow shift_fast} {clk hclk all}
 set before [cell_places]
 global_route -start_incremental
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
 # The base's hold is repaired already. Hold repair runs only where the
 # change leaves a path under the margin, since it also pads paths that meet
@@ -125,3 +127,7 @@ close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [revision_dir final]/worst_paths.rpt
 report_checks -path_delay min -group_path_count $report_paths -sort_by_slack -digits 3 > [revision_dir final]/worst_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [revision_dir final]/electrical.rpt
+set channel [open [revision_dir final]/electrical.rpt]
+set line "electrical violations [regexp -all -line {VIOLATED} [read $channel]]"
+close $channel
+puts $line
