@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 23:31:36.110971976 +0000
-+++ b/design.json	2026-12-24 23:31:36.244909264 +0000
+--- a/design.json	2026-12-24 23:31:42.873045177 +0000
++++ b/design.json	2026-12-24 23:31:42.991809562 +0000
 @@ -83,7 +83,8 @@
        "+test=reset_hclk",
        "+test=reset_min",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-24 23:31:36.132640654 +0000
-+++ b/doc/interface.rst	2026-12-24 23:31:36.248314826 +0000
+--- a/doc/interface.rst	2026-12-24 23:31:42.887315896 +0000
++++ b/doc/interface.rst	2026-12-24 23:31:42.996315119 +0000
 @@ -153,8 +153,8 @@
     * - 0x00
       - ID
@@ -78,8 +78,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - probe result arriving in the cycle of a PROBE write
       - the result is dropped, even for the same bin; the new request is served
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-24 23:31:36.148745655 +0000
-+++ b/doc/plan.rst	2026-12-24 23:31:36.484732268 +0000
+--- a/doc/plan.rst	2026-12-24 23:31:42.900893737 +0000
++++ b/doc/plan.rst	2026-12-24 23:31:43.211216899 +0000
 @@ -139,7 +139,8 @@
  * The background ``B_f[b]`` is the median (13th smallest) of the 25 values
    ``R_s[b+d]``, d = -2..2, over the five spectra *s* of the read set.
@@ -90,7 +90,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * A flagged bin is replaced by zero (I and Q) on its way to the inverse FFT.
  
  Recording and the read set
-@@ -602,3 +603,198 @@
+@@ -602,3 +603,199 @@
  ``hresetn`` is asserted, the one change that the reports of the first full pass
  called for (sign-off's gate-level runs). A later RTL change needs a reason from a
  report, a review or a failing test, and its commit gives that reason.
@@ -286,12 +286,13 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +The flag-state write data is the base's own critical path, from the log power
 +through the compare and the count's increment. The change costs it 0.12 ns. The
-+new register sits at the memory's pin like the other bits of the word, and the
-+routed repair buffers the memory's bit 15, whose wire to it would otherwise load the
++new register sits beside the compare that reads it, not at the memory's pin like
++the other bits of the word, because its read path has 1 ns of slack to spare. The
++routed repair buffers the memory's bit 15, whose long wire would otherwise load the
 +pin beyond its 64 fF limit, and resizes cells on these paths (7 cells in all).
 diff -ruN a/model/liger_model.py b/model/liger_model.py
---- a/model/liger_model.py	2026-12-24 23:31:36.160495816 +0000
-+++ b/model/liger_model.py	2026-12-24 23:31:36.260455627 +0000
+--- a/model/liger_model.py	2026-12-24 23:31:42.913314055 +0000
++++ b/model/liger_model.py	2026-12-24 23:31:43.013619484 +0000
 @@ -18,10 +18,15 @@
  COUNT_LIMIT = 0x7FFF
  FLAG_BIT = 0x8000
@@ -360,8 +361,8 @@ diff -ruN a/model/liger_model.py b/model/liger_model.py
          # Recording counter
          recorded = counter == 0
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-24 23:31:36.171632717 +0000
-+++ b/model/make_cases.py	2026-12-24 23:31:36.264314826 +0000
+--- a/model/make_cases.py	2026-12-24 23:31:42.924315116 +0000
++++ b/model/make_cases.py	2026-12-24 23:31:43.020315120 +0000
 @@ -2,10 +2,11 @@
  """Write the top-level test cases into tests/cases/, or expected results for a hand-made case."""
  
@@ -755,8 +756,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          joins = [entry.join_count for entry in result.stats]
          changes = [f"{frame}: {count}" for frame, count in enumerate(joins)
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 23:31:36.183169719 +0000
-+++ b/model/test_model.py	2026-12-24 23:31:36.271472763 +0000
+--- a/model/test_model.py	2026-12-24 23:31:42.937077613 +0000
++++ b/model/test_model.py	2026-12-24 23:31:43.029102799 +0000
 @@ -221,6 +221,45 @@
      assert list(model.update_state(words, np.zeros(5, dtype=bool), False)) == [0x7FFE, 0x7FFF, 0x7FFF, 0x0005, 0x0003]
  
@@ -804,8 +805,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  @test
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-24 23:31:36.195040647 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-24 23:31:36.276988440 +0000
+--- a/rtl/ahb_regs.sv	2026-12-24 23:31:42.946687329 +0000
++++ b/rtl/ahb_regs.sv	2026-12-24 23:31:43.036315120 +0000
 @@ -59,7 +59,7 @@
    localparam logic [7:0] PROBE_RESULT_ADDRESS    = 8'h20;
    localparam logic [7:0] HISTORY_ADDRESS         = 8'h24;
@@ -816,8 +817,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    localparam logic [INTERVAL_WIDTH-1:0] INTERVAL_RESET  = 6'd8;
    localparam logic [2:0]                HSIZE_WORD      = 3'd2;
 diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
---- a/rtl/flagger.sv	2026-12-24 23:31:36.208484616 +0000
-+++ b/rtl/flagger.sv	2026-12-24 23:31:36.283493102 +0000
+--- a/rtl/flagger.sv	2026-12-24 23:31:42.956862215 +0000
++++ b/rtl/flagger.sv	2026-12-24 23:31:43.045293540 +0000
 @@ -1,5 +1,6 @@
  // Compare, zeroing and flag state of every bin. Bin b is flagged when flagging is
 -// active in its frame and LP[b] > B[b] + THRESHOLD, and a flagged bin leaves as zero.
@@ -853,8 +854,8 @@ diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
  
    // The memory holds no valid word until its first full frame has been written.
 diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
---- a/tb/liger_rfi_tb.sv	2026-12-24 23:31:36.220896259 +0000
-+++ b/tb/liger_rfi_tb.sv	2026-12-24 23:31:36.292314828 +0000
+--- a/tb/liger_rfi_tb.sv	2026-12-24 23:31:42.966982480 +0000
++++ b/tb/liger_rfi_tb.sv	2026-12-24 23:31:43.053113730 +0000
 @@ -37,7 +37,9 @@
    localparam logic [7:0] ADDR_PROBE        = 8'h1C;
    localparam logic [7:0] ADDR_PROBE_RESULT = 8'h20;
@@ -938,8 +939,8 @@ diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
      endcase
      wait_clk(8);
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-24 23:31:36.231789583 +0000
-+++ b/tb/run.sh	2026-12-24 23:31:36.300314828 +0000
+--- a/tb/run.sh	2026-12-24 23:31:42.977203232 +0000
++++ b/tb/run.sh	2026-12-24 23:31:43.060315121 +0000
 @@ -8,7 +8,7 @@
  build=${BENCH_BUILD:-build/bench}
  mkdir -p "$build"
