@@ -143,6 +143,10 @@ signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revi
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# The layout and clock checks read the routed views, which make must have
+# built before them when CI runs steps side by side.
+$(LAYOUT_CHECKS): gds
+
 include flow/backend.mk
 include flow/revision.mk
 include tests/gates/gates.mk
