@@ -17,6 +17,9 @@ revisions-checked: $(addsuffix -checked,$(REVISIONS))
 revisions-signoff:
 	for name in $(REVISIONS); do $(MAKE) $$name-signoff || exit 1; done
 
+# The stitch stage writes the chain order beside its database.
+$(BUILD)/stitch/chains.txt: $(BUILD)/stitch/$(DESIGN).odb ;
+
 # revision NAME CHANGE_TOP ID_VALUE
 define revision
 $(1)-sources: build/$(1)/design.json
