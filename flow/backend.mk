@@ -18,7 +18,7 @@ $(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(DESIGN).odb))
 
 # The final stage writes the DEF beside its database.
-$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb ;
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/views.txt: $(BUILD)/final/$(DESIGN).odb ;
 
 # GDS merge of the routed DEF with the kit's cell and SRAM layouts
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py
