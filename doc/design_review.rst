@@ -277,3 +277,53 @@ Mutants 5, 95, 105 and 112 rest on the reasons above and on identical port trace
 in every run, not on a proof. The kill of 11 depends on the median network and on
 the recorded values that ``model/make_cases.py`` writes into the case, so a change
 of either needs the case checked again.
+
+Review of the revisions
+-----------------------
+
+Both revisions were worked through their specification sections case by case before
+their RTL was written. Each case below failed a first reading and was settled in the
+revision's section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Revision 1 with THRESHOLD below 3 dB: ``THRESHOLD - 1021`` wraps to a large
+       value, so a held bin is dropped at once instead of held.
+     - high
+     - The hold threshold saturates at zero, so the hold bound never goes below the
+       background.
+     - run ``hysteresis`` (THRESHOLD 500)
+   * - V2
+     - Revision 1 after a history clear: the flag-state memory keeps its words,
+       so bit 15 of the last flagged frame before the clear could hold a bin.
+     - medium
+     - Flagging stays off until five spectra have joined again, and those frames
+       write bit 15 as 0, so the first active frame has no previous flag.
+     - run ``hysteresis`` (clear, ``hresetn`` and ``rst_n`` cases)
+   * - V3
+     - Revision 1: 3 dB is 1,020.5 units, and a bound of 1,020 makes the hold band
+       narrower than 3 dB.
+     - low
+     - The margin is 1,021 units (3.0015 dB), rounded up.
+     - run ``hysteresis`` (bins at the bound and one unit either side)
+   * - V4
+     - Revision 2: a statistics message sent for an event alone still carries the
+       last frame's flag count, so after a clear of FLAG_ALARM the next event sets
+       it again for the same frame.
+     - medium
+     - Only a message that carries a frame can set the alarm.
+     - run ``alarm`` (a missing valid after the clear)
+   * - V5
+     - Revision 2: a write of 1 to STATUS in the cycle in which a frame sets
+       FLAG_ALARM could lose the event.
+     - medium
+     - The set wins, as for the other STATUS bits.
+     - run ``alarm``
