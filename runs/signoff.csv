@@ -42,6 +42,7 @@ liger_rfi_eco2,exceptions,15
 liger_rfi_eco2,hold_slack_ns,0.053948
 liger_rfi_eco2,max_delays_ns,8
 liger_rfi_eco2,period_ns,8
+liger_rfi_eco2,power_mw,227.201
 liger_rfi_eco2,setup_slack_ns,0.251139
 liger_rfi_eco2,synth_cells,75837
 liger_rfi_eco2,timed_endpoints,48177
