@@ -645,7 +645,8 @@ netlist of its own in ``build/views/eco1/`` and ``build/views/eco2/``. The outli
 the pins and the supply straps in its LEF are those of the base, so one chip
 floorplan, grid and routing serve all three, and the chip chooses a revision by
 taking that revision's views. Revision 1 needs the trigger group's approval on field
-data, and revision 2 the approval of the station controller's owner.
+data, and revision 2 the approval of the station controller's owner. The figures
+below are sign-off's, from the release runs of release 1.0 (runs r13 and r14).
 
 .. list-table::
    :header-rows: 1
@@ -655,18 +656,18 @@ data, and revision 2 the approval of the station controller's owner.
      - revision 2
      - limit
    * - cells added
-     - see README
-     - see README
+     - 70
+     - 42
      - 150
-   * - instances moved
-     - see README
-     - see README
-     - 1,744 (2% of the base's 87,204)
-   * - equivalence with the revision's RTL
-     - see README
-     - see README
+   * - cells removed, resized, moved
+     - 0, 5, 0
+     - 0, 3, 0
+     - 1,744 moved (2% of the base's 87,204)
+   * - nets rerouted
+     - 215
+     - 169
      -
-   * - sign-off
-     - see README
-     - see README
+   * - setup and hold slack
+     - +0.208 ns, +0.054 ns
+     - +0.270 ns, +0.054 ns
      -

@@ -1,5 +1,5 @@
 r12: the base in the locked outline, from a clean checkout, and its release run
-==============================================================================
+===============================================================================
 
 The locked limits now hold the outline (``die_area_um2`` at most 4,817,000 um2).
 r12 is ``make signoff`` from a clean clone of commit e03ef66, which copies the lock
@@ -13,7 +13,7 @@ and changes nothing that the layout reads. The flow rebuilt r11's routed DEF
              power_mw=227.2 period_ns=8 setup_slack_ns=0.25114 hold_slack_ns=0.053948
     SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The die is 2,688 x 1,791.72 um (4,816,141 um2). The figures equal r11's, so
+The die is 2,688 x 1,791.72 um (4,816,143 um2). The figures equal r11's, so
 runs/signoff.csv was not recorded again. The project's own checks in the same
 target::
 

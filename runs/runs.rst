@@ -111,5 +111,32 @@ figures that later whole runs are held to.
      - +0.054
      - 0
      - 0
-     - 1.428 mm2 of cells, 87,204 placed cells, 66.2%, die 4,816,141 um2
+     - 1.428 mm2 of cells, 87,204 placed cells, 66.2%, die 4,816,143 um2
      - r12_closure
+   * - r13
+     - revision 1 on the routed base, GDS, release run: SIGNOFF PASS
+     - +0.208 (flow +0.34 at the touched endpoints)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 70 cells added, 0 moved
+     - r13_eco1
+   * - r14
+     - revision 2 on the routed base, GDS, release run: SIGNOFF PASS
+     - +0.270
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 42 cells added, 0 moved
+     - r14_eco2
+   * - r15
+     - release 1.0: base, both revisions, release runs from a clean checkout
+     - +0.251
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 87,204 placed cells
+     - r15_release
