@@ -107,6 +107,10 @@ Its frozen figures: 70 cells added, 0 removed, 5 resized, 0 moved and
 215 nets rerouted. Setup slack fell from +0.251 ns on the base to
 +0.208 ns, on sign-off's extraction.
 
+Not covered: the ``state_ready`` term of the hold condition. A version of the RTL
+without it passes every run, because the first frame after a reset, the only one in
+which the term could matter, is never active.
+
 .. image:: img/r13_eco1_change.png
 
 The picture shows x 1,550 to 2,050 um and y 700 to 1,650 um with the change's cells

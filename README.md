@@ -106,6 +106,9 @@ Open, and written down:
   the landed design): four rest on an argument and identical port traces, and one
   (a synchronizer stage without reset) changes a message's arrival by one `hclk`
   cycle, which the specification does not bound from below.
+- Revision 1's `state_ready` term in its hold condition is exercised by no test: a
+  version without it passes every run, because the first frame after a reset is
+  never active (runs/r13_eco1.rst).
 - The hand-off parasitics and timing models come from the layout tool's extraction,
   which times the worst internal path about 0.1 ns worse than sign-off's
   (tools/README.rst).
