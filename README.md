@@ -86,7 +86,7 @@ self-checking testbench of 11 runs (12 on each revision), constraints by mode,
 synthesis, floorplan, macro and pin placement, power grid, scan stitching, clock
 trees, routing, routed repair, the GDS merge, both revisions as scripted changes on
 the routed base, and the hand-off views with their checks. CI's test command took
-13 minutes in a trial on a clean clone with an empty HOME, against the aim of 30,
+11.5 minutes in the last trial on a clean clone with an empty HOME (commit d2ee3a4), against the aim of 30,
 and 22.5 minutes in a second trial that ran beside the release build.
 
 Open, and written down:
