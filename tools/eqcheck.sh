@@ -17,7 +17,7 @@ hints=$2
 design_json=${DESIGN_JSON:-design.json}
 
 fail() {
-  echo "eqcheck: FAIL: $*" >&2
+  echo "equivalence: FAIL: $*" >&2
   exit 1
 }
 
@@ -124,15 +124,15 @@ start=$(date +%s)
 status=$?
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep -o 'Verdict: .*' "$work/eqcheck.out" | tail -1)
-echo "eqcheck: exit $status after $seconds s"
-echo "eqcheck: ${verdict:-no verdict}"
+echo "equivalence: exit $status after $seconds s"
+echo "equivalence: ${verdict:-no verdict}"
 echo "exit $status, $seconds s, ${verdict:-no verdict}" > "$work/verdict.txt"
 
 # Only exit 0 is a pass; 2 means no answer and a time-out ends as 124.
 if [ $broken -eq 1 ]; then
   [ $status -eq 1 ] || { tail -5 "$work/eqcheck.out"; fail "the broken netlist was not rejected"; }
-  echo "eqcheck: PASS: the broken netlist is rejected"
+  echo "equivalence: PASS: the broken netlist is rejected"
 else
   [ $status -eq 0 ] || { tail -5 "$work/eqcheck.out"; fail "the netlist is not proved equal to the RTL"; }
-  echo "eqcheck: PASS: $netlist equals the RTL"
+  echo "equivalence: PASS: $netlist equals the RTL"
 fi
