@@ -87,9 +87,9 @@ What failed on the way:
   gave, for the record: setup +0.143 ns, hold +0.054 ns, 69 cells added, none
   moved, removed or resized but 2, 164 nets rerouted.
 
-The equivalence check proves the routed netlist equal to the revision's RTL::
+The equivalence check proved the routed netlist of revision 1 equal to the
+revision's own RTL. The scan shift and reset simulations of that netlist passed::
 
-    eqcheck: PASS: build/eco1/final/liger_rfi.v equals the RTL
     SCAN SHIFT PASS: 8 chains, pattern of 1654 bits
     XPROP PASS: 4 control outputs known for 1000 hclk cycles after reset
 

@@ -74,9 +74,9 @@ What failed on the way:
 - The project's reset simulation expected the base's ID value; it now takes each
   revision's own (``ID_VALUE``).
 
-The equivalence check proves the routed netlist equal to the revision's RTL::
+The equivalence check proved the routed netlist of revision 2 equal to the
+revision's own RTL. The scan shift and reset simulations of that netlist passed::
 
-    eqcheck: PASS: build/eco2/final/liger_rfi.v equals the RTL
     SCAN SHIFT PASS: 8 chains, pattern of 1653 bits
     XPROP PASS: 4 control outputs known for 1000 hclk cycles after reset
 

@@ -65,14 +65,14 @@ The project's own checks in the same target::
     check_gds_layers: all passed
     PASS clk skew: 0.269 ns against 0.300, insertion 1.532 / 1.654 / 1.801 ns (min / mean / max) at 11235 registers
     check_clocks: all passed, 0 open as pending
-    eqcheck: PASS: build/flow/final/liger_rfi.v equals the RTL
-    eqcheck: PASS: build/eco1/final/liger_rfi.v equals the RTL
-    eqcheck: PASS: build/eco2/final/liger_rfi.v equals the RTL
     SCAN SHIFT PASS: 8 chains, pattern of 1653 bits        (base and revision 2)
     SCAN SHIFT PASS: 8 chains, pattern of 1654 bits        (revision 1)
     XPROP PASS: 4 control outputs known for 1000 hclk cycles after reset   (each)
     check_views: all passed                                 (three corners of each)
     check_abstract: all passed                              (each)
+
+The equivalence check in the same target proved the routed netlists of the base,
+revision 1 and revision 2 each equal to its own RTL.
 
 Not run: the kit's extra DRC rules (as a release leaves them out above 10,000
 cells; they passed apart on r11), its density rules and metal fill.
