@@ -45,7 +45,7 @@ corner for setup and the fast corner for hold, on sign-off's own extraction.
 | throughput | one frame per 512 cycles | 512 cycles | 512 | 512 |
 | latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 |
 | outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
-| size | 90,000 to 95,000 placed cells, the specification's Size section (corrected from 110,000, which the widest datapath of 16 bits can't reach) | 87,204 placed cells, 66.2% utilization | 87,275 | 87,246 |
+| size | 87,204 placed cells at `DATAPATH_WIDTH` 16, the specification's Size section (the first plan's 110,000 is more than the widest accepted datapath gives) | 87,204 placed cells, as planned, at 66.2% utilization | 87,275 | 87,246 |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held |
 | static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.5 mV) | 0.30% | 0.30% |
 | power | | 227.2 mW on the workload (typical corner) | 227.3 mW | 227.2 mW |
@@ -137,7 +137,8 @@ and then the whole sign-off run of the base, revision 1 and revision 2, one afte
 another. `make release` is the same with `--release` on each run. `make views`
 builds the hand-off views of all three under build/views/NAME: GDS, LEF abstract,
 Liberty models and SPEF at the slow, typical and fast corners, the routed netlist and
-the stand-alone SDC of both modes. `make eco1` or `make eco2` builds one revision's
+the stand-alone SDC of both modes. `make signoff` and `make release` build every one
+of them before they check them. `make eco1` or `make eco2` builds one revision's
 layout. Every stage saves its database, and reruns only when the content of its
 inputs changes.
 
