@@ -18,7 +18,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the base layout into ``build/views/base/``. The
-revisions get their own folders (see Revisions).
+revisions get their own folders (see Revisions). ``make signoff`` and ``make release``
+build every file of the table below for all three layouts and check them.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +44,10 @@ SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner. T
 SPEF files carry sign-off's capacitance scale of 1.12 at the slow corner and 0.88 at
 the fast one in their ``*C_UNIT`` line, so a reader must honour that line to get the
 capacitance that the block was signed off with.
+
+The view checks read each SDC file with the netlist and the SPEF of its corner in
+OpenSTA. They fail where an object query of the file matches nothing or an endpoint
+is left unconstrained, and in neither mode is an endpoint unconstrained by intent.
 
 The abstract blocks Metal1 to Metal5 over the whole outline, so chip wires reach the
 signal pins from outside the edges. On TopMetal1 it holds only the supply straps,
@@ -640,8 +645,8 @@ Neither revision changes a port, a pin, the outline, the power grid or the clock
 tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
 leaves both as they are.
 
-Each revision is a separate deliverable, with a GDS, LEF, Liberty models and
-netlist of its own in ``build/views/eco1/`` and ``build/views/eco2/``. The outline,
+Each revision is a separate deliverable, with its own full set of the files listed
+under Hand-off views in ``build/views/eco1/`` and ``build/views/eco2/``. The outline,
 the pins and the supply straps in its LEF are those of the base, so one chip
 floorplan, grid and routing serve all three, and the chip chooses a revision by
 taking that revision's views. Revision 1 needs the trigger group's approval on field

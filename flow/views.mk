@@ -3,7 +3,7 @@
 
 STA ?= sta
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_COMMON := flow/settings.tcl flow/views_load.tcl
+VIEWS_COMMON := flow/settings.tcl flow/views_load.tcl flow/extraction.tcl
 
 .PHONY: views check-views test-check-views
 
@@ -46,8 +46,11 @@ build/views/$(1)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 	cp $$< $$@.part
 	mv $$@.part $$@
 
-# Each corner's model against flat timing, and the abstract against the layout
-check-views-$(1): $$(addprefix check-views-$(1)-,$(VIEWS_CORNERS)) check-abstract-$(1)
+# Every hand-off file built, each corner's model against flat timing, the
+# constraints of both modes against the netlist and its parasitics, and the
+# abstract against the layout
+check-views-$(1): views-$(1) $$(addprefix check-views-$(1)-,$(VIEWS_CORNERS)) check-abstract-$(1) \
+    $$(foreach mode,func shift,$$(addprefix check-constraints-$(1)-$$(mode).,$(VIEWS_CORNERS)))
 
 check-views-$(1)-%: build/views/$(1)/$(DESIGN).%.lib build/views/$(1)/$(DESIGN).v
 	@mkdir -p build/views/checks/$(1)
@@ -55,6 +58,15 @@ check-views-$(1)-%: build/views/$(1)/$(DESIGN).%.lib build/views/$(1)/$(DESIGN).
 	VIEWS_DIR=build/views/$(1) VIEWS_CORNER=$$* WORK_DIR=build/views/checks/$(1) $(STA) -no_init -exit scripts/check_views.tcl \
 	  > build/views/checks/$(1)/model.$$*.log 2>&1 || status=1; \
 	$(CHECK_LINES) build/views/checks/$(1)/model.$$*.log; \
+	exit $$$$status
+
+# check-constraints-NAME-MODE.CORNER
+check-constraints-$(1)-%: build/views/$(1)/$(DESIGN).%.sdc build/views/$(1)/$(DESIGN).v
+	@mkdir -p build/views/checks/$(1)
+	@status=0; \
+	VIEWS_DIR=build/views/$(1) VIEWS_MODE=$$(basename $$*) VIEWS_CORNER=$$(subst .,,$$(suffix $$*)) \
+	  $(STA) -no_init -exit scripts/check_view_constraints.tcl > build/views/checks/$(1)/constraints.$$*.log 2>&1 || status=1; \
+	$(CHECK_LINES) build/views/checks/$(1)/constraints.$$*.log; \
 	exit $$$$status
 
 check-abstract-$(1): build/views/$(1)/$(DESIGN).lef $(2)/$(DESIGN).def
@@ -65,9 +77,10 @@ check-abstract-$(1): build/views/$(1)/$(DESIGN).lef $(2)/$(DESIGN).def
 	$(CHECK_LINES) build/views/checks/$(1)/abstract.log; \
 	exit $$$$status
 
-# Both checks must reject a damaged copy of the slow model and of the
-# abstract, and a missing file.
-test-check-views-$(1): build/views/$(1)/$(DESIGN).slow_1p08V_125C.lib build/views/$(1)/$(DESIGN).lef $(2)/$(DESIGN).def
+# The checks must reject a damaged copy of the slow model, of the slow
+# shift constraints and of the abstract, and a missing file.
+test-check-views-$(1): build/views/$(1)/$(DESIGN).slow_1p08V_125C.lib build/views/$(1)/$(DESIGN).shift.slow_1p08V_125C.sdc \
+    build/views/$(1)/$(DESIGN).v build/views/$(1)/$(DESIGN).lef $(2)/$(DESIGN).def
 	tclsh tests/cases/views_bad/damage.tcl build/views/$(1) slow_1p08V_125C build/views/checks/$(1)/bad
 	$$(call expect_failures,build/views/checks/$(1)/model_bad.log, \
 	  MODEL=build/views/checks/$(1)/bad/$(DESIGN).slow_1p08V_125C.lib VIEWS_DIR=build/views/$(1) VIEWS_CORNER=slow_1p08V_125C \
@@ -76,6 +89,17 @@ test-check-views-$(1): build/views/$(1)/$(DESIGN).slow_1p08V_125C.lib build/view
 	$$(call expect_failures,build/views/checks/$(1)/model_missing.log, \
 	  MODEL=build/views/checks/$(1)/missing.lib VIEWS_DIR=build/views/$(1) VIEWS_CORNER=slow_1p08V_125C \
 	    WORK_DIR=build/views/checks/$(1)/bad $(STA) -no_init -exit scripts/check_views.tcl,)
+	$$(call expect_failures,build/views/checks/$(1)/constraints_unmatched.log, \
+	  SDC=build/views/checks/$(1)/bad/$(DESIGN).shift.slow_1p08V_125C.unmatched.sdc VIEWS_DIR=build/views/$(1) \
+	    VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=shift $(STA) -no_init -exit scripts/check_view_constraints.tcl, \
+	  'slow_1p08V_125C shift objects')
+	$$(call expect_failures,build/views/checks/$(1)/constraints_unclocked.log, \
+	  SDC=build/views/checks/$(1)/bad/$(DESIGN).shift.slow_1p08V_125C.unclocked.sdc VIEWS_DIR=build/views/$(1) \
+	    VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=shift $(STA) -no_init -exit scripts/check_view_constraints.tcl, \
+	  'slow_1p08V_125C shift objects' 'slow_1p08V_125C shift endpoints')
+	$$(call expect_failures,build/views/checks/$(1)/constraints_missing.log, \
+	  SDC=build/views/checks/$(1)/missing.sdc VIEWS_DIR=build/views/$(1) VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=shift \
+	    $(STA) -no_init -exit scripts/check_view_constraints.tcl,)
 	$$(call expect_failures,build/views/checks/$(1)/abstract_bad.log, \
 	  LAYOUT_DEF=$(2)/$(DESIGN).def ABSTRACT=build/views/checks/$(1)/bad/$(DESIGN).lef \
 	    $(OPENROAD) -exit -no_init scripts/check_abstract.tcl, \

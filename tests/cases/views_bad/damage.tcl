@@ -1,4 +1,4 @@
-# Damaged copies of a corner's timing model and of the abstract, for the view checks' bad-input tests
+# Damaged copies of a corner's timing model, shift constraints and the abstract, for the view checks' bad-input tests
 # tclsh tests/cases/views_bad/damage.tcl VIEWS_DIR CORNER OUT_DIR
 lassign $argv views_dir corner out_dir
 file mkdir $out_dir
@@ -54,4 +54,14 @@ set lef [damage $lef {(  OBS\n(?:[^\n]*\n)*?)    LAYER Metal3 ;\n[^\n]*\n} {\1} 
 set lef [damage $lef {(\n  END\nEND liger_rfi)} "\n    LAYER TopMetal2 ;\n     RECT  100 100 200 200 ;\\1" "the TopMetal2 obstruction"]
 set lef [damage $lef {(PIN VDD\n(?:[^\n]*\n)*?\s*LAYER) TopMetal1 ;} {\1 Metal5 ;} "pin VDD"]
 write_text $out_dir/liger_rfi.lef $lef
+
+# Shift constraints: a misspelt reset port among the drivers and a
+# synchronizer instance that holds no registers, and in a second copy no
+# hclk at all
+set sdc [read_text $views_dir/liger_rfi.shift.$corner.sdc]
+set unmatched [damage $sdc {(set_driving_cell [^\n]*get_ports \{clk hclk rst_n) hresetn\}} "\\1 hreset_n\}" "the clock and reset drivers"]
+set unmatched [damage $unmatched {(crossing_registers clk) u_status_sync\]} {\1 u_status_synchronizer]} "the statistics crossing"]
+write_text $out_dir/liger_rfi.shift.$corner.unmatched.sdc $unmatched
+set unclocked [damage $sdc {create_clock -name hclk [^\n]*\n} {} "the hclk clock"]
+write_text $out_dir/liger_rfi.shift.$corner.unclocked.sdc $unclocked
 puts "damaged views in $out_dir"
