@@ -150,5 +150,6 @@ $(LAYOUT_CHECKS): gds
 include flow/backend.mk
 include flow/revision.mk
 include tests/gates/gates.mk
+include tests/formal/formal.mk
 include scripts/checks.mk
 include flow/views.mk

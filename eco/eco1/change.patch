@@ -78,8 +78,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - probe result arriving in the cycle of a PROBE write
       - the result is dropped, even for the same bin; the new request is served
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-24 23:31:42.900893737 +0000
-+++ b/doc/plan.rst	2026-12-24 23:31:43.211216899 +0000
+--- a/doc/plan.rst	2026-12-25 04:40:16.164053256 +0000
++++ b/doc/plan.rst	2026-12-25 05:13:21.054155320 +0000
 @@ -139,7 +139,8 @@
  * The background ``B_f[b]`` is the median (13th smallest) of the 25 values
    ``R_s[b+d]``, d = -2..2, over the five spectra *s* of the read set.
@@ -90,7 +90,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * A flagged bin is replaced by zero (I and Q) on its way to the inverse FFT.
  
  Recording and the read set
-@@ -602,3 +603,199 @@
+@@ -881,3 +882,208 @@
  ``hresetn`` is asserted, the one change that the reports of the first full pass
  called for (sign-off's gate-level runs). A later RTL change needs a reason from a
  report, a review or a failing test, and its commit gives that reason.
@@ -117,9 +117,9 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +strict, so a held bin whose log power equals the hold bound is released.
 +
 +The word read for frame *f* is the one written back in frame *f-1*, so *held* is the
-+final flag of the previous frame. In the RTL it is ``state_ready && state_word[15]``,
-+and the memory mask keeps it at 0 in the first frame after ``rst_n`` or a schedule
-+restart.
++final flag of the previous frame. In the RTL it is ``state_word[15]``, read without
++the mask that the count needs, because no frame is active before the first full frame
++of flag state has been written.
 +
 +Take THRESHOLD = 3,402 (10 dB). A bin is flagged from nothing when LP exceeds
 +B + 3,402, and a held bin stays flagged while LP exceeds B + 2,381 (7.0 dB). In the
@@ -153,7 +153,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +bounds is not flagged in it.
 +
 +* After ``rst_n`` or a schedule restart the join count starts from 0, so frames 0 to
-+  9 are not active (interval 2), and the flag state is masked in frame 0.
++  9 are not active (interval 2). Frame 0 reads flag state that was never written,
++  and it writes every word back as 0.
 +* A history clear keeps the flag state, but flagging stays inactive until five
 +  spectra have joined again, and those frames write bit 15 as 0.
 +* ``hresetn`` alone does not touch the ``clk`` side or its flag state. The snapshot
@@ -231,6 +232,14 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +       11, flagged in 12, held in 13.
 +
 +Probes of the falling and the held bins check the counts of held frames.
++
++Whether bit 15 is ever used before its first write-back shows in no run, so a proof
++covers it (``make prove-eco1-held``). It shows by induction on the revision's RTL
++that the flagger is never active while ``state_ready`` is 0, whatever sequence of
++``clk`` resets, restarts, stream starts and stops, and configuration snapshots comes.
++The logic between the clocks and the memories' read data are free inputs of the
++proof, so it covers every ``hresetn`` and register write as well. It runs in
++functional mode only.
 +
 +Timing plan
 +~~~~~~~~~~~
@@ -817,8 +826,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    localparam logic [INTERVAL_WIDTH-1:0] INTERVAL_RESET  = 6'd8;
    localparam logic [2:0]                HSIZE_WORD      = 3'd2;
 diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
---- a/rtl/flagger.sv	2026-12-24 23:31:42.956862215 +0000
-+++ b/rtl/flagger.sv	2026-12-24 23:31:43.045293540 +0000
+--- a/rtl/flagger.sv	2026-12-25 04:13:19.494961037 +0000
++++ b/rtl/flagger.sv	2026-12-25 05:13:04.858923799 +0000
 @@ -1,5 +1,6 @@
  // Compare, zeroing and flag state of every bin. Bin b is flagged when flagging is
 -// active in its frame and LP[b] > B[b] + THRESHOLD, and a flagged bin leaves as zero.
@@ -827,7 +836,7 @@ diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
  // Its flag-state word (the flag and a saturating count of flagged frames) is read two
  // cycles ahead and written back one cycle after the compare. The flags of each frame
  // are counted and sent with the frame's statistics, together with a captured probe.
-@@ -98,13 +99,21 @@
+@@ -98,13 +99,24 @@
      state_word <= state_read_data;
    end
  
@@ -845,9 +854,12 @@ diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
    logic [COUNT_WIDTH-1:0] count_new;
  
 -  assign limit = background + judge_threshold;
++  // The flag bit needs no mask like the count's below, because no frame is
++  // active before the first full frame of flag state has been written.
++  assign held = state_word[15];
++
 +  // 3 dB is 1,020.5 units. The margin rounds it up, and the hold threshold
 +  // saturates at zero, so the hold bound never falls below the background.
-+  assign held = state_ready && state_word[15];
 +  assign hold_threshold = (judge_threshold > HOLD_MARGIN) ? judge_threshold - HOLD_MARGIN : '0;
 +  assign limit = background + (held ? hold_threshold : judge_threshold);
    assign flag = judge_active && ({1'b0, power} > limit);

@@ -1,7 +1,7 @@
 # The threshold is a clk register whose loads start the flag compare, which
 # had 1.3 ns of setup slack on the base: the change may take 0.8 ns of it.
 create_clock -name clk -period 8.0 [get_ports clk]
-set_max_delay 0.8 -from [get_ports {threshold[*] state_ready}] -to [all_outputs]
+set_max_delay 0.8 -from [get_ports {threshold[*]}] -to [all_outputs]
 set_load 0.01 [all_outputs]
 
 # Read data of the ID register, on hclk, out through the north pins

@@ -7,7 +7,6 @@ module liger_rfi_eco1_change (
   input  wire        clk,
   input  wire        read_flag,
   input  wire [15:0] threshold,
-  input  wire        state_ready,
   input  wire        reset_n,
   input  wire        phase_transfer,
   input  wire        phase_write,
@@ -23,7 +22,6 @@ module liger_rfi_eco1_change (
   localparam [15:0] HOLD_MARGIN = 16'd1021;
 
   reg         state_flag;
-  wire        held;
   wire [15:0] hold_threshold;
   wire        read_id;
 
@@ -31,9 +29,8 @@ module liger_rfi_eco1_change (
     state_flag <= read_flag;
   end
 
-  assign held = state_ready & state_flag;
   assign hold_threshold = (threshold > HOLD_MARGIN) ? threshold - HOLD_MARGIN : 16'd0;
-  assign threshold_eff = held ? hold_threshold : threshold;
+  assign threshold_eff = state_flag ? hold_threshold : threshold;
 
   assign read_id = phase_transfer & ~phase_write & (phase_size == 3'd2) & (phase_address == 8'h00) & reset_n;
   assign read_bit0 = base_read_bit0 & ~read_id;

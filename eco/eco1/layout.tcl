@@ -11,7 +11,6 @@ set flag_registers {
 
 join_later clk
 join_input read_flag [instance_pin_net u_flagger.u_state_ram.u_macro {B_DOUT[15]}]
-join_input state_ready [register_output u_flagger.state_ready]
 for {set bit 0} {$bit < 16} {incr bit} {
   set threshold [register_output "u_history.judge_threshold\[$bit\]"]
   join_input "threshold\[$bit\]" $threshold
