@@ -4,7 +4,7 @@ BUILD := build/flow
 DESIGN := liger_rfi
 RTL_SOURCES ?= rtl/liger_rfi_pkg.sv $(filter-out rtl/liger_rfi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/clock_trunk.tcl $(SDC_FILES)
 LAYOUT_STAGES := floorplan macros pins scan grid place timing
 
 include tools/flow.mk
@@ -136,7 +136,7 @@ check-power-sources: final
 # Every result from a clean checkout to GDS, the base and both revisions,
 # the project's own layout, gate-level and view checks, and the whole
 # sign-off run of each, one at a time. A release runs them with --release.
-signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revisions-checked check-views
+signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revisions-checked check-views prove-eco1-held test-prove-eco1-held
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi
 	$(MAKE) revisions-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 

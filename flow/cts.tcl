@@ -19,7 +19,165 @@ foreach pin [all_registers -clock clk -clock_pins] {
 puts "[llength $macro_clock_pins] macro clock pins lead by $macro_clock_lead ns"
 set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
 
-clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew -latency_as_skew
+# The clk trunk, then the tree builder below its taps, behind each clock
+# gate and on hclk
+source flow/clock_trunk.tcl
+set_wire_rc -clock -layer $trunk_estimate_layer
+set tap_nets [build_clock_trunk clk]
+set gates [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $clock_gate_cell} continue; set inst }]
+set gated_nets [lmap inst $gates { [[$inst findITerm GCLK] getNet] getName }]
+
+# Gated branches first, with each gate still on its region's tap, which
+# gives each gate's branch delay from its clock pin to its registers.
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_leads [gate_branch_delays $gates]
+dict for {gate lead} $gate_leads {
+  puts [format "clock gate %s: branch %.3f ns" $gate $lead]
+}
+
+# A clk gate whose branch is longer than a region's tree can lead leaves
+# its region, to be fed from the trunk. The others, the hclk gate and the
+# SRAM clock pins stay on their trees and lead, which the tree builder
+# builds as skew.
+set clk_gates {}
+foreach inst $gates {
+  set pin [$inst findITerm CLK]
+  set net [[$pin getNet] getName]
+  set lead [dict get $gate_leads [$inst getName]]
+  if {[string match clk_tap_* $net] && $lead > $trunk_region_gate_lead} {
+    lappend clk_gates $inst
+    $pin disconnect
+    dict set ::trunk_sinks $net [lsearch -all -inline -not -exact [dict get $::trunk_sinks $net] [$inst getName]/CLK]
+  } else {
+    set_clock_latency [expr {-$lead}] [get_pins [$inst getName]/CLK]
+  }
+}
+
+set macro_pins {}
+foreach pin $macro_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [[$iterm getNet] getName]
+  set inst [[$iterm getInst] getName]
+  dict lappend macro_pins $inst $iterm
+  $iterm disconnect
+  dict set ::trunk_sinks $net [lsearch -all -inline -not -exact [dict get $::trunk_sinks $net] $inst/[[$iterm getMTerm] getName]]
+}
+
+# Each region below its tap, and hclk from its port
+set tap_names [lmap net $tap_nets { $net getName }]
+clock_tree_synthesis -clk_nets [concat $tap_names hclk] -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew -latency_as_skew
+foreach inst $gates {
+  if {$inst ni $clk_gates} {
+    unset_clock_latency [get_pins [$inst getName]/CLK]
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set figures [branch_figures]
+print_branches regions $figures
+set latest [tcl::mathfunc::max {*}[lmap {branch figure} $figures { if {![string match tap:* $branch]} continue; lindex $figure 0 }]]
+
+# A tap for each of those gates, beside it, on the latest trunk net that
+# leaves room for its branch: the root's, the centre's or the nearest
+# column's
+proc nearest_column_net {x y} {
+  set nearest ""
+  set distance 1e9
+  foreach column [lmap i [[ord::get_db_block] getInsts] { if {![string match clk_trunk_column_* [$i getName]]} continue; set i }] {
+    lassign [trunk_box $column] cx0 cy0 cx1 cy1
+    set d [expr {abs(($cx0 + $cx1) / 2 - $x) + abs(($cy0 + $cy1) / 2 - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest [trunk_output $column]
+    }
+  }
+  return $nearest
+}
+set ::branch_taps {}
+set count 0
+foreach inst $clk_gates {
+  set gate [$inst getName]
+  lassign [trunk_box $inst] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set wanted [expr {$latest - [dict get $gate_leads $gate] - $trunk_tap_delay}]
+  set feed [$block findNet clk_trunk_centre_clk]
+  set column [nearest_column_net $x $y]
+  if {[trunk_arrival $column] <= $wanted} {
+    set feed $column
+  }
+  set tap [trunk_cell clk_branch_tap_[incr count] $trunk_tap_master $x [expr {$y + 5}]]
+  [$tap findITerm $trunk_input_pin] connect $feed
+  [$inst findITerm CLK] connect [trunk_output $tap]
+  dict set ::branch_taps $gate [$tap getName]
+  puts [format "clock gate %s: branch %.3f ns, tap %s on %s" $gate [dict get $gate_leads $gate] [$tap getName] [$feed getName]]
+}
+dict for {macro pins} $macro_pins {
+  lassign [trunk_pin_place [lindex $pins 0]] x y
+  lassign [macro_tap_place [$block findInst $macro] $x $y] x y
+  set feed [nearest_column_net $x $y]
+  set tap [trunk_cell clk_branch_tap_[incr count] $trunk_tap_master $x $y]
+  [$tap findITerm $trunk_input_pin] connect $feed
+  foreach pin $pins {
+    $pin connect [trunk_output $tap]
+  }
+  dict set ::branch_taps $macro [$tap getName]
+  puts "SRAM $macro: tap [$tap getName] on [$feed getName], [llength $pins] clock pins"
+}
+estimate_parasitics -placement
+set figures [branch_figures]
+print_branches fed $figures
+
+# Pads on the early branches: as many as the delay a pad adds covers, then
+# again on what is left
+set ::pad_count 0
+for {set round 1} {$round <= $trunk_pad_rounds} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap {branch figure} $figures { if {[string match macro:* $branch]} continue; lindex $figure 0 }]]
+  set padded 0
+  dict for {branch figure} $figures {
+    set pads [expr {int(floor(($latest - [lindex $figure 0]) / $trunk_pad_delay + 0.5))}]
+    if {$pads > 0} {
+      pad_branch $branch $pads
+      incr padded
+    }
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+  set figures [branch_figures]
+  print_branches "pads $round" $figures
+}
+puts "clock trunk: $::pad_count pads"
+
+# What a pad can't split, the tap's drive does: an early branch's tap
+# steps down in size while that brings it nearer the latest.
+for {set round 1} {$round <= [llength $trunk_tap_sizes]} {incr round} {
+  set latest [tcl::mathfunc::max {*}[lmap {branch figure} $figures { if {[string match macro:* $branch]} continue; lindex $figure 0 }]]
+  set changed {}
+  dict for {branch figure} $figures {
+    if {$latest - [lindex $figure 0] < $trunk_tune_threshold} continue
+    set tap [branch_tap $branch]
+    set master [[$tap getMaster] getName]
+    set at [lsearch -exact $trunk_tap_sizes $master]
+    if {$at < 0 || $at == [llength $trunk_tap_sizes] - 1} continue
+    $tap swapMaster [[ord::get_db] findMaster [lindex $trunk_tap_sizes $at+1]]
+    dict set changed $branch [list $tap $master [expr {$latest - [lindex $figure 0]}]]
+  }
+  if {![dict size $changed]} break
+  estimate_parasitics -placement
+  set figures [branch_figures]
+  dict for {branch change} $changed {
+    lassign $change tap master before
+    set after [expr {$latest - [lindex [dict get $figures $branch] 0]}]
+    if {abs($after) >= $before || $after < -$trunk_tune_threshold} {
+      $tap swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  estimate_parasitics -placement
+  set figures [branch_figures]
+  print_branches "tune $round" $figures
+}
 
 # Clock net helpers
 proc net_driver {net} {
@@ -217,6 +375,8 @@ if {$widest > $clock_leaf_sinks} {
 if {!$ungated_leaves} {
   error "no ungated leaf reaches $ungated_leaf_unit"
 }
+
+trunk_routing_rules
 
 report_cts -out_file [stage_dir cts]/cts.rpt
 report_clock_skew > [stage_dir cts]/skew.rpt

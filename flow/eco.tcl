@@ -55,8 +55,36 @@ proc reroute_changed {before label} {
   detailed_route -output_drc [stage_dir eco]/drc.rpt -verbose 1
 }
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
-slack_figures eco $summary routed {slow fast shift_slow shift_fast} {clk hclk all}
+source flow/extraction.tcl
+source flow/clock_trunk.tcl
+set scenes {slow fast shift_slow shift_fast}
+
+# The clk branches, balanced on the routed wires: each round adds pads or
+# steps a tap down where a branch arrives early, then reroutes what moved.
+find_branch_taps
+set ::pad_count [llength [lmap inst [$block getInsts] { if {![string match clk_trunk_pad_* [$inst getName]]} continue; set inst }]]
+for {set round 1} {$round <= $trunk_balance_rounds} {incr round} {
+  extract_agreed [stage_dir eco] balance $scenes
+  set figures [branch_figures]
+  print_branches "routed $round" $figures
+  set step [pad_delay]
+  if {$round == 1} {
+    set target [latest_branch $figures]
+  }
+  puts [format "clock trunk: a pad adds %.3f ns, target %.3f ns" $step $target]
+  set before [cell_places]
+  if {![balance_round $figures $step $target]} break
+  remove_fillers
+  trunk_routing_rules
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  reroute_changed $before balance_$round
+}
+extract_agreed [stage_dir eco] routed $scenes
+set figures [branch_figures]
+print_branches balanced $figures
+slack_figures eco $summary routed $scenes {clk hclk all}
 
 # Repair with the routed parasitics, then legalize. Cells already placed
 # may make room for new ones: held in place, they left the new hold
@@ -75,7 +103,7 @@ reroute_changed $before timing
 # Nets that the first round moved can come out longer than repair
 # estimated, so slew and capacitance are repaired once more on the new
 # wires.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_agreed [stage_dir eco] repaired $scenes
 set before [cell_places]
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
@@ -102,7 +130,7 @@ check_wiring
 
 save_stage eco
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_agreed [stage_dir eco] final $scenes
 slack_figures eco $summary repaired {slow fast shift_slow shift_fast} {clk hclk all}
 close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir eco]/worst_paths.rpt

@@ -5,9 +5,14 @@ open_stage eco 0
 
 save_stage final
 
-# Parasitics for the project's own clock check
+# Parasitics of the slow corner for the project's own clock check, as the
+# flow's timing extracts them
+source flow/extraction.tcl
+kit_cut_resistances
 extract_parasitics -ext_model_file $extraction_rules
-write_spef [stage_dir final]/$design.spef
+write_spef [stage_dir final]/$design.raw.spef
+scaled_spef [stage_dir final]/$design.raw.spef [dict get $capacitance_scales $slow_corner] [stage_dir final]/$design.spef
+file delete [stage_dir final]/$design.raw.spef
 
 # Layout views that the GDS merge reads
 set views [open [stage_dir final]/views.txt w]

@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/revision.tcl
+source flow/extraction.tcl
 
 set revision $::env(REVISION)
 set revision_build $::env(REVISION_BUILD)
@@ -42,7 +43,7 @@ set timing_points {}
 lassign [read_change_netlist $change_netlist] change_cells change_ports
 source eco/$revision/layout.tcl
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_agreed [revision_dir final] base {slow fast shift_slow shift_fast}
 slack_figures final $summary base {slow fast shift_slow shift_fast} {clk hclk all}
 point_slacks $summary base $timing_points
 
@@ -68,7 +69,7 @@ detailed_route -output_drc [revision_dir final]/drc.rpt -verbose 1
 # extracted wires. The margins are the routed repair's, so the base, which
 # meets them, is left as it is, and the cells that repair adds, resizes or
 # moves are the only ones legalized.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_agreed [revision_dir final] patched {slow fast shift_slow shift_fast}
 slack_figures final $summary changed {slow fast shift_slow shift_fast} {clk hclk all}
 set before [cell_places]
 global_route -start_incremental
@@ -120,7 +121,7 @@ check_wiring
 save_stage final
 write_chains $::env(REVISION_CHAINS) [revision_dir final]/chains.txt
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_agreed [revision_dir final] final {slow fast shift_slow shift_fast}
 slack_figures final $summary patched {slow fast shift_slow shift_fast} {clk hclk all}
 point_slacks $summary patched $timing_points
 close $summary

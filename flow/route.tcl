@@ -13,6 +13,10 @@ define_corners func $func_sdc
 
 set summary [open [stage_dir route]/summary.rpt w]
 
+# The trunk's nets keep their layers and lengths
+source flow/clock_trunk.tcl
+trunk_routing_rules
+
 # Global route, which stops on any overflow
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -49,7 +53,8 @@ save_stage route
 
 # Extraction drops the router's patches, so it comes after the database is
 # written.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/extraction.tcl
+extract_agreed [stage_dir route] extracted {slow fast}
 slack_figures route $summary extracted {slow fast} {clk hclk}
 close $summary
 report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {slew capacitance fanout} -digits 3 > [stage_dir route]/worst_paths.rpt

@@ -167,16 +167,45 @@ set region_leaf_units {u_flagger u_regs}
 set ungated_leaf_unit u_regs
 set macro_clock_lead 0.4
 set clock_max_skew 0.15
-# The tree builder aims at 0.15 ns and reached 0.23 ns on clk (r05, extracted).
-# The layout check holds the registers of each clock to 0.3 ns, the spread
-# that sign-off allows its port registers around their mean.
-set clock_skew_limit 0.3
+# The layout check holds the registers of each clock to the plan's 0.15 ns
+# of skew, on the flow's extraction.
+set clock_skew_limit $clock_max_skew
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
 set fast_macro_libs [lmap master $macro_masters { string cat $sram_dir/lib/${master}_$fast_macro_corner.lib }]
 set shift_sdc flow/sdc/shift.sdc
 set hold_margin 0.1
+
+# Trunk of the clk tree (the specification, Scan and clock trees): a root
+# beside the port, a centre buffer, a column buffer in each quarter of the
+# core, and taps in each half of a quarter and below each gap of the middle
+# row that a wire can take.
+set trunk_columns 4
+set trunk_least_gap 20.0
+set trunk_cell_master sg13g2_buf_16
+set trunk_tap_master sg13g2_buf_16
+set trunk_input_pin A
+set trunk_output_pin X
+set trunk_port_inset 10.0
+set trunk_mouth_inset 25.0
+set trunk_tap_delay 0.08
+set trunk_pad_master sg13g2_buf_2
+set trunk_pad_delay 0.1
+set trunk_region_gate_lead 0.7
+set trunk_tap_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set trunk_tune_threshold 0.02
+set trunk_estimate_layer Metal4
+set trunk_ndr clk_trunk
+set trunk_layers Metal4-Metal5
+set trunk_width_factor 2
+set trunk_spacing_factor 2
+set trunk_length_factor 1.2
+set trunk_length_allowance 40
+set trunk_pad_rounds 4
+set trunk_balance_rounds 3
+set trunk_pad_share 0.7
+set trunk_macro_tap_offset 40.0
 
 # Routing
 # Global routing leaves room on Metal2 and Metal3, where the detailed
