@@ -4,7 +4,7 @@ BUILD := build/flow
 DESIGN := liger_rfi
 RTL_SOURCES ?= rtl/liger_rfi_pkg.sv $(filter-out rtl/liger_rfi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/clock_trunk.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/clock_trunk.tcl tools/layout_hooks.tcl $(SDC_FILES)
 LAYOUT_STAGES := floorplan macros pins scan grid place timing
 
 include tools/flow.mk
@@ -153,3 +153,4 @@ include tests/gates/gates.mk
 include tests/formal/formal.mk
 include scripts/checks.mk
 include flow/views.mk
+include flow/drc.mk

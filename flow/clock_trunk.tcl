@@ -13,6 +13,8 @@
 # region's tree from its tap. All places are worked out from the macros'
 # and the core's edges.
 
+source tools/layout_hooks.tcl
+
 proc trunk_um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -471,7 +473,7 @@ proc trunk_routing_rules {} {
       lappend ys $y
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set_net_routing -layers $::trunk_layers -max_length [expr {int(ceil($span * $::trunk_length_factor + $::trunk_length_allowance))}] [$net getName]
+    route_first [$net getName] $::trunk_layers [expr {int(ceil($span * $::trunk_length_factor + $::trunk_length_allowance))}]
     incr count
   }
   puts "clock trunk: $count nets on $::trunk_layers with rule $::trunk_ndr"

@@ -29,7 +29,7 @@ set gated_nets [lmap inst $gates { [[$inst findITerm GCLK] getNet] getName }]
 
 # Gated branches first, with each gate still on its region's tap, which
 # gives each gate's branch delay from its clock pin to its registers.
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew
+build_clock_trees $gated_nets $clock_leaf_sinks $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gate_leads [gate_branch_delays $gates]
@@ -67,7 +67,7 @@ foreach pin $macro_clock_pins {
 
 # Each region below its tap, and hclk from its port
 set tap_names [lmap net $tap_nets { $net getName }]
-clock_tree_synthesis -clk_nets [concat $tap_names hclk] -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew -latency_as_skew
+build_clock_trees [concat $tap_names hclk] $clock_leaf_sinks $clock_max_skew 1
 foreach inst $gates {
   if {$inst ni $clk_gates} {
     unset_clock_latency [get_pins [$inst getName]/CLK]

@@ -3,10 +3,8 @@ r02: north pins without room
 
 With the rows of r01's fix the core still came out 2,688 um wide (56.5%), because
 the top row's least width counted the 80 um bus gap of the middle row. The pin stage
-then stopped::
-
-    [WARNING PPL-0110] Constraint has 103 pins, but only 42 available slots.
-    [ERROR PPL-0111] 1 constraint(s) does not have available slots for the pins.
+then stopped: its constraint for the north edge had 103 pins and only 42 slots (the
+layout tool's messages are in tools/README.rst, Log excerpts).
 
 The 103 north pins (AHB-Lite, interrupt, scan, hclk, hresetn) were held to the part
 of the channel between the two FFTs' top macros outside their halos, about 40 um,
