@@ -530,14 +530,34 @@ proc unpad_branch {branch} {
   odb::dbNet_destroy $old
   return 1
 }
-proc step_tap {branch direction} {
-  set tap [branch_tap $branch]
-  set at [expr {[lsearch -exact $::trunk_tap_sizes [[$tap getMaster] getName]] + $direction}]
-  if {$at < 0 || $at >= [llength $::trunk_tap_sizes]} {
+proc step_size {cell sizes direction} {
+  set at [expr {[lsearch -exact $sizes [[$cell getMaster] getName]] + $direction}]
+  if {$at < 0 || $at >= [llength $sizes]} {
     return 0
   }
-  $tap swapMaster [[ord::get_db] findMaster [lindex $::trunk_tap_sizes $at]]
+  $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $at]]
   return 1
+}
+# The pad that drives a branch's tap, or NULL
+proc branch_pad {branch} {
+  set pad [net_driver [[[branch_tap $branch] findITerm $::trunk_input_pin] getNet]]
+  if {$pad ne "NULL" && [string match clk_trunk_pad_* [$pad getName]]} {
+    return $pad
+  }
+  return NULL
+}
+# A step finer than a pad: the last pad a size slower or faster, or where a
+# branch has no pad, the tap of a gate or an SRAM, which drives few pins. A
+# region's tap drives its tree, for which a size is more than a pad.
+proc tune_branch {branch slower} {
+  set pad [branch_pad $branch]
+  if {$pad ne "NULL"} {
+    return [step_size $pad $::trunk_pad_sizes [expr {$slower ? 1 : -1}]]
+  }
+  if {[string match tap:* $branch]} {
+    return 0
+  }
+  step_size [branch_tap $branch] $::trunk_tap_sizes [expr {$slower ? 1 : -1}]
 }
 proc balance_round {figures step target} {
   set changed 0
@@ -549,10 +569,8 @@ proc balance_round {figures step target} {
       incr changed $pads
     } elseif {$missing < -$step * $::trunk_pad_share} {
       incr changed [unpad_branch $branch]
-    } elseif {$missing > $::trunk_tune_threshold} {
-      incr changed [step_tap $branch 1]
-    } elseif {$missing < -$::trunk_tune_threshold} {
-      incr changed [step_tap $branch -1]
+    } elseif {abs($missing) > $::trunk_tune_threshold} {
+      incr changed [tune_branch $branch [expr {$missing > 0}]]
     }
   }
   return $changed

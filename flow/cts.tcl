@@ -114,10 +114,36 @@ foreach inst $clk_gates {
   dict set ::branch_taps $gate [$tap getName]
   puts [format "clock gate %s: branch %.3f ns, tap %s on %s" $gate [dict get $gate_leads $gate] [$tap getName] [$feed getName]]
 }
+# An SRAM of the lower band is fed through the middle row's gap nearest to
+# it, by a feed buffer beside that gap's mouth on the mouth's own column, so
+# that the lower regions' mouths carry no SRAM load. The others are fed by
+# the nearest column.
+set plan [trunk_plan]
+proc gap_feed_net {x} {
+  set block [ord::get_db_block]
+  set nearest ""
+  set distance 1e9
+  foreach mouth [lmap i [$block getInsts] { if {![string match clk_trunk_mouth_* [$i getName]]} continue; set i }] {
+    lassign [trunk_box $mouth] mx0 my0 mx1 my1
+    set d [expr {abs(($mx0 + $mx1) / 2 - $x)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $mouth
+    }
+  }
+  set name [string map {clk_trunk_mouth_ clk_trunk_feed_} [$nearest getName]]
+  set feed [$block findInst $name]
+  if {$feed eq "NULL"} {
+    lassign [trunk_box $nearest] mx0 my0 mx1 my1
+    set feed [trunk_cell $name $::trunk_cell_master [expr {($mx0 + $mx1) / 2}] [expr {($my0 + $my1) / 2 + $::trunk_feed_offset}]]
+    trunk_drive $feed [[$nearest findITerm $::trunk_input_pin] getNet]
+  }
+  trunk_output $feed
+}
 dict for {macro pins} $macro_pins {
   lassign [trunk_pin_place [lindex $pins 0]] x y
   lassign [macro_tap_place [$block findInst $macro] $x $y] x y
-  set feed [nearest_column_net $x $y]
+  set feed [expr {$y < [dict get $plan middle_y0] ? [gap_feed_net $x] : [nearest_column_net $x $y]}]
   set tap [trunk_cell clk_branch_tap_[incr count] $trunk_tap_master $x $y]
   [$tap findITerm $trunk_input_pin] connect $feed
   foreach pin $pins {
@@ -149,35 +175,6 @@ for {set round 1} {$round <= $trunk_pad_rounds} {incr round} {
   print_branches "pads $round" $figures
 }
 puts "clock trunk: $::pad_count pads"
-
-# What a pad can't split, the tap's drive does: an early branch's tap
-# steps down in size while that brings it nearer the latest.
-for {set round 1} {$round <= [llength $trunk_tap_sizes]} {incr round} {
-  set latest [tcl::mathfunc::max {*}[lmap {branch figure} $figures { if {[string match macro:* $branch]} continue; lindex $figure 0 }]]
-  set changed {}
-  dict for {branch figure} $figures {
-    if {$latest - [lindex $figure 0] < $trunk_tune_threshold} continue
-    set tap [branch_tap $branch]
-    set master [[$tap getMaster] getName]
-    set at [lsearch -exact $trunk_tap_sizes $master]
-    if {$at < 0 || $at == [llength $trunk_tap_sizes] - 1} continue
-    $tap swapMaster [[ord::get_db] findMaster [lindex $trunk_tap_sizes $at+1]]
-    dict set changed $branch [list $tap $master [expr {$latest - [lindex $figure 0]}]]
-  }
-  if {![dict size $changed]} break
-  estimate_parasitics -placement
-  set figures [branch_figures]
-  dict for {branch change} $changed {
-    lassign $change tap master before
-    set after [expr {$latest - [lindex [dict get $figures $branch] 0]}]
-    if {abs($after) >= $before || $after < -$trunk_tune_threshold} {
-      $tap swapMaster [[ord::get_db] findMaster $master]
-    }
-  }
-  estimate_parasitics -placement
-  set figures [branch_figures]
-  print_branches "tune $round" $figures
-}
 
 # Clock net helpers
 proc net_driver {net} {

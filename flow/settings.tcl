@@ -191,6 +191,7 @@ set trunk_port_inset 10.0
 set trunk_mouth_inset 25.0
 set trunk_tap_delay 0.08
 set trunk_pad_master sg13g2_buf_2
+set trunk_pad_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set trunk_pad_delay 0.1
 set trunk_region_gate_lead 0.7
 set trunk_tap_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -203,9 +204,10 @@ set trunk_spacing_factor 2
 set trunk_length_factor 1.2
 set trunk_length_allowance 40
 set trunk_pad_rounds 4
-set trunk_balance_rounds 3
+set trunk_balance_rounds 4
 set trunk_pad_share 0.7
 set trunk_macro_tap_offset 40.0
+set trunk_feed_offset 15.0
 
 # Routing
 # Global routing leaves room on Metal2 and Metal3, where the detailed
