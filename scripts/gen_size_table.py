@@ -165,7 +165,9 @@ def kind_of(name, cell, blocks):
         return "flop"
     if cell.startswith("sg13g2_tie"):
         return "tie"
-    if name.startswith(("clkbuf_", "clock_split_")) or cell.startswith("sg13g2_slgcp"):
+    # The tree builder's cells, the region leaves' splits and the designed
+    # trunk's buffers, taps and pads
+    if name.startswith(("clkbuf_", "clock_split_", "clk_trunk_", "clk_tap_", "clk_branch_tap_")) or cell.startswith("sg13g2_slgcp"):
         return "clock"
     if name.startswith("scan_en_buffer_"):
         return "scan"
