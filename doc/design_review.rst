@@ -209,8 +209,9 @@ gaps. Each was settled by a test, a run or a corrected document.
      - The README's size target still reads about 110,000 placed cells after the
        specification corrected it.
      - low
-     - The target is the specification's 90,000 to 95,000 placed cells at
-       ``DATAPATH_WIDTH`` 16.
+     - The target is the specification's planned size at ``DATAPATH_WIDTH`` 16:
+       first 90,000 to 95,000 placed cells, and since release 1.1 the 87,204 that
+       the full design has, with its per-unit breakdown (Size).
      - README
    * - L4
      - The grid section neither derives the strap width and pitch from the block's
@@ -327,3 +328,102 @@ revision's section.
      - medium
      - The set wins, as for the other STATUS bits.
      - run ``alarm``
+
+Review of the clk trunk
+-----------------------
+
+The clock plan of release 1.1 (specification, Scan and clock trees) was reviewed as
+later work that changes the architecture is: by one reviewer with only the
+requirements and the specification, who worked concrete cases through it with the
+kit's Liberty and LEF values (the trunk's delay and skew at both corners, a
+revision's new flop on a region leaf, scan shift at 25 MHz, the SRAM lead). Each
+fault below failed that reading; the fix is in the design or the specification, and
+the covering run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The lower band's SRAM taps (ten clock pins of the bottom row and the flag
+       state) were fed by the nearest column, 1.0 to 1.8 mm through a gap: column
+       1,012's net would grow from 650 to 1,621 fF and its stage from 0.37 to
+       0.62 ns, with a 0.59 ns slew, the SRAM clock pin's own limit; a feed from
+       column 349 breaks the trunk's length rule (1,855 against 1,253 um).
+     - high
+     - A feed buffer beside each gap's mouth, on the mouth's column, drives the
+       lower band's SRAM taps through that gap (the mouths carry none of them).
+       The routed tree's SRAM pins spread over 0.058 ns.
+     - layout check ``check_clocks`` (SRAM skew, SRAM lead); sign-off
+       ``electrical``, ``clocks``; run r16, attempt 5
+   * - T2
+     - The 0.4 ns SRAM lead is built of cells and shrinks at the fast corner
+       (measured 0.18 ns), and the plan gave no corner for it; the lead costs hold
+       on the SRAMs' inputs (hold times 0.3 to 1.0 ns) with no word on its repair.
+     - high
+     - The specification gives the lead at the slow corner, where the read budget
+       binds, states its fast figure, and states that the repair stage mends the
+       SRAM inputs' hold in both modes at both corners.
+     - layout check (lead at the slow corner); sign-off ``slack`` (hold at every
+       corner)
+   * - T3
+     - Pads balance the branches at one corner, which the plan didn't name, and
+       three pads more on one branch move it by a different share at the other
+       corner; the 0.15 ns bound had no corner.
+     - medium
+     - Balance at the slow corner, where ``clock_skew_ns`` is read; the fast
+       spread is measured and given (0.091 ns on the flow's extraction, attempt 5).
+     - run r16; sign-off ``clocks``
+   * - T4
+     - The ``u_median`` gate's 1.45 ns branch sets the whole trunk and all other
+       branches wait for it.
+     - medium
+     - Stated, with its cost: the tree's mean insertion is 1.86 ns at the slow
+       corner (release 1.0: 1.78 ns). Splitting the gate is an RTL change, which
+       the freeze rules out; it stays a listed limit.
+     - run r16
+   * - T5
+     - Scan shift at 25 MHz: chains cross branches, and at the fast corner a
+       Q-to-scan-input hop between branches has about 0.096 ns less the skew of
+       hold slack by the reviewer's figures.
+     - medium
+     - The repair stage repairs hold in the ``shift`` mode at both corners after
+       the tree and on the routed wires (0.1 ns margin), which the specification
+       now states.
+     - sign-off ``slack`` (``shift``, every corner)
+   * - T6
+     - A revision's new flop on a leaf of 6 makes the leaf up to 0.024 ns slower,
+       and the revisions freeze the tree, so a base at 0.14 ns would end over
+       0.15 ns; the leaf rule named placement regions that the trunk's regions
+       cross, and ``u_regs`` is on ``hclk``.
+     - medium
+     - The base keeps at least 0.025 ns of the bound (0.125 ns); the 6-sink rule
+       applies to every leaf that reaches a flop of ``u_flagger`` or ``u_regs``,
+       on either clock, after the trees are built.
+     - layout check (leaf room); sign-off ``clocks`` on each revision
+   * - T7
+     - The extraction's remaining difference was measured on release 1.0's stock
+       tree only, and its direction at the fast corner (0.003 ns kinder for hold)
+       was not said.
+     - low
+     - Measured again on the designed trunk and stated for both corners, with the
+       direction of each difference.
+     - run r17
+   * - T8
+     - The centre net's wire delay was misstated (RC/2 of the whole net as if it
+       were one line).
+     - low
+     - Corrected: about 0.05 ns to the far columns at the trunk rule's width,
+       0.026 ns between inner and outer columns.
+     - specification
+   * - T9
+     - An integrator lacks the clock pins' load, the insertion delay at each
+       corner for both clocks, and that the SRAMs' fast model is at -55 C.
+     - low
+     - In the integration notes (Clocks), from the release runs.
+     - run r17

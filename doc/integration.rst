@@ -12,7 +12,9 @@ the interface specification, and the function in the specification.
 Coordinates below are in um, with the origin at the south-west corner of the block,
 as in its LEF and DEF, and a pin's coordinate is the centre of its shape along the
 edge. Figures marked r12 come from the base layout of run r12, which is the layout of
-r11 rebuilt from a clean checkout, and from the sign-off run on it.
+r11 rebuilt from a clean checkout, and from the sign-off run on it; release 1.1 (run
+r17) changed only the clock tree and what its repair touched, so the floorplan, pins
+and grid of r12 stand, and figures that moved are marked r17.
 
 Hand-off views
 --------------
@@ -323,28 +325,28 @@ Drop budget
 ~~~~~~~~~~~
 
 The limit is 3% of the 1.2 V supply on each rail (36 mV), shared between the chip's
-grid and the block's, whose drops add. The block uses 0.30% and leaves the chip
-2.70% (32.4 mV) on each rail, from the supply pads to the feed points above.
+grid and the block's, whose drops add. The block uses 0.31% and leaves the chip
+2.69% (32.3 mV) on each rail, from the supply pads to the feed points above.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (sign-off, r12)
+     - block's drop (sign-off, r17)
      - worst point in the block
      - left to the chip
    * - VSS
-     - 0.30% (3.54 mV)
+     - 0.31% (3.67 mV)
      - (35.9, 223.3), beside the reorder banks at the west edge
-     - 2.70%
+     - 2.69%
    * - VDD
-     - 0.07% (0.84 mV)
-     - (753.2, 430.6)
-     - 2.70%
+     - 0.08% (0.99 mV)
+     - (882.6, 1481.5)
+     - 2.69%
 
-The block draws 227 mW at the typical corner on the testbench's sustained workload
-(sign-off, r12), which is 189 mA from 1.2 V for each instance. The SRAMs take 83 mW
-of it.
+The block draws 232 mW at the typical corner on the testbench's sustained workload
+(sign-off, r17; 227 mW in r12), which is 193 mA from 1.2 V for each instance. The
+clock tree takes 27.3 mW of it (22.7 mW in r12), the SRAMs 83 mW (r12).
 
 TopMetal2, fill and density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,18 +389,30 @@ registers by this delay.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 1.783 ns
-     - 1.150 ns
-     - 0.793 ns
+     - 1.837 ns
+     - 1.207 ns
+     - 0.851 ns
    * - ``hclk``
-     - 0.661 ns
-     - 0.419 ns
-     - 0.283 ns
+     - 0.959 ns
+     - 0.611 ns
+     - 0.410 ns
 
-The figures are sign-off's ``clock_arrival`` figures of r12, and the ``func`` and
-``shift`` modes give the same, since they share the tree. The hand-off SDC holds the
-same arrivals measured on the hand-off parasitics, which differ from these by at most
-0.014 ns (1.797 ns for ``clk`` at the slow corner, for example).
+The figures are sign-off's ``clock_arrival`` figures of release 1.1 (run r17), and the
+``func`` and ``shift`` modes give the same, since they share the tree. Release 1.0 had
+1.783 ns and 0.661 ns at the slow corner: the designed ``clk`` trunk waits for its
+longest branch, the median network's gate, and ``hclk`` now leads its register file's
+gate by that gate's branch (specification, Scan and clock trees). The hand-off SDC
+holds the arrivals measured on the hand-off parasitics, which read the ``clk``
+insertion about 0.02 ns later than sign-off at the slow corner.
+
+Each clock pin drives one buffer beside it: ``clk`` the trunk's root
+(``sg13g2_buf_16``), 0.020 pF at the slow corner and 0.021 pF at the fast one in the
+timing models, and ``hclk`` its tree's root, 0.062 and 0.052 pF. The block was timed
+with a clock slew of that driver's into these loads; the largest slew at a register
+clock pin is 53 ps at the typical corner (sign-off, limit 150 ps). The SRAMs' fast
+timing views are at -55 C, against -40 C for the cells; the kit has no SRAM view at
+-40 C. The extraction's resistance is nominal at every corner, and its capacitance is
+scaled by 1.12 at the slow corner and 0.88 at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -406,27 +420,32 @@ same arrivals measured on the hand-off parasitics, which differ from these by at
    * - skew figure
      - value
      - source
-   * - ``clk`` registers, spread of insertion delay
-     - 0.356 ns
-     - sign-off ``clock_skew_ns``, r12
-   * - ``clk`` registers, spread with the flow's extraction at the slow corner
-     - 0.269 ns (1.532 to 1.801 ns)
-     - layout clock check, r12
-   * - ``hclk`` registers, spread with the flow's extraction
-     - 0.070 ns
-     - layout clock check, r11
+   * - ``clk`` registers, spread of insertion delay, slow corner
+     - 0.128 ns (1.793 to 1.921 ns), against the plan's 0.15 ns
+     - sign-off ``clock_skew_ns``, r17
+   * - the same at the fast corner
+     - 0.095 ns (0.814 to 0.909 ns)
+     - sign-off, r17
+   * - ``clk`` registers with the flow's extraction, slow corner
+     - 0.125 ns
+     - layout clock check, r17
+   * - ``hclk`` registers with the flow's extraction, slow corner
+     - 0.069 ns
+     - layout clock check, r17
    * - ``clk`` port registers (80) around the mean, slow, typical and fast
-     - 0.094, 0.059 and 0.039 ns (limit 0.5 ns)
-     - sign-off, r12
+     - 0.081, 0.046 and 0.033 ns (limit 0.5 ns)
+     - sign-off, r17
    * - ``hclk`` port registers (114) around the mean, slow, typical and fast
-     - 0.036, 0.028 and 0.022 ns (limit 0.6 ns)
-     - sign-off, r12
+     - 0.035, 0.034 and 0.032 ns (limit 0.6 ns)
+     - sign-off, r17
    * - SRAM clock pins ahead of the ``clk`` register mean
-     - 0.373 ns (planned 0.4 ns)
-     - layout clock check, r12
+     - 0.389 ns at the slow corner (planned 0.4 ns within 0.075 ns), 0.176 ns at
+       the fast one
+     - layout clock check, r17; flow extraction at the fast corner, run r16
 
-Nearly all of the ``clk`` spread comes from one late branch (specification, Scan and
-clock trees). The registers behind the ports sit within 0.1 ns of the mean.
+Release 1.0's ``clk`` tree spread over 0.356 ns at the slow corner, nearly all of it
+one branch routed round the middle macro row; release 1.1's designed trunk crosses
+the row only through its gaps.
 
 Port budgets
 ------------
@@ -651,7 +670,7 @@ the pins and the supply straps in its LEF are those of the base, so one chip
 floorplan, grid and routing serve all three, and the chip chooses a revision by
 taking that revision's views. Revision 1 needs the trigger group's approval on field
 data, and revision 2 the approval of the station controller's owner. The figures
-below are sign-off's, from the release runs of release 1.0 (runs r13 and r14).
+below are sign-off's, from the runs of release 1.1 (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -661,18 +680,18 @@ below are sign-off's, from the release runs of release 1.0 (runs r13 and r14).
      - revision 2
      - limit
    * - cells added
-     - 70
-     - 42
+     - 78
+     - 45
      - 150
    * - cells removed, resized, moved
-     - 0, 5, 0
-     - 0, 3, 0
-     - 1,744 moved (2% of the base's 87,204)
+     - 0, 5, 3
+     - 0, 4, 2
+     - 1,744 moved (2% of release 1.0's base, 87,204)
    * - nets rerouted
-     - 215
-     - 169
+     - 236
+     - 170
      -
    * - setup and hold slack
-     - +0.208 ns, +0.054 ns
-     - +0.270 ns, +0.054 ns
+     - +0.483 ns, +0.094 ns
+     - +0.581 ns, +0.094 ns
      -
