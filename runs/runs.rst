@@ -140,3 +140,24 @@ figures that later whole runs are held to.
      - 0
      - 87,204 placed cells
      - r15_release
+   * - r16
+     - the designed clk trunk, five attempts on r15's placement, routed and repaired
+       (flow only)
+     - flow +0.48 (attempt 5)
+     - 0
+     - flow +0.10
+     - 0
+     - 0
+     - clk skew 0.125 ns on the flow's extraction (release 1.0: 0.269), 120 pads
+     - r16_clock_trunk
+   * - r17
+     - release 1.1: base and both revisions rebuilt on the designed trunk, whole runs
+       with ``--record`` and release runs from a clean checkout; extra DRC rules on
+       all three
+     - +0.581 (revisions +0.483 / +0.581)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 87,617 placed cells, clk skew 0.128 ns
+     - r17_release
