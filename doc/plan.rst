@@ -807,15 +807,16 @@ Targets, all on the routed layout and the extraction below, without the 5% derat
   sign-off's ``clock_skew_ns``; the layout check holds it, and ``hclk`` to the same
   bound. The base keeps at least 0.025 ns of that for the revisions: a new flop on a
   leaf of 6 makes the leaf up to 0.024 ns slower (a ``buf_2`` leaf at the slow corner,
-  less on larger leaves), and the revisions freeze the tree.
+  less on larger leaves; revision 1's flop made its leaf 0.003 ns slower and revision
+  2's two flops theirs 0.007 ns, r17), and the revisions freeze the tree.
 - At the fast corner the spread follows from balancing at the slow one; it is
   measured and given here, not bounded.
 - The 26 SRAM clock pins lead the register mean by 0.4 ns within 0.075 ns at the slow
   corner, where the read budget above binds. The lead is built of cells, so at the
   fast corner it is about 0.45 of that; the read path has over 3 ns to spare there.
   The lead costs hold on the SRAMs' inputs (their hold times are 0.3 to 1.0 ns), which
-  the repair stage mends in both modes at both corners with its 0.1 ns margin, and
-  sign-off judges at every corner.
+  the repair stages mend in both modes at both corners (0.1 ns of margin after the
+  tree, 0.05 ns on the routed wires), and sign-off judges at every corner.
 
 **The clk trunk.** Release 1.0 left the whole ``clk`` tree to the stock tree builder.
 One of its trunk nets crossed the middle macro row, and the router took it round
@@ -852,7 +853,8 @@ lead:
   of their own beside them, on the centre buffer's net or the nearest column's,
   whichever leaves room for the branch; all three land on the centre's. The
   median gate's branch is the longest path of the tree and sets its insertion delay
-  (1.86 ns mean at the slow corner, against 1.78 ns in release 1.0). A shorter one
+  (1.84 ns mean at the slow corner on sign-off's extraction, against 1.78 ns in release
+  1.0). A shorter one
   needs the gate split, which the RTL freeze rules out. The three shorter gates
   (0.46 to 0.49 ns) stay in their regions, which build their lead as skew.
 - Each SRAM's clock pins get a tap of their own, 40 um off the macro's pin edge,
@@ -875,14 +877,15 @@ by the size of the last pad (``buf_8`` to ``buf_1``, about 0.02 to 0.04 ns a ste
 or for a gate or an SRAM by its tap's size. A region's tap drives its whole tree, and
 one size step there moved the branch by more than a pad (run r16), so it keeps its
 size. Pads scale from the slow corner to the fast one about as the region trees do
-(0.43 against 0.37 of their delay), so the balance holds there within a few
-picoseconds a pad.
+(0.43 against 0.37 of their delay), so the balance holds there too: the registers
+spread over 0.095 ns at the fast corner against 0.128 ns at the slow one (sign-off,
+r17).
 
 **Hold across branches.** Registers of different branches meet in data paths and in
 the scan chains, which are stitched by location before the tree exists and cross
-several regions each. The repair stage repairs hold in both modes (``func`` and
-``shift``) at both corners after the tree and again on the routed wires, with a
-0.1 ns margin, and sign-off judges hold in both modes at every corner.
+several regions each. The repair stages repair hold in both modes (``func`` and
+``shift``) at both corners after the tree (0.1 ns of margin) and again on the routed
+wires (0.05 ns), and sign-off judges hold in both modes at every corner.
 
 **Trunk wires.** The trunk's nets (the outputs of the root, centre, column, mouth, feed
 and pad buffers) are routed on Metal4 and Metal5 only, above the cells' pins, where
