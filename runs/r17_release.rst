@@ -8,7 +8,7 @@ clock checks, scan shift, reset from X, equivalence, the hand-off views of all t
 with their checks, revision 1's proof), and then the whole sign-off runs of the base,
 revision 1 and revision 2, one at a time, each writing its figures to
 runs/signoff.csv. The base's flow to the final DEF took 6 minutes on 8 threads, the
-whole make 80 minutes. The release runs (``signoff run ... --release``) followed on
+whole make 74 minutes. The release runs (``signoff run ... --release``) followed on
 the same build. A first try with ``--release --record`` together stopped at once,
 since sign-off refuses to write the record in a release run.
 
@@ -20,7 +20,11 @@ Last lines of the three whole runs, with ``--record``::
 
 Last lines of the three release runs on the same build::
 
-@RELEASELINES@
+    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 17, 17 and 19 minutes on 8 threads.
 
 The base before and after
 -------------------------

@@ -19,14 +19,18 @@ sticky STATUS bit for a frame that flags more than 64 bins. Each revision is a p
 of the base's sources in eco/NAME/ and a scripted change on the base's routed
 database, and each waits for its own approval.
 
-Release 1.1 is commit @RELEASE@. It gives the `clk` tree a trunk designed from the
+Release 1.1 is commit ef43140 (the r17 build is of commit 79c558f; ef43140 adds its
+record, documents and two scripts that make does not run, and later commits change
+documents only). It gives the `clk` tree a trunk designed from the
 floorplan (specification, Scan and clock trees; runs r16 and r17), times the flow on
 sign-off's extraction data, and rebuilds both revisions on the new base. From a clean
 checkout, `make signoff` with `--record` built the base and both revisions to GDS, ran
 the project's own checks on all three and the whole sign-off run on each, and the
 release runs followed on the same build (run r17):
 
-@RUNLINES@
+    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 signoff/pending is empty, so the base and both revisions are **signed off** at their
 targets. Release 1.0 is commit 979c41f (run r15).
@@ -94,8 +98,8 @@ designed `clk` trunk and the clock trees below it, routing, routed repair, the G
 merge, both revisions as scripted changes on the routed base, every hand-off view
 with its checks, the kit's extra DRC rules on all three layouts, and the proof that
 revision 1's `state_ready` term is dead logic (`make prove-eco1-held`, shown failing
-on a bad copy with `make test-prove-eco1-held`). CI's test command took @CITIME@
-minutes in the last trial on a clean clone with an empty HOME (commit @CICOMMIT@),
+on a bad copy with `make test-prove-eco1-held`). CI's test command took 13.1
+minutes in the last trial on a clean clone with an empty HOME (commit ef43140, beside a release run),
 against the aim of 30.
 
 Open, and written down:
