@@ -20,3 +20,35 @@ proc build_clock_trees {nets leaf_sinks max_skew {lead 0}} {
   }
   clock_tree_synthesis {*}$options
 }
+
+# keep_to_layers NET LAYERS: the routers keep NET on the layers LAYERS
+# (FIRST-LAST), pin access aside.
+proc keep_to_layers {net layers} {
+  set_net_routing -layers $layers $net
+}
+
+# wire_shapes NET: NET's wire, patches included, as {layer LAYER XMIN YMIN
+# XMAX YMAX} and {via VIA X Y} items (LAYER and VIA database objects).
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list via $via {*}[$shape getViaXY]]
+    } else {
+      set box [$shape getBox]
+      lappend shapes [list layer [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
