@@ -55,11 +55,27 @@ gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out --thread
 # Netlist copy without the scan outputs. The chains are not stitched yet,
 # so each open SCD pin is tied low; the tool refuses an open input that it
 # compares, and with scan_en held at 0 no flop reads SCD.
-python3 - "$netlist" "$work/inputs/$top.v" <<'EOF' || fail "cannot prepare the netlist copy"
+# A metal-only revision's new registers are spare flops: REGISTER_MAP lists
+# each spare's name and the register's name as synthesis gives it, which the
+# copy takes so that the hints match.
+register_map=${REGISTER_MAP:-}
+if [ -n "$register_map" ] && [ ! -s "$register_map" ]; then
+  fail "missing or empty $register_map"
+fi
+python3 - "$netlist" "$work/inputs/$top.v" "$register_map" <<'EOF' || fail "cannot prepare the netlist copy"
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if not line.strip():
+            continue
+        spare, register = line.split()
+        text, count = re.subn(r"(\bsg13g2_sdf\w* )" + re.escape(spare) + r" \(", lambda m: m.group(1) + "\\" + register + " (", text)
+        if count != 1:
+            sys.exit(f"spare flop {spare} is not in the netlist once")
+        print(f"netlist copy: {spare} named {register}")
 header, close, body = text.partition(");")
 opening = header.index("(") + 1
 ports = [port.strip() for port in header[opening:].split(",")]

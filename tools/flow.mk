@@ -18,6 +18,7 @@ check_broken_netlist = tools/eqcheck.sh --broken $(1) $(BUILD)/synth/hints $(2)
 # synthesize_change OUT_DIR TOP SDC SOURCES, a revision's change logic alone
 synthesize_change = $(SYNTHESIS_TOOL) tools/synth_change.tcl $(1) $(2) $(3) $(4)
 
-# check_revision_equivalence DESIGN_JSON NETLIST HINTS_DIR WORK_DIR, a revision's
-# netlist against its own RTL
-check_revision_equivalence = DESIGN_JSON=$(1) tools/eqcheck.sh $(2) $(3) $(4)
+# check_revision_equivalence DESIGN_JSON NETLIST HINTS_DIR WORK_DIR REGISTER_MAP, a
+# revision's netlist against its own RTL, its new registers' spare flops named
+# after them
+check_revision_equivalence = DESIGN_JSON=$(1) REGISTER_MAP=$(5) tools/eqcheck.sh $(2) $(3) $(4)
