@@ -5,7 +5,7 @@ DESIGN := liger_rfi
 RTL_SOURCES ?= rtl/liger_rfi_pkg.sv $(filter-out rtl/liger_rfi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/extraction.tcl flow/clock_trunk.tcl tools/layout_hooks.tcl $(SDC_FILES)
-LAYOUT_STAGES := floorplan macros pins scan grid place timing
+LAYOUT_STAGES := floorplan macros pins scan grid place timing spares
 
 include tools/flow.mk
 
@@ -13,7 +13,7 @@ include tools/flow.mk
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/grid/$(DESIGN).odb
-place: $(BUILD)/timing/$(DESIGN).odb
+place: $(BUILD)/spares/$(DESIGN).odb
 
 # Content-based reruns: a stage's stamp holds the sums of its inputs and
 # the command line, and is rewritten only when they change, so a touched
@@ -49,6 +49,7 @@ $(eval $(call layout_stage,scan,$(BUILD)/pins/$(DESIGN).odb))
 $(eval $(call layout_stage,grid,$(BUILD)/scan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/grid/$(DESIGN).odb))
 $(eval $(call layout_stage,timing,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,spares,$(BUILD)/timing/$(DESIGN).odb))
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -118,7 +119,7 @@ signoff-function:
 
 # Constraints of both modes on the placed design
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/timing/$(DESIGN).def -j 8 --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/spares/$(DESIGN).def -j 8 --out build/signoff/ci-early
 
 # The routed layout: constraints, timing in every mode and corner, routing,
 # supplies, macros, netlist structure and crossings. A miss fails unless

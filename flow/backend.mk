@@ -11,10 +11,10 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(eval $(call layout_stage,stitch,$(BUILD)/timing/$(DESIGN).odb))
+$(eval $(call layout_stage,stitch,$(BUILD)/spares/$(DESIGN).odb))
 $(eval $(call layout_stage,cts,$(BUILD)/stitch/$(DESIGN).odb))
-$(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb))
-$(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
+$(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(DESIGN).odb))
 
 # The final stage writes the DEF beside its database.

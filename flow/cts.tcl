@@ -65,7 +65,10 @@ foreach pin $macro_clock_pins {
   dict set ::trunk_sinks $net [lsearch -all -inline -not -exact [dict get $::trunk_sinks $net] $inst/[[$iterm getMTerm] getName]]
 }
 
-# Each region below its tap, and hclk from its port
+# Each region below its tap, and hclk from its port. The kit's fanout
+# limit is set on the design, since the tree builder otherwise holds only
+# its leaves to it.
+set_max_fanout $clock_leaf_sinks [current_design]
 set tap_names [lmap net $tap_nets { $net getName }]
 build_clock_trees [concat $tap_names hclk] $clock_leaf_sinks $clock_max_skew 1
 foreach inst $gates {
@@ -74,6 +77,9 @@ foreach inst $gates {
   }
 }
 set_propagated_clock [all_clocks]
+foreach net $tap_nets {
+  puts "tree: [$net getName] drives [llength [lmap pin [$net getITerms] { if {[$pin isOutputSignal]} continue; set pin }]] pins"
+}
 estimate_parasitics -placement
 set figures [branch_figures]
 print_branches regions $figures
@@ -330,8 +336,15 @@ repair_timing -hold -hold_margin $hold_margin -copy_registers off
 detailed_placement
 check_placement
 
-# Repair may have moved sinks between leaves
+# Repair may have moved sinks between leaves, and a tap's net can come out
+# of the tree builder over the fanout limit
 set splits [split_region_leaves]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [net_loads $net]] <= $clock_leaf_sinks} continue
+  puts "clock net [$net getName] drives [llength [net_loads $net]] pins: split"
+  split_clock_net $net
+  incr splits
+}
 if {$splits} {
   puts "split $splits leaves again after repair"
   detailed_placement
@@ -346,12 +359,16 @@ close $summary
 # Clock nets within the fanout limit, room in the region leaves and an
 # ungated hclk leaf in the register file
 set widest 0
+set widest_net ""
 set region_leaves 0
 set ungated_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads [net_loads $net]
-  set widest [expr {max($widest, [llength $loads])}]
+  if {[llength $loads] > $widest} {
+    set widest [llength $loads]
+    set widest_net [$net getName]
+  }
   set sinks [lmap pin $loads { if {[[$pin getInst] findITerm $scan_data_pin] eq "NULL"} continue; $pin getInst }]
   if {![llength $sinks]} continue
   set regional [lmap inst $sinks { if {![in_units $inst $region_leaf_units]} continue; set inst }]
@@ -367,7 +384,7 @@ foreach net [$block getNets] {
 }
 puts "clock nets: largest fanout $widest; $region_leaves leaves in [join $region_leaf_units {, }]; $ungated_leaves ungated leaves in $ungated_leaf_unit"
 if {$widest > $clock_leaf_sinks} {
-  error "a clock net drives $widest pins"
+  error "clock net $widest_net drives $widest pins"
 }
 if {!$ungated_leaves} {
   error "no ungated leaf reaches $ungated_leaf_unit"

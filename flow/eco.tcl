@@ -1,6 +1,7 @@
 # Timing and electrical repair on the routed liger_rfi, rerouting only what moved
 source flow/settings.tcl
 source flow/load.tcl
+source flow/decap.tcl
 open_stage route
 
 set block [ord::get_db_block]
@@ -57,6 +58,8 @@ proc reroute_changed {before label} {
 
 source flow/extraction.tcl
 source flow/clock_trunk.tcl
+source flow/lower_nets.tcl
+keep_lower_nets
 set scenes {slow fast shift_slow shift_fast}
 
 # The clk branches, balanced on the routed wires: each round adds pads or
@@ -74,7 +77,7 @@ for {set round 1} {$round <= $trunk_balance_rounds} {incr round} {
   puts [format "clock trunk: a pad adds %.3f ns, target %.3f ns" $step $target]
   set before [cell_places]
   if {![balance_round $figures $step $target]} break
-  remove_fillers
+  remove_fill
   trunk_routing_rules
   global_route -start_incremental
   detailed_placement
@@ -90,7 +93,7 @@ slack_figures eco $summary routed $scenes {clk hclk all}
 # may make room for new ones: held in place, they left the new hold
 # buffers of r06 far from their nets in the crowded history windows.
 set before [cell_places]
-remove_fillers
+remove_fill
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off

@@ -4,7 +4,7 @@
 REVISIONS := eco1 eco2
 REVISION_START := $(BUILD)/final/$(DESIGN).odb
 REVISION_SOURCES := design.json $(shell find rtl tb model doc tests/cases -type f 2> /dev/null | sort)
-REVISION_SCRIPTS := flow/revision.tcl flow/revision_patch.tcl $(FLOW_COMMON)
+REVISION_SCRIPTS := flow/revision.tcl flow/route_held.tcl scripts/held_def.py $(FLOW_COMMON)
 
 .PHONY: revisions revision-benches revisions-checked revisions-signoff $(REVISIONS)
 .PHONY: $(foreach suffix,sources gds bench checked signoff,$(addsuffix -$(suffix),$(REVISIONS)))
@@ -20,7 +20,12 @@ revisions-signoff:
 # The stitch stage writes the chain order beside its database.
 $(BUILD)/stitch/chains.txt: $(BUILD)/stitch/$(DESIGN).odb ;
 
-# revision NAME CHANGE_TOP ID_VALUE
+# revision NAME CHANGE_TOP ID_VALUE KIND: KIND metal puts the change on the
+# base's spare cells and the lower metals (flow/revision_metal.tcl), all
+# adds cells on every layer (flow/revision_patch.tcl).
+revision_script = $(if $(filter metal,$(1)),flow/revision_metal.tcl,flow/revision_patch.tcl)
+revision_cells = $(if $(filter metal,$(1)),CHANGE_ON_SPARES=1,CHANGE_ON_SPARES=0)
+
 define revision
 $(1)-sources: build/$(1)/design.json
 $(1): build/$(1)/final/$(DESIGN).def
@@ -33,7 +38,7 @@ $(1)-bench: build/$(1)/design.json
 # The project's own checks of the revision's routed layout: equivalence with
 # its RTL, scan shift through its chains and reset from X
 $(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/synth/$(DESIGN).v
-	$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence)
+	$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence,$(if $(filter metal,$(4)),build/$(1)/final/registers.txt))
 	$$(MAKE) scan-shift xprop NETLIST=build/$(1)/final/$(DESIGN).v SCAN_CHAINS=build/$(1)/final/chains.txt \
 	  GATES_BUILD=build/$(1)/gates ID_VALUE=$(3)
 
@@ -58,22 +63,23 @@ build/$(1)/synth/$(DESIGN).v: build/$(1)/synth.stamp build/$(1)/design.json
 
 # The change logic alone
 build/$(1)/change.stamp: eco/$(1)/change.v eco/$(1)/change.sdc tools/synth_change.tcl flow/settings.tcl FORCE
-	$$(call stamp,$$(call synthesize_change,build/$(1)/change,$(2),eco/$(1)/change.sdc,eco/$(1)/change.v))
+	$$(call stamp,$(call revision_cells,$(4)) $$(call synthesize_change,build/$(1)/change,$(2),eco/$(1)/change.sdc,eco/$(1)/change.v))
 
 build/$(1)/change/$(2).v: build/$(1)/change.stamp
 	@mkdir -p $$(@D)
-	$$(call synthesize_change,$$(@D),$(2),eco/$(1)/change.sdc,eco/$(1)/change.v) > build/$(1)/change.log 2>&1 \
+	$(call revision_cells,$(4)) $$(call synthesize_change,$$(@D),$(2),eco/$(1)/change.sdc,eco/$(1)/change.v) > build/$(1)/change.log 2>&1 \
 	  || { tail -20 build/$(1)/change.log; exit 1; }
 
 # The change on the routed base, placed and routed
-build/$(1)/final.stamp: $(REVISION_START) $(BUILD)/stitch/chains.txt build/$(1)/change/$(2).v eco/$(1)/layout.tcl $(REVISION_SCRIPTS) FORCE
-	$$(call stamp,$$(call layout,flow/revision_patch.tcl))
+build/$(1)/final.stamp: $(REVISION_START) $(BUILD)/stitch/chains.txt build/$(1)/change/$(2).v eco/$(1)/layout.tcl \
+    $(call revision_script,$(4)) $(REVISION_SCRIPTS) FORCE
+	$$(call stamp,$$(call layout,$(call revision_script,$(4))))
 
 build/$(1)/final/$(DESIGN).odb: build/$(1)/final.stamp
 	@mkdir -p $$(@D)
 	REVISION=$(1) REVISION_BUILD=build/$(1) REVISION_CHANGE=build/$(1)/change/$(2).v REVISION_START=$(REVISION_START) REVISION_CHAINS=$(BUILD)/stitch/chains.txt \
-	  $$(call layout,flow/revision_patch.tcl) > build/$(1)/final.log 2>&1 || { tail -20 build/$(1)/final.log; exit 1; }
-	@grep '^patch:\|^repair:\|^router violations\|^electrical violations' build/$(1)/final.log
+	  $$(call layout,$(call revision_script,$(4))) > build/$(1)/final.log 2>&1 || { tail -20 build/$(1)/final.log; exit 1; }
+	@grep '^patch:\|^repair:\|^spares used:\|^hold round\|^router violations\|^electrical violations' build/$(1)/final.log
 
 build/$(1)/final/$(DESIGN).def build/$(1)/final/$(DESIGN).v: build/$(1)/final/$(DESIGN).odb ;
 
@@ -84,5 +90,5 @@ build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).def flow/gds.py $(BUI
 	@grep '^gds:' build/$(1)/gds.log
 endef
 
-$(eval $(call revision,eco1,liger_rfi_eco1_change,0x4C524602))
-$(eval $(call revision,eco2,liger_rfi_eco2_change,0x4C524603))
+$(eval $(call revision,eco1,liger_rfi_eco1_change,0x4C524602,metal))
+$(eval $(call revision,eco2,liger_rfi_eco2_change,0x4C524603,metal))

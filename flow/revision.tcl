@@ -588,3 +588,623 @@ proc point_slacks {summary label points} {
     puts $summary $line
   }
 }
+
+# Spare cells of the base (the specification, Spare cells): a spare is free
+# while its data inputs hang on spare tie nets and a gate's output on none.
+proc is_spare_tie_net {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [string match spare_*_tie* [[$pin getInst] getName]]
+    }
+  }
+  return 0
+}
+
+proc spare_is_free {inst} {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match spare_*_tie* $name]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set net [$pin getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && [$inst findITerm $::scan_data_pin] eq "NULL"} {
+        return 0
+      }
+      continue
+    }
+    if {[$mterm getName] in [list CLK $::scan_data_pin $::clock_gate_test_pin RESET_B]} continue
+    if {$net eq "NULL" || ![is_spare_tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc free_spares {} {
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[spare_is_free $inst]} {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
+  }
+  return $free
+}
+
+# The nearest free spare of a kind to a place, on a leaf of the given clock
+# root for a flop
+proc take_spare {kind x y {root ""}} {
+  set best NULL
+  set distance 1e30
+  if {![dict exists $::spares_free $kind]} {
+    error "revision: no spare $kind in the base"
+  }
+  foreach inst [dict get $::spares_free $kind] {
+    if {$root ne "" && [clock_root [[$inst findITerm CLK] getNet]] ne $root} continue
+    lassign [$inst getLocation] sx sy
+    set d [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    error "revision: no free spare $kind[expr {$root ne {} ? " on $root" : {}}] is left"
+  }
+  dict set ::spares_free $kind [lsearch -all -inline -not -exact [dict get $::spares_free $kind] $best]
+  # a spare is dont_touch only while it waits
+  $best setDoNotTouch 0
+  lappend ::spares_used [list [$best getName] $kind [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return $best
+}
+
+# A spare's pin leaves its tie, whose net is drawn again
+proc untie {pin} {
+  set net [$pin getNet]
+  if {$net ne "NULL"} {
+    dict set ::spare_touched [$net getName] $net
+    $pin disconnect
+  }
+}
+
+# The net of a change netlist's net name; a change flop's output takes the
+# spare's own output net, which its scan chain already reads
+proc change_net {name} {
+  set block [ord::get_db_block]
+  if {[dict exists $::port_nets $name]} {
+    return [dict get $::port_nets $name]
+  }
+  if {[dict exists $::net_alias $name]} {
+    return [dict get $::net_alias $name]
+  }
+  set full "${::revision}_$name"
+  set net [$block findNet $full]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $full]
+  }
+  dict set ::net_alias $name $net
+  return $net
+}
+
+proc alias_net {name net} {
+  if {[dict exists $::port_nets $name]} {
+    error "revision: a change flop drives the joined net $name"
+  }
+  if {[dict exists $::net_alias $name]} {
+    set old [dict get $::net_alias $name]
+    foreach pin [$old getITerms] {
+      set inst [$pin getInst]
+      set term [[$pin getMTerm] getName]
+      $pin disconnect
+      [$inst findITerm $term] connect $net
+    }
+    odb::dbNet_destroy $old
+  }
+  dict set ::net_alias $name $net
+}
+
+# Mean place of the placed cells on a change cell's nets
+proc wanted_place {pins placed} {
+  set xs {}
+  set ys {}
+  foreach {pin name} $pins {
+    if {[dict exists $::port_nets $name]} {
+      set net [dict get $::port_nets $name]
+      if {$net eq ""} continue
+      set cells [lmap term [$net getITerms] { $term getInst }]
+    } elseif {[dict exists $::net_alias $name]} {
+      set cells [lmap term [[dict get $::net_alias $name] getITerms] { $term getInst }]
+    } else {
+      continue
+    }
+    foreach cell $cells {
+      if {[[$cell getMaster] isBlock] || [string match spare_*_tie* [$cell getName]]} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# The change's cells on spares: each, in the order in which its nets reach
+# placed cells, on the nearest free spare of its kind. A change flop goes on
+# a spare flop of its clock's leaves (register_clocks, by RTL name), a tie
+# cell's net on the nearest spare tie net of its level with room.
+proc map_change {cells ports} {
+  set block [ord::get_db_block]
+  dict for {port direction} $ports {
+    if {![dict exists $::port_nets $port]} {
+      error "revision: change port $port is not joined"
+    }
+  }
+  foreach {net old} $::driver_moves {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin disconnect
+        $pin connect $old
+      }
+    }
+  }
+  set ::spares_free [free_spares]
+  set ::spares_used [expr {[info exists ::tap_spares] ? $::tap_spares : {}}]
+  set ::spare_touched [dict create]
+  set ::net_alias [dict create]
+  set mapped {}
+  set ties {}
+  set pending {}
+  foreach cell $cells {
+    lassign $cell master name pins
+    if {[regexp {^sg13g2_tie(hi|lo)$} $master -> level]} {
+      foreach {pin net} $pins {
+        lappend ties $net [expr {$level eq "hi" ? "high" : "low"}]
+      }
+    } else {
+      lappend pending $cell
+    }
+  }
+  for {set round 0} {[llength $pending] && $round < 40} {incr round} {
+    set later {}
+    foreach cell $pending {
+      lassign $cell master name pins
+      # A register goes beside the cells that it drives, since its data
+      # input has a whole cycle for the wire.
+      set near $pins
+      if {[regexp {\$_[A-Z0-9_]+_$} $name]} {
+        set near [dict filter $pins key Q]
+      }
+      set place [wanted_place $near $mapped]
+      if {$place eq ""} {
+        lappend later $cell
+        continue
+      }
+      lassign $place x y
+      set root ""
+      if {[regexp {^(.*)(\$_[A-Z0-9_]+_)$} $name -> register suffix]} {
+        if {![dict exists $::register_names $register]} {
+          error "revision: change register $register has no RTL name"
+        }
+        set rtl_name [dict get $::register_names $register]
+        set root [dict get $::register_clocks $rtl_name]
+        set spare [take_spare [dict get $::scan_twins $master] $x $y $root]
+        lappend ::register_spares $rtl_name [$spare getName]
+        dict set ::register_suffixes $rtl_name $suffix
+      } else {
+        set spare [take_spare $master $x $y]
+      }
+      foreach {pin name} $pins {
+        set term [$spare findITerm $pin]
+        if {$term eq "NULL"} {
+          error "revision: [[$spare getMaster] getName] has no pin $pin"
+        }
+        if {$pin eq "CLK"} continue
+        if {[$term isOutputSignal]} {
+          if {[$term getNet] ne "NULL"} {
+            alias_net $name [$term getNet]
+          } else {
+            $term connect [change_net $name]
+          }
+          continue
+        }
+        if {[dict exists $::port_nets $name] && [dict get $::port_nets $name] eq ""} continue
+        if {[dict exists $ties $name]} {
+          # a constant input: the spare's own tie of that level, if it has one
+          set level [dict get $ties $name]
+          if {$pin eq "RESET_B" && $level eq "high"} continue
+          untie $term
+          $term connect [nearest_tie_net $spare $level]
+          continue
+        }
+        untie $term
+        $term connect [change_net $name]
+      }
+      lappend mapped $spare
+    }
+    set pending $later
+  }
+  if {[llength $pending]} {
+    error "revision: [llength $pending] change cells have no placed neighbour"
+  }
+  move_loads $mapped
+  return $mapped
+}
+
+# Loads that a change output takes over: a load moves when all the storage
+# that it reaches is the change's endpoints, and stays when none is; a load
+# that reaches both can't be split here.
+proc move_loads {new} {
+  foreach {port net endpoints} $::load_moves {
+    set target [dict get $::port_nets $port]
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      if {[[$pin getMTerm] getName] eq $::scan_data_pin} continue
+      if {[lsearch -exact $new [$pin getInst]] >= 0} continue
+      set inside 0
+      set outside 0
+      foreach name [reached_storage $pin] {
+        if {[matches_any $name $endpoints]} {
+          incr inside
+        } else {
+          incr outside
+        }
+      }
+      if {$inside == 0} continue
+      if {$outside > 0} {
+        error "revision: [[$pin getInst] getName] on [$net getName] reaches both the change's endpoints and other registers"
+      }
+      $pin disconnect
+      $pin connect $target
+      lappend ::moved_loads [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+  }
+}
+
+# A spare tie net of a level with room for one more pin, nearest to a cell
+proc nearest_tie_net {inst level} {
+  set pattern [expr {$level eq "high" ? "spare_*_tiehigh_*" : "spare_*_tielow_*"}]
+  lassign [$inst getLocation] x y
+  set best NULL
+  set distance 1e30
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$tie getName]]} continue
+    set net [[lindex [lmap p [$tie getITerms] { if {![$p isOutputSignal]} continue; set p }] 0] getNet]
+    if {[net_load_count $net] >= $::spare_tie_fanout} continue
+    lassign [$tie getLocation] tx ty
+    set d [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  if {$best eq "NULL"} {
+    error "revision: no spare tie $level with room"
+  }
+  dict set ::spare_touched [$best getName] $best
+  return $best
+}
+
+# A net over the fanout limit gets spare buffers: its loads are split
+# across the wider side into groups within the limit, and each group
+# beyond the first hangs on the free spare buffer nearest to its centre.
+proc spare_fanout {net kind} {
+  set loads {}
+  set fixed [llength [$net getBTerms]]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {[[$pin getMTerm] getName] eq $::scan_data_pin} {
+      incr fixed
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] + $fixed <= $::max_fanout} {
+    return {}
+  }
+  # the scan loads stay, with the first group and the buffers
+  set limit [expr {$::max_fanout - 1 - $fixed}]
+  set groups [split_load_groups $loads $limit]
+  set buffers {}
+  foreach group [lrange $groups 1 end] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+    set buffer [take_spare $kind $x $y]
+    set input [lindex [lmap p [$buffer getITerms] { if {![$p isInputSignal]} continue; set p }] 0]
+    set output [lindex [lmap p [$buffer getITerms] { if {![$p isOutputSignal]} continue; set p }] 0]
+    untie $input
+    $input connect $net
+    set branch [odb::dbNet_create [ord::get_db_block] "[$net getName]_spare_[llength $buffers]"]
+    $output connect $branch
+    foreach item $group {
+      set pin [lindex $item 0]
+      set inst [$pin getInst]
+      set term [[$pin getMTerm] getName]
+      $pin disconnect
+      [$inst findITerm $term] connect $branch
+    }
+    lappend buffers $buffer
+    dict set ::spare_touched [$branch getName] $branch
+    puts "revision: spare [$buffer getName] takes [llength $group] loads of [$net getName]"
+  }
+  dict set ::spare_touched [$net getName] $net
+  return $buffers
+}
+
+proc split_load_groups {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_load_groups [lrange $sorted 0 $half-1] $limit] [split_load_groups [lrange $sorted $half end] $limit]
+}
+
+# A spare delay cell ahead of a load pin, for hold
+proc spare_delay {pin kind} {
+  set net [$pin getNet]
+  lassign [[$pin getInst] getLocation] x y
+  set delay [take_spare $kind $x $y]
+  set input [lindex [lmap p [$delay getITerms] { if {![$p isInputSignal]} continue; set p }] 0]
+  set output [lindex [lmap p [$delay getITerms] { if {![$p isOutputSignal]} continue; set p }] 0]
+  untie $input
+  $input connect $net
+  set branch [odb::dbNet_create [ord::get_db_block] "[$net getName]_delay_[llength $::spares_used]"]
+  $output connect $branch
+  set inst [$pin getInst]
+  set term [[$pin getMTerm] getName]
+  $pin disconnect
+  [$inst findITerm $term] connect $branch
+  dict set ::spare_touched [$net getName] $net
+  dict set ::spare_touched [$branch getName] $branch
+  puts "revision: spare [$delay getName] delays [$inst getName]/$term"
+  return $delay
+}
+
+# The timing view's name of a database pin
+proc sta_pin {pin} {
+  set name [string map {\\ ""} [[$pin getInst] getName]]
+  get_pins -quiet "[string map {[ \\[ ] \\]} $name]/[[$pin getMTerm] getName]"
+}
+
+# A spare buffer beside a net's driver takes the given loads, so that the
+# driver sees a short wire and the buffer drives the long one.
+proc spare_buffer {net kind loads {place {}}} {
+  set driver [lindex [lmap p [$net getITerms] { if {![$p isOutputSignal]} continue; set p }] 0]
+  lassign [[$driver getInst] getLocation] x y
+  if {[llength $place]} {
+    lassign $place x y
+  }
+  set buffer [take_spare $kind $x $y]
+  set input [lindex [lmap p [$buffer getITerms] { if {![$p isInputSignal]} continue; set p }] 0]
+  set output [lindex [lmap p [$buffer getITerms] { if {![$p isOutputSignal]} continue; set p }] 0]
+  untie $input
+  $input connect $net
+  set branch [odb::dbNet_create [ord::get_db_block] "[$net getName]_buffered_[llength $::spares_used]"]
+  $output connect $branch
+  foreach pin $loads {
+    set inst [$pin getInst]
+    set term [[$pin getMTerm] getName]
+    $pin disconnect
+    [$inst findITerm $term] connect $branch
+  }
+  dict set ::spare_touched [$net getName] $net
+  dict set ::spare_touched [$branch getName] $branch
+  puts "revision: spare [$buffer getName] drives [llength $loads] loads of [$net getName]"
+  return $buffer
+}
+
+# Nets that spares drive whose driver's slew at the slow corner is over the
+# limit. A base net is left as it is: drawn again, it could change the
+# upper masks.
+proc slow_change_nets {nets limit} {
+  set slow {}
+  foreach net $nets {
+    if {[is_spare_tie_net $net] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [lindex [lmap p [$net getITerms] { if {![$p isOutputSignal]} continue; set p }] 0]
+    if {$driver eq "" || ![string match spare_* [[$driver getInst] getName]]} continue
+    set pin [sta_pin $driver]
+    if {![llength $pin]} {
+      error "revision: no timing pin for [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    set loads [lmap p [$net getITerms] { if {[$p isOutputSignal]} continue; set p }]
+    if {![llength $loads]} continue
+    set capacitance [get_property [get_nets -of_objects $pin] capacitance]
+    if {$slew > $limit} {
+      lappend slow [list $net $slew $capacitance $loads {}]
+      continue
+    }
+    # a long wire that a strong driver drives: a repeater halfway to the
+    # loads' mean place
+    set far 0.0
+    foreach load $loads {
+      set far [expr {max($far, [get_property [sta_pin $load] slew_max])}]
+    }
+    if {$far > 2 * $limit} {
+      lassign [[$driver getInst] getLocation] dx dy
+      set lx [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [[$load getInst] getLocation] 0 }]] / [llength $loads]}]
+      set ly [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex [[$load getInst] getLocation] 1 }]] / [llength $loads]}]
+      lappend slow [list $net $far $capacitance $loads [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
+    }
+  }
+  return $slow
+}
+
+proc net_driver {net} {
+  lmap p [$net getITerms] { if {![$p isOutputSignal]} continue; set p }
+}
+
+# How far the nearest free spare of a kind lies from a pin, in um
+proc nearest_free_distance {kind pin {place {}}} {
+  lassign [[$pin getInst] getLocation] x y
+  if {[llength $place]} {
+    lassign $place x y
+  }
+  set best 1e30
+  if {[dict exists $::spares_free $kind]} {
+    foreach inst [dict get $::spares_free $kind] {
+      lassign [$inst getLocation] sx sy
+      set best [expr {min($best, abs($sx - $x) + abs($sy - $y))}]
+    }
+  }
+  expr {$best / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Spare pins that the held wires shut in, from the scratch route's log
+proc shut_in_pins {log} {
+  if {![file readable $log]} {
+    return {}
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {- name pin} [regexp -all -inline {No access point for (\S+)/(\S+) \(} $text] {
+    lappend pins $name $pin
+  }
+  return $pins
+}
+
+# A taken spare whose output the held wires shut in gives its connections to
+# the nearest free spare of its kind and is tied again, dont_touch, as the
+# base has it.
+proc swap_spare {name} {
+  set block [ord::get_db_block]
+  set old [$block findInst $name]
+  if {$old eq "NULL"} {
+    error "revision: no spare $name"
+  }
+  set kind [[$old getMaster] getName]
+  if {[$old findITerm $::scan_data_pin] ne "NULL"} {
+    error "revision: spare flop $name is shut in"
+  }
+  lassign [$old getLocation] x y
+  set new [take_spare $kind $x $y]
+  foreach pin [$old getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    dict set ::spare_touched [$net getName] $net
+    $pin disconnect
+    set target [$new findITerm [$mterm getName]]
+    untie $target
+    $target connect $net
+    if {[$mterm getIoType] eq "INPUT"} {
+      $pin connect [nearest_tie_net $old low]
+    }
+  }
+  $old setDoNotTouch 1
+  set ::spares_used [lsearch -all -inline -not -index 0 $::spares_used $name]
+  puts "revision: [$new getName] takes the place of $name, whose output is shut in"
+  return $new
+}
+
+# Nets that the router's report names beside the changed ones, where their
+# wires lie on the revisions' layers alone, so that drawing them again
+# changes no upper mask
+proc lower_neighbours {report} {
+  set found {}
+  if {![file readable $report]} {
+    return $found
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set top [[[ord::get_db_tech] findLayer [lindex [split $::revision_layers -] end]] getRoutingLevel]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {[dict exists $::spare_touched $name] || $name in $found} continue
+    set low 1
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[lindex $shape 1] getTopLayer]
+      } else {
+        set layer [lindex $shape 1]
+      }
+      if {[$layer getRoutingLevel] > $top} {
+        set low 0
+        break
+      }
+    }
+    if {$low} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# route_held, again after each round while spare outputs are shut in or the
+# router's violations name neighbours on the lower metals. A net left with
+# a single pin, such as a tie whose every load a change took, loses its
+# wire and is not routed.
+proc route_change {nets dir layers} {
+  set ::spare_touched [dict create]
+  foreach net $nets {
+    dict set ::spare_touched [$net getName] $net
+  }
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set routed {}
+    dict for {name net} $::spare_touched {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        continue
+      }
+      lappend routed $net
+    }
+    if {![catch {route_held $routed $dir $layers} message]} {
+      return
+    }
+    set pins [shut_in_pins $dir/held_scratch.log]
+    set neighbours [lower_neighbours $dir/drc.rpt]
+    if {(![llength $pins] && ![llength $neighbours]) || $attempt == 4} {
+      error $message
+    }
+    foreach {name pin} $pins {
+      swap_spare [string map {\\ ""} $name]
+    }
+    foreach name $neighbours {
+      dict set ::spare_touched $name [[ord::get_db_block] findNet $name]
+    }
+    puts "revision: [expr {[llength $pins] / 2}] spares shut in, [llength $neighbours] neighbours on the lower metals drawn again: $neighbours"
+  }
+}
+
+# The output of the spare buffer that the base hangs on an unused memory
+# output (spare_taps), as the net that the change reads
+proc tap_output {macro pin_name} {
+  set net [instance_pin_net $macro $pin_name]
+  set buffer NULL
+  foreach pin [$net getITerms] {
+    if {[string match spare_* [[$pin getInst] getName]]} {
+      set buffer [$pin getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "revision: $macro/$pin_name has no spare buffer"
+  }
+  $buffer setDoNotTouch 0
+  set output [lindex [lmap term [$buffer getITerms] { if {![$term isOutputSignal]} continue; set term }] 0]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create [ord::get_db_block] "${::revision}_tap_[[$buffer getMaster] getName]_[$buffer getName]"]
+  }
+  lappend ::tap_spares [list [$buffer getName] [[$buffer getMaster] getName] 0.0]
+  lappend ::tap_nets [$net getName]
+  return [$output getNet]
+}

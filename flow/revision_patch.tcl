@@ -1,6 +1,7 @@
 # A revision's change on the routed base: its cells, places and wires
 source flow/settings.tcl
 source flow/load.tcl
+source flow/decap.tcl
 source flow/revision.tcl
 source flow/extraction.tcl
 
@@ -49,7 +50,7 @@ point_slacks $summary base $timing_points
 
 # Cells, places and the nets to draw again
 set before [cell_places]
-remove_fillers
+remove_fill
 global_route -start_incremental
 set new_cells [insert_change $change_cells $change_ports]
 place_change $new_cells

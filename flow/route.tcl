@@ -18,6 +18,8 @@ source flow/clock_trunk.tcl
 trunk_routing_rules
 
 # Global route, which stops on any overflow
+source flow/lower_nets.tcl
+keep_lower_nets
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -25,12 +27,16 @@ global_route -congestion_report_file [stage_dir route]/congestion.rpt -verbose
 estimate_parasitics -global_routing
 slack_figures route $summary global_route {slow fast} {clk hclk}
 
-# Antennas, then the detailed route
+# Antennas, then decap where the drop of VDD is largest, then the detailed
+# route, so that the router sees the decap cells' Metal1
 repair_antennas $antenna_cell
+source flow/decap.tcl
+place_decap $decap_target_pf route
 check_placement
 detailed_route -output_drc [stage_dir route]/drc.rpt -verbose 1
 
-# Fill cells only: decap cells break the Metal1 spacing rule M1.b.
+# The rest of the rows takes fill cells. Decap cells placed here, after
+# detailed routing, would sit under wires that the router laid without them.
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -143,6 +143,80 @@ set capture_rows 4
 # Placed timing
 set report_paths 20
 
+# Spare cells (the specification, Spare cells)
+# Islands on a 200 um grid over the logic bands hold one cell of each kind
+# and a clk flop, and an hclk flop near hclk logic. The pools beside the
+# logic that the revisions change hold twice what each revision takes
+# when synthesized onto these kinds. Inputs are tied low, a flop's reset
+# high; spare gates and ties are dont_touch, flops stay free for the tree.
+set spare_pitch 200.0
+set spare_flop sg13g2_sdfrbpq_1
+set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
+set spare_tie_fanout 8
+set spare_island_kinds {
+  sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd3_1
+}
+# Kinds that a revision's change logic is synthesized onto: the islands'
+# less the delay cell, which only hold repair takes, and the flop's plain
+# twin, with the tie cells
+set spare_logic_kinds {
+  sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+  sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi
+}
+set spare_pools {
+  flag_compare {
+    anchor_loads {u_history.judge_threshold*}
+    clock clk
+    cells {
+      {sg13g2_inv_1 28} {sg13g2_nand2_1 26} {sg13g2_nor2_1 42} {sg13g2_nand3_1 16} {sg13g2_nor3_1 18}
+      {sg13g2_a21oi_1 14} {sg13g2_o21ai_1 16} {sg13g2_xor2_1 6} {sg13g2_xnor2_1 4} {sg13g2_mux2_1 2}
+      {sg13g2_buf_2 8} {sg13g2_buf_8 4} {sg13g2_dlygate4sd3_1 4} {sg13g2_sdfrbpq_1 2}
+    }
+  }
+  flag_state {
+    anchor {u_flagger.state_word* u_flagger.state_write_data*}
+    clock clk
+    cells {
+      {sg13g2_sdfrbpq_1 4} {sg13g2_buf_8 2} {sg13g2_buf_2 2} {sg13g2_dlygate4sd3_1 2}
+      {sg13g2_inv_1 4} {sg13g2_nand2_1 4} {sg13g2_nor2_1 4} {sg13g2_mux2_1 2}
+    }
+  }
+  register_file {
+    anchor {u_regs.*}
+    clock u_regs.u_register_gate.u_cell
+    cells {
+      {sg13g2_inv_1 26} {sg13g2_nand2_1 16} {sg13g2_nor2_1 28} {sg13g2_nand3_1 18} {sg13g2_nor3_1 12}
+      {sg13g2_a21oi_1 8} {sg13g2_o21ai_1 8} {sg13g2_xor2_1 2} {sg13g2_xnor2_1 2} {sg13g2_mux2_1 2}
+      {sg13g2_buf_2 4} {sg13g2_buf_8 4} {sg13g2_dlygate4sd3_1 4} {sg13g2_sdfrbpq_1 4} {sg13g2_sdfrbpq_1 2 hclk}
+    }
+  }
+}
+
+# An unused memory output that revision 1 reads, bit 15 of the flag-state
+# memory's read data, drives a spare buf_8 beside its pin: group, macro,
+# pin, kind.
+set spare_taps {flag_state u_flagger.u_state_ram.u_macro {B_DOUT[15]} sg13g2_buf_8}
+
+# A metal-only revision takes spare buffers for fanout and spare delay
+# cells for hold, and routes on Metal2 and Metal3, so that only the masks
+# of Metal1 to Metal3 and Via1 to Via2 change.
+set spare_fanout_buffer sg13g2_buf_2
+set spare_delay_cell sg13g2_dlygate4sd3_1
+set revision_layers Metal2-Metal3
+
+# The spares' tie nets and the base nets that the pending revisions rewire
+# are routed on those layers in the base too, since a revision draws each
+# such net again whole and would otherwise change its upper wires.
+set revision_rewired_pins {
+  u_history.judge_threshold* Q
+  u_regs.phase_* Q
+  u_status_sync.msg_* Q
+  {u_regs.status\[2\]*} RESET_B
+  u_flagger.u_state_ram.u_macro {B_DOUT[15]}
+}
+set revision_rewired_ports {hrdata[0] hrdata[1] hrdata[3] irq hwdata[3]}
+
 # Scan stitching
 # Chains 0 to 6 share the clk flops in strips of equal count, west to east,
 # and chain 7 takes the hclk flops. A chain runs down the west half of its

@@ -1,7 +1,7 @@
 # Scan chains of liger_rfi, stitched by location after placement
 source flow/settings.tcl
 source flow/load.tcl
-open_stage timing
+open_stage spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

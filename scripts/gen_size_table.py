@@ -4,6 +4,7 @@
 A synthesized cell has no hierarchy in its name, so every cell but a flop or a macro
 goes to the unit whose flops and macros its fan-out cone reaches, or else to the unit
 whose flops and macros feed it. A cell that neither rule gives one unit is shared.
+Spare cells, their ties and decap cells belong to no unit and are counted apart.
 
 Usage: gen_size_table.py ROUTED.def SYNTHESIZED.v [LEF ...]
 """
@@ -45,6 +46,16 @@ COLUMNS = [
 REPAIR_PREFIXES = ("rebuffer", "fanout", "hold", "load_slew", "max_cap", "remap", "split")
 PORT_PREFIXES = ("input", "output", "scan_in_buffer_", "scan_en_port_buffer")
 
+# spare_GROUP_INDEX_KIND, with the group's ties spare_GROUP_tielow_N and spare_GROUP_tiehigh_N
+SPARE_POOLS = ("flag_compare", "flag_state", "register_file")
+SPARE_NAME = re.compile(r"spare_(?P<group>" + "|".join(SPARE_POOLS) + r"|i\d+)_"
+                        r"(?:\d+_(?P<kind>[a-z0-9]+_\d+)|(?P<tie>tielow|tiehigh)_\d+)")
+SPARE_TIES = {"tielow": "sg13g2_tielo", "tiehigh": "sg13g2_tiehi"}
+ISLANDS = "islands"
+
+# kinds that no unit owns
+APART = ("fill", "decap", "macro", "spare", "spare tie")
+
 
 def default_lefs():
     lefs = [os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
@@ -52,27 +63,42 @@ def default_lefs():
     return lefs
 
 
+def read_lines(path):
+    try:
+        with open(path) as stream:
+            yield from stream
+    except OSError as error:
+        sys.exit(f"gen_size_table: cannot read {path}: {error.strerror}")
+    except UnicodeDecodeError:
+        sys.exit(f"gen_size_table: {path} is not a text file")
+
+
 def read_lefs(paths):
     outputs = collections.defaultdict(set)
     blocks = set()
+    sizes = {}
     for path in paths:
         macro = pin = None
-        for line in open(path):
+        for line in read_lines(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro, pin = words[1], None
                 outputs[macro]
+            elif words[0] == "END" and macro and words[1:] == [macro]:
+                macro = pin = None
             elif words[0] == "CLASS" and macro and pin is None and words[1] == "BLOCK":
                 blocks.add(macro)
+            elif words[0] == "SIZE" and macro and pin is None and len(words) >= 4:
+                sizes[macro] = float(words[1]) * float(words[3])
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin and words[1] in ("OUTPUT", "INOUT"):
                 outputs[macro].add(pin)
     if not any(outputs.values()):
         sys.exit("gen_size_table: no cell with an output pin in the LEF files")
-    return outputs, blocks
+    return outputs, blocks, sizes
 
 
 def read_def(path):
@@ -80,7 +106,7 @@ def read_def(path):
     nets = {}
     section = None
     net = None
-    for line in open(path):
+    for line in read_lines(path):
         if line.startswith("COMPONENTS "):
             section = "components"
             continue
@@ -113,7 +139,7 @@ def read_def(path):
 
 
 def read_verilog(path):
-    text = open(path).read()
+    text = "".join(read_lines(path))
     header = re.search(r"^module\s+\w+\s*\(([^)]*)\);", text, re.M)
     if not header or text.count("\nmodule ") + text.startswith("module ") != 1:
         sys.exit(f"gen_size_table: {path} is not one flat module")
@@ -154,10 +180,26 @@ def unit_of(name):
     return None
 
 
+def spare_of(name, cell):
+    """The group of a spare instance, and whether it is one of the group's ties."""
+    match = SPARE_NAME.fullmatch(name)
+    if not match:
+        sys.exit(f"gen_size_table: spare instance {name} does not follow spare_GROUP_INDEX_KIND, "
+                 f"spare_GROUP_tielow_N or spare_GROUP_tiehigh_N with GROUP one of {', '.join(SPARE_POOLS)} or iNN")
+    expected = SPARE_TIES.get(match["tie"]) or f"sg13g2_{match['kind']}"
+    if cell != expected:
+        sys.exit(f"gen_size_table: spare instance {name} is a {cell}, not the {expected} that its name gives")
+    return match["group"], match["tie"] is not None
+
+
 def kind_of(name, cell, blocks):
+    if name.startswith("spare_"):
+        return "spare tie" if spare_of(name, cell)[1] else "spare"
     if cell in blocks:
         return "macro"
-    if cell.startswith("sg13g2_fill") or cell.startswith("sg13g2_decap"):
+    if cell.startswith("sg13g2_decap"):
+        return "decap"
+    if cell.startswith("sg13g2_fill"):
         return "fill"
     if cell == "sg13g2_antennanp":
         return "antenna"
@@ -185,20 +227,28 @@ def attribute(cells, nets, outputs, blocks):
         sys.exit(f"gen_size_table: no LEF for {sorted(unknown)}")
     kinds = {name: kind_of(name, cell, blocks) for name, cell in cells.items()}
     endpoints = {name for name, kind in kinds.items() if kind in ("flop", "macro")}
+
+    # Spare flops sit on clock leaves and scan chains, and diodes on signal nets.
+    # Keep them and their nets out of the cones, or a leaf buffer becomes shared.
+    outside = {name for name, kind in kinds.items() if kind in ("fill", "decap", "antenna", "spare", "spare tie")}
     drives = collections.defaultdict(list)
     loads = collections.defaultdict(list)
     port_nets = set()
+    outside_nets = set()
     for net, pins in nets.items():
         for inst, pin in pins:
             if inst is None:
                 port_nets.add(net)
+            elif inst in outside:
+                if pin in outputs[cells[inst]]:
+                    outside_nets.add(net)
             elif pin in outputs[cells[inst]]:
                 drives[inst].append(net)
             else:
                 loads[net].append(inst)
 
     # fan-out cones, in reverse topological order
-    combinational = [name for name, kind in kinds.items() if name not in endpoints and kind not in ("fill", "antenna")]
+    combinational = [name for name in kinds if name not in endpoints and name not in outside]
     successors = {name: {load for net in drives[name] for load in loads[net] if load not in endpoints} for name in combinational}
     waiting = collections.Counter(load for name in combinational for load in successors[name])
     order = [name for name in combinational if waiting[name] == 0]
@@ -229,6 +279,8 @@ def attribute(cells, nets, outputs, blocks):
     for name in order:
         found = set()
         for net in feeds[name]:
+            if net in outside_nets:
+                continue
             if net not in driver:
                 found.add(PORTS)
             elif driver[net] in endpoints:
@@ -245,7 +297,7 @@ def attribute(cells, nets, outputs, blocks):
             units[name] = PORTS
         elif kind == "antenna":
             units[name] = SHARED
-        elif kind != "fill":
+        elif kind not in APART:
             for found in (reach[name], source[name]):
                 if len(found) == 1 and PORTS not in found:
                     units[name] = next(iter(found))
@@ -258,9 +310,23 @@ def attribute(cells, nets, outputs, blocks):
 def count(cells, kinds, units):
     table = collections.defaultdict(collections.Counter)
     for name in cells:
-        if kinds[name] not in ("fill", "macro"):
+        if kinds[name] not in APART:
             table[units[name]][kinds[name]] += 1
     return table
+
+
+def count_spares(cells, kinds):
+    """Spare cells by master and group, with pools by name and islands together."""
+    table = collections.defaultdict(collections.Counter)
+    islands = set()
+    for name, cell in cells.items():
+        if kinds[name] in ("spare", "spare tie"):
+            group = spare_of(name, cell)[0]
+            if group not in SPARE_POOLS:
+                islands.add(group)
+                group = ISLANDS
+            table[kinds[name], cell][group] += 1
+    return table, len(islands)
 
 
 def list_table(header, rows):
@@ -275,10 +341,17 @@ def figure(value):
     return f"{value:,}" if value else ""
 
 
+def area(cells, sizes):
+    missing = sorted(set(cells) - set(sizes))
+    if missing:
+        sys.exit(f"gen_size_table: no SIZE in the LEF files for {missing}")
+    return f"{round(sum(sizes[cell] for cell in cells)):,}"
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
-    outputs, blocks = read_lefs(sys.argv[3:] or default_lefs())
+    outputs, blocks, sizes = read_lefs(sys.argv[3:] or default_lefs())
 
     placed_cells, placed_nets = read_def(sys.argv[1])
     placed_kinds, placed_units = attribute(placed_cells, placed_nets, outputs, blocks)
@@ -318,12 +391,55 @@ def main():
     estimate_total = sum(estimates.values()) + SCAN_CLOCK_REPAIR_ESTIMATE
     rows.append(["total", figure(estimate_total), figure(synth_total), figure(placed_total)])
     print(list_table(header, rows))
+    print()
+
+    # spare cells by master and group
+    spares, islands = count_spares(placed_cells, placed_kinds)
+    groups = SPARE_POOLS + (ISLANDS,)
+    header = ["spare cell"] + [f"``{pool}`` pool" for pool in SPARE_POOLS] + [f"{islands} islands", "total"]
+    rows = []
+    for kind, title in (("spare", "cells"), ("spare tie", "ties")):
+        masters = sorted(cell for spare_kind, cell in spares if spare_kind == kind)
+        for cell in masters:
+            counts = spares[kind, cell]
+            rows.append([f"``{cell}``"] + [figure(counts[group]) for group in groups] + [figure(sum(counts.values()))])
+        subtotal = [sum(spares[kind, cell][group] for cell in masters) for group in groups]
+        rows.append([title] + [figure(value) for value in subtotal] + [figure(sum(subtotal))])
+    totals = [sum(counts[group] for counts in spares.values()) for group in groups]
+    rows.append(["total"] + [figure(value) for value in totals] + [figure(sum(totals))])
+    print(list_table(header, rows))
+    print()
+
+    # decap cells by master
+    decaps = collections.Counter(cell for name, cell in placed_cells.items() if placed_kinds[name] == "decap")
+    header = ["decap cell", "placed", "area (um2)"]
+    rows = [[f"``{cell}``", figure(decaps[cell]), area([cell] * decaps[cell], sizes)] for cell in sorted(decaps)]
+    rows.append(["total", figure(sum(decaps.values())), area(list(decaps.elements()), sizes)])
+    print(list_table(header, rows))
+    print()
+
+    # function, spare and decap cells
+    classes = [
+        ("function cells", lambda kind: kind not in APART),
+        ("spare cells with their ties", lambda kind: kind in ("spare", "spare tie")),
+        ("decap cells", lambda kind: kind == "decap"),
+    ]
+    header = ["placed cells", "count", "area (um2)"]
+    rows = []
+    counted = []
+    for title, member in classes:
+        members = [cell for name, cell in placed_cells.items() if member(placed_kinds[name])]
+        counted += members
+        rows.append([title, figure(len(members)), area(members, sizes)])
+    rows.append(["total", figure(len(counted)), area(counted, sizes)])
+    print(list_table(header, rows))
 
     # what else the DEF holds
     fill = sum(1 for kind in placed_kinds.values() if kind == "fill")
     macros = sum(1 for kind in placed_kinds.values() if kind == "macro")
     kept = sum(1 for name in synth_cells if name in placed_cells and synth_kinds[name] != "macro")
-    print(f"{sys.argv[1]}: {len(placed_cells)} components, {fill} fill, {macros} macros, {placed_total} placed cells", file=sys.stderr)
+    print(f"{sys.argv[1]}: {len(placed_cells)} components, {fill} fill, {macros} macros, {placed_total} function cells, "
+          f"{sum(totals)} spare cells and ties, {sum(decaps.values())} decap cells", file=sys.stderr)
     print(f"{sys.argv[2]}: {synth_total} cells besides macros, {kept} of them kept in the layout", file=sys.stderr)
 
 

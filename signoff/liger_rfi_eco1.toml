@@ -14,21 +14,30 @@ synth = "$synthesis/liger_rfi.v"
 def = "$layout/liger_rfi.def"
 gds = "$layout/liger_rfi.gds"
 
-# The change keeps the base's ports, pins, outline and clock tree. The
-# previous frame's flag is a new register, bit 15 of the flag-state word,
-# which joins a leaf of the tree with a free slot.
+# A metal-only change: the base's ports, pins, outline, clock tree and
+# cells, fill and decap included, stay as they are, and so do the wires and
+# vias of Metal5 and TopMetal1. The previous frame's flag, bit 15 of the
+# flag-state word, is a spare flop of the base on its clk leaf and scan
+# chain. Metal2 and Metal3 are full at the flag compare, so this change also
+# routes on Metal4 and needs the Via3 and Metal4 masks (run r19).
 [frozen]
 start = "$base/liger_rfi.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_flagger.state_word[15]$_DFF_P_"]
-reason = "the revision's one new register is a new sink of an existing clk leaf"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 
-# At most 150 cells added, and at most 2% of the base's 87,204 placed
-# cells moved
+# No cell added, removed, resized or moved
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 1744
+max = 0

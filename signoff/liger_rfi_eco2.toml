@@ -14,21 +14,29 @@ synth = "$synthesis/liger_rfi.v"
 def = "$layout/liger_rfi.def"
 gds = "$layout/liger_rfi.gds"
 
-# The change keeps the base's ports, pins, outline and clock tree. STATUS
-# and IRQ_ENABLE bit 3 are new registers, which join a leaf of the register
-# file's gated clock with free slots.
+# A metal-only change: the base's ports, pins, outline, clock tree and
+# cells, fill and decap included, stay as they are, and so do the wires and
+# vias of Metal4, Metal5 and TopMetal1. STATUS and IRQ_ENABLE bit 3 are
+# spare flops of the base on the register file's gated clock and its scan
+# chain.
 [frozen]
 start = "$base/liger_rfi.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.status[3]$_DFF_PN0_", "u_regs.irq_enable[3]$_DFFE_PN0P_"]
-reason = "the revision's two new registers are new sinks of an existing leaf of the register file's clock"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
-# At most 150 cells added, and at most 2% of the base's 87,204 placed
-# cells moved
+# No cell added, removed, resized or moved
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 1744
+max = 0

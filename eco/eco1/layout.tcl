@@ -5,12 +5,22 @@
 # registers behind the flag, while each register's own hold path and its
 # scan chain stay on it.
 set register_names {state_flag u_flagger.state_word[15]}
+
+# The new register goes on a spare flop of an ungated clk leaf.
+set register_clocks {u_flagger.state_word[15] clk}
+
+# Metal2 and Metal3 are full at the flag compare, where the held wires left
+# the change's nets detours of hundreds of um (run r19), so this change
+# takes Metal4 too and needs the Via3 and Metal4 masks as well.
+set revision_layers Metal2-Metal4
 set flag_registers {
   u_flagger.cleaned_re* u_flagger.cleaned_im* u_flagger.state_write_data* u_flagger.flag_q*
 }
 
 join_later clk
-join_input read_flag [instance_pin_net u_flagger.u_state_ram.u_macro {B_DOUT[15]}]
+# bit 15 of the flag-state memory's read data, through the base's spare
+# buffer beside the memory
+join_input read_flag [tap_output u_flagger.u_state_ram.u_macro {B_DOUT[15]}]
 for {set bit 0} {$bit < 16} {incr bit} {
   set threshold [register_output "u_history.judge_threshold\[$bit\]"]
   join_input "threshold\[$bit\]" $threshold

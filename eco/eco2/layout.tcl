@@ -5,6 +5,9 @@
 # interrupt, each of which then feeds the change.
 set register_names {status_alarm u_regs.status[3] enable_alarm u_regs.irq_enable[3]}
 
+# The new registers go on spare flops of the register file's gated clock.
+set register_clocks {u_regs.status[3] u_regs.u_register_gate.u_cell u_regs.irq_enable[3] u_regs.u_register_gate.u_cell}
+
 join_later clk
 join_input reset_n [register_net {u_regs.status[2]} RESET_B]
 join_input phase_transfer [register_output u_regs.phase_transfer]

@@ -1,0 +1,62 @@
+# Nets that a metal-only revision draws again, kept on the revisions' layers
+
+# The spares' tie nets, and the base nets that the pending revisions rewire
+# (settings: revision_rewired_pins and revision_rewired_ports)
+proc lower_metal_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match spare_*_tie* $name]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          dict set nets [[$pin getNet] getName] [$pin getNet]
+        }
+      }
+      continue
+    }
+    foreach {pattern pin_name} $::revision_rewired_pins {
+      if {![string match $pattern $name]} continue
+      # gates that synthesis named after a register have no such pin
+      set pin [$inst findITerm $pin_name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        dict set nets [[$pin getNet] getName] [$pin getNet]
+        dict incr found $pattern
+      }
+    }
+  }
+  foreach {pattern pin_name} $::revision_rewired_pins {
+    if {![dict exists $found $pattern]} {
+      error "lower nets: no net on $pattern/$pin_name"
+    }
+  }
+  foreach port $::revision_rewired_ports {
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+      error "lower nets: no port $port"
+    }
+    set output [expr {[$term getIoType] eq "OUTPUT"}]
+    set found 0
+    foreach pin [[$term getNet] getITerms] {
+      set inst [$pin getInst]
+      if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} continue
+      set logic [$inst findITerm [expr {$output ? "A" : "X"}]]
+      dict set nets [[$logic getNet] getName] [$logic getNet]
+      set found 1
+    }
+    if {!$found} {
+      error "lower nets: port $port has no port buffer"
+    }
+  }
+  return [dict values $nets]
+}
+
+proc keep_lower_nets {} {
+  set nets [lower_metal_nets]
+  foreach net $nets {
+    keep_to_layers [$net getName] $::revision_layers
+  }
+  puts "lower nets: [llength $nets] nets kept on $::revision_layers"
+  return [llength $nets]
+}
