@@ -427,3 +427,143 @@ the covering run is named.
      - low
      - In the integration notes (Clocks), from the release runs.
      - run r17
+
+Spare cells, decap and metal-only revisions
+-------------------------------------------
+
+A third review read the specification's sections Decoupling capacitance, Spare
+cells and Revisions against the requirements only, and worked six cases through
+them: a revision's new register on a spare flop, a spare 100 um or more from its
+loads, hold on a new path with no delay cell, scan shift with spares in the chains,
+the leaf room with a spare flop on a leaf, and decap beside the rails' via stacks.
+Its faults and their fixes follow. Where the fix is a statement of a limit rather
+than a change of the flow, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A spare 100 um from its loads: a ``nor3_1`` there adds about 0.18 ns at the
+       slow corner, its slew stays under 0.4 ns, so no step of the revision script
+       acts on it, and the script had no setup check of its own. The first base
+       (r18) missed setup by 0.86 ns that way.
+     - high
+     - The script prints the setup and hold slack of the change's endpoints before
+       and after, and the revision's whole sign-off run judges setup at every
+       corner. The ``flag_compare`` pool is anchored on the compare that revision
+       1 feeds, which brought the spares within 31 um of their wanted places on
+       average, and a strong driver's long wire gets a repeater halfway.
+     - run r19 (endpoint slacks in the record); sign-off ``slack`` on each revision
+   * - E2
+     - The 250 um reach was argued from one ``buf_2`` hop, but a change of tens of
+       gates on the islands spans several of them, hundreds of um apart.
+     - medium
+     - The specification says that islands serve changes of a few gates and that
+       a larger change needs a pool.
+     - specification (Spare cells)
+   * - E3
+     - The hold step looks only at the fast corner, takes the nearest delay cell
+       however far, and rechecks neither setup nor the slow corner.
+     - medium
+     - Stated as a limit: hold binds at the fast corner (the base's repair leaves
+       0.05 ns there), and the revision's whole sign-off run checks hold and setup
+       at every corner after the step. Neither revision needed a delay cell (r19).
+     - sign-off ``slack`` on each revision
+   * - E4
+     - No course was given for a revision that cannot be made metal-only.
+     - medium
+     - The revision then stays the all-layer change of release 1.1, rebuilt on the
+       new base by the all-layer script, with its own frozen settings; the README
+       and the pending list give the reason.
+     - specification (Revisions)
+   * - E5
+     - The mask goal holds only for the two known revisions: a third change that
+       rewires a base net routed on Metal4 changes that mask, since the router
+       draws a changed net again whole.
+     - medium
+     - Open, stated in the specification: the base keeps only the spares' tie nets
+       and the two revisions' nets on Metal2 and Metal3.
+     - none (open)
+   * - E6
+     - A revision can add no antenna diode and uses no layer above Metal3, and no
+       remedy was given for an antenna fault on its nets.
+     - medium
+     - Open, stated: the revision script reports the router's antenna check, and a
+       fault would need a spare diode or a jumper that the base lacks. Neither
+       revision had one (r19).
+     - sign-off ``antenna`` on each revision
+   * - E7
+     - The scan section said that chains are stitched after global placement, with
+       the chain lengths of release 1.1, while spares are placed after repair and
+       before stitching.
+     - low
+     - Corrected, with the lengths that include the 121 spare flops.
+     - specification (Scan and clock trees); layout check (spare chains)
+   * - E8
+     - The skew reserve of 0.025 ns is for a flop added to a leaf, which the
+       metal-only flow never does; its new register is a spare already on its leaf.
+     - low
+     - Stated: a metal-only revision leaves the tree and its leaves as the base has
+       them, and sign-off's frozen ``clock_tree`` item holds it.
+     - sign-off ``frozen`` on each revision
+   * - E9
+     - The mapping rule gave no place for a change cell whose nets reach only other
+       change cells, and no rule for which leaf a register takes.
+     - low
+     - Such cells are mapped after the others, at the mean place of the spares
+       already mapped on their nets. A register takes the free spare flop of its
+       own clock root (the register file's gate for revision 2) nearest to the
+       cells that it drives.
+     - run r19 (the spares used and their distances)
+   * - E10
+     - Revision 2's new status bit sits on the register file's gated clock, so its
+       set event depends on the gate's enable.
+     - low
+     - Not a fault of the change: revision 2's patched RTL puts the bit on the same
+       gated clock, and its testbench and equivalence with the routed netlist hold.
+     - revision 2's bench (``make eco2-bench``) and sign-off ``equiv`` and ``rtl``
+   * - E11
+     - Decap beside the rails' via stacks: both are fixed before detailed routing,
+       and the placement order alone does not show that rule M1.b holds there.
+     - medium
+     - The kit's DRC deck on the whole layout, decap included, is the check.
+     - sign-off ``drc`` of r18 and of the release runs (M1.b clean)
+   * - E12
+     - The pools' cell counts did not add up (188 listed against 190), and the
+       register file pool's extra gates had no purpose.
+     - low
+     - Corrected: revision 1 takes 85 gates, a flop and a tie net; the register
+       file pool also serves revision 1's ID field.
+     - layout check (spare counts against the plan)
+   * - E13
+     - The decap amount rests on the clock tree's charge alone and a drop of a
+       tenth of the supply that nothing in the requirements gives or checks.
+     - low
+     - Stated as the block's own budget for the dynamic drop; no check measures it.
+     - none (open)
+   * - E14
+     - The Size section still gave release 1.1's count, while decap and spares add
+       about 49,000 cells.
+     - low
+     - The Size section and the README give function, spare and decap cells apart.
+     - specification (Size), generated by scripts/gen_size_table.py
+   * - E15
+     - Spare flops are not ``dont_touch`` after the trees are built, so repair may
+       resize one.
+     - low
+     - Open: a resized spare flop still serves; the layout check counts spares by
+       kind and would show it.
+     - layout check (spare counts)
+
+The review's other points were wording (the buffer reach in step 5, the tile of the
+decap figures, the leakage figure), now corrected, and three that were not faults:
+the SRAM clock lead helps their read data's setup and costs hold at their inputs, as
+the specification says; spare ``hclk`` flops join chain 7 by their clock, which
+sign-off's ``crossings`` check holds; the metal fill is not delivered and the
+density rules were not run, as the README says.

@@ -13,8 +13,9 @@ Coordinates below are in um, with the origin at the south-west corner of the blo
 as in its LEF and DEF, and a pin's coordinate is the centre of its shape along the
 edge. Figures marked r12 come from the base layout of run r12, which is the layout of
 r11 rebuilt from a clean checkout, and from the sign-off run on it; release 1.1 (run
-r17) changed only the clock tree and what its repair touched, so the floorplan, pins
-and grid of r12 stand, and figures that moved are marked r17.
+r17) changed only the clock tree and what its repair touched, and release 1.2 (run
+r20) added spare cells and decap in the rows' free space, so the floorplan, pins and
+grid of r12 stand, and figures that moved are marked r17 or r20.
 
 Hand-off views
 --------------
@@ -325,28 +326,44 @@ Drop budget
 ~~~~~~~~~~~
 
 The limit is 3% of the 1.2 V supply on each rail (36 mV), shared between the chip's
-grid and the block's, whose drops add. The block uses 0.31% and leaves the chip
-2.69% (32.3 mV) on each rail, from the supply pads to the feed points above.
+grid and the block's, whose drops add. The block uses 0.30% and leaves the chip
+2.70% (32.4 mV) on each rail, from the supply pads to the feed points above.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (sign-off, r17)
+     - block's drop (sign-off, r20)
      - worst point in the block
      - left to the chip
    * - VSS
-     - 0.31% (3.67 mV)
+     - 0.30% (3.65 mV)
      - (35.9, 223.3), beside the reorder banks at the west edge
-     - 2.69%
+     - 2.70%
    * - VDD
-     - 0.08% (0.99 mV)
-     - (882.6, 1481.5)
-     - 2.69%
+     - 0.09% (1.07 mV)
+     - (802.6, 233.9)
+     - 2.70%
 
-The block draws 232 mW at the typical corner on the testbench's sustained workload
-(sign-off, r17; 227 mW in r12), which is 193 mA from 1.2 V for each instance. The
-clock tree takes 27.3 mW of it (22.7 mW in r12), the SRAMs 83 mW (r12).
+The block draws 233.5 mW at the typical corner on the testbench's sustained workload
+(sign-off, r20; 231.9 mW in r17, 227 mW in r12), which is 195 mA from 1.2 V for each
+instance. The clock tree takes 28.3 mW of it (27.3 mW in r17, 22.7 mW in r12), the
+SRAMs 83 mW (r12).
+
+Decap and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the block holds 1,500 pF of decap between VDD and VSS at the slow
+corner (1,575 pF at the typical one), in 41,458 ``decap_8`` and 5,856
+``decap_4`` cells that fill 19% of its rows, most of it in the upper band between
+y = 1,400 and 1,600 um (specification, Decoupling capacitance). It leaks 35 uW at the
+typical corner. The chip's own decap and its package need not allow for the block's
+clock edge beyond that.
+
+The block also holds 1,764 spare cells and 594 tie cells for them, which do not
+switch and leak 0.4 uW at the typical corner. The 121 spare flops are sinks of the
+clock trees and sit in the scan chains, so the clock power and the chains' lengths
+below include them.
 
 TopMetal2, fill and density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,28 +611,28 @@ lockup latch.
      - flops, base
      - revision 1
      - revision 2
-   * - 0 to 3, 5 and 6
+   * - 0 to 5
      - ``clk``
-     - 1,605 each
-     - 1,605 each
-     - 1,605 each
-   * - 4
+     - 1,620 each
+     - 1,620 each
+     - 1,620 each
+   * - 6
      - ``clk``
-     - 1,605
-     - 1,606
-     - 1,605
+     - 1,621
+     - 1,621
+     - 1,621
    * - 7
      - ``hclk``
-     - 220
-     - 220
-     - 222
+     - 235
+     - 235
+     - 235
 
-The figures of the base are from the stitched layout of r11 and r12, and the scan
-shift simulation of the routed netlist of r12 passes through all eight chains. Those
-of the revisions are from their present builds. Each
-build writes its chain order, counted from ``scan_in``, next to its routed layout
-(``chains.txt``), and the tester takes the order of a revision from that revision's
-build.
+The chains include the 121 spare flops (106 on ``clk``, 15 on ``hclk``), and a
+revision's new registers are spare flops already in them, so the chains have the
+same order and length in all three layouts (release 1.2, run r20; release 1.1 had
+1,605 flops in each ``clk`` chain and 220 in chain 7). The scan shift simulation of
+each routed netlist passes through all eight chains. Each build writes its chain
+order, counted from ``scan_in``, next to its routed layout (``chains.txt``).
 
 In shift, ``scan_en`` and ``test_mode`` are 1, and the tester runs both clocks at
 40 ns (25 MHz). It must hold ``rst_n`` and ``hresetn`` high for the whole shift,
@@ -651,26 +668,38 @@ and 3.
        background plus THRESHOLD minus 1,021 units (3 dB, rounded up). The lowered
        threshold is zero where THRESHOLD is 1,021 or less.
      - only ID changes
-     - ``u_flagger.state_word[15]``, on a ``clk`` leaf in ``u_flagger``, scan chain 4
+     - ``u_flagger.state_word[15]`` on the spare flop
+       ``spare_flag_compare_189_sdfrbpq_1``, chain 4, position 473
    * - revision 2, flag-count alarm (``eco2``)
      - 0x4C524603
      - A sticky status bit is set when one frame flags more than 64 bins, and is ORed
        into ``irq``.
      - STATUS bit 3 FLAG_ALARM (write 1 to clear), IRQ_ENABLE bit 3
-     - ``u_regs.status[3]`` and ``u_regs.irq_enable[3]``, on ``hclk`` leaves in
-       ``u_regs``, scan chain 7
+     - ``u_regs.status[3]`` on ``spare_register_file_138_sdfrbpq_1`` (chain 7,
+       position 178) and ``u_regs.irq_enable[3]`` on
+       ``spare_register_file_135_sdfrbpq_1`` (chain 7, position 26), on the register
+       gate's ``hclk`` leaf
 
 Neither revision changes a port, a pin, the outline, the power grid or the clock
 tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
 leaves both as they are.
 
+From release 1.2 both revisions are metal-only changes. Each is wired from spare
+cells that the base already holds (specification, Spare cells), and no cell of the
+base is added, removed, resized or moved, fill and decap included. Each revision's
+new registers are spare flops that sit on the base's clock leaves and scan chains,
+so the chains keep their order and length in all three layouts. A revision's layout
+differs from the base's only on the layers of the table below, so the chip's masks
+for the other layers serve all three, and the chip chooses a revision by its masks
+of those layers.
+
 Each revision is a separate deliverable, with its own full set of the files listed
 under Hand-off views in ``build/views/eco1/`` and ``build/views/eco2/``. The outline,
 the pins and the supply straps in its LEF are those of the base, so one chip
-floorplan, grid and routing serve all three, and the chip chooses a revision by
-taking that revision's views. Revision 1 needs the trigger group's approval on field
-data, and revision 2 the approval of the station controller's owner. The figures
-below are sign-off's, from the runs of release 1.1 (run r17).
+floorplan, grid and routing serve all three. Revision 1 needs the trigger group's
+approval on field data, and revision 2 the approval of the station controller's
+owner; both can come after the base's masks are made. The figures below are
+sign-off's, from the runs of release 1.2 (run r20), with the flow's where marked.
 
 .. list-table::
    :header-rows: 1
@@ -678,20 +707,21 @@ below are sign-off's, from the runs of release 1.1 (run r17).
    * - figure
      - revision 1
      - revision 2
-     - limit
-   * - cells added
-     - 78
-     - 45
-     - 150
-   * - cells removed, resized, moved
-     - 0, 5, 3
-     - 0, 4, 2
-     - 1,744 moved (2% of release 1.0's base, 87,204)
+   * - masks that differ from the base
+     - Metal1 to Metal4, Via1 to Via3
+     - Metal1 to Metal3, Via1 to Via2
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+   * - spare cells used
+     - 101: 85 gates, the flop, 10 ``buf_2`` and 5 ``buf_8`` (the tap among them)
+     - 73: 49 gates, 2 flops, 12 ``buf_2``, 10 ``buf_8``
    * - nets rerouted
-     - 236
-     - 170
-     -
+     - 195
+     - 151
    * - setup and hold slack
-     - +0.483 ns, +0.094 ns
-     - +0.581 ns, +0.094 ns
-     -
+     - +0.172 ns, +0.105 ns
+     - +0.530 ns, +0.105 ns
+
+Revision 1 misses the block's goal of Metal1 to Metal3: Metal2 and Metal3 are full at
+the flag compare, so its nets also run on Metal4 (specification, Revisions).
