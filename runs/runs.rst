@@ -161,3 +161,36 @@ figures that later whole runs are held to.
      - 0
      - 87,617 placed cells, clk skew 0.128 ns
      - r17_release
+   * - r18
+     - spare cells and decap in the base, whole sign-off (``record`` off release
+       1.1's figures); revision 1 on spares, two attempts
+     - +0.376 (revision 1 -0.86, -1.47, flow)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 89,996 placed cells (87,650 function, 2,346 spare), 47,405 decap, clk skew
+       0.088 ns
+     - r18_spares_decap
+   * - r19
+     - the pool on the compare, nets kept low, the memory tap, held routing; both
+       revisions metal-only (flow)
+     - +0.42 flow (revisions +0.07 / +0.42)
+     - 0
+     - +0.10 flow
+     - 0
+     - 0
+     - 87,672 function cells, 2,358 spare with ties, 47,314 decap
+     - r19_metal_only
+   * - r20
+     - release 1.2: spare cells and decap in the base, both revisions metal-only on
+       its spares; whole runs with ``--record`` and release runs from a clean
+       checkout
+     - +0.530 (revisions +0.172 / +0.530)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 90,030 placed cells (87,672 function, 2,358 spare with ties), 47,314 decap,
+       clk skew 0.091 ns
+     - r20_release

@@ -10,100 +10,122 @@ AHB-Lite register interface. The specification is doc/plan.rst, the ports and
 registers are in doc/interface.rst, the design review is doc/design_review.rst, and
 the notes for chip integration are doc/integration.rst.
 
-![routed layout, run r11](runs/img/r11_routed.png)
+![routed layout of release 1.2, run r20](runs/img/r20_routed.png)
 
 The base and its two functional revisions are delivered side by side in the same
 outline. Revision 1 (flag hysteresis, `eco1`) keeps a bin flagged while it stays
 within 3 dB below the flag bound, and revision 2 (flag-count alarm, `eco2`) adds a
 sticky STATUS bit for a frame that flags more than 64 bins. Each revision is a patch
 of the base's sources in eco/NAME/ and a scripted change on the base's routed
-database, and each waits for its own approval.
+database, and each waits for its own approval, which can come after the base's masks
+are made.
 
-Release 1.1 is commit ef43140 (the r17 build is of commit 79c558f; ef43140 adds its
-record, documents and two scripts that make does not run, and later commits change
-documents only). It gives the `clk` tree a trunk designed from the
-floorplan (specification, Scan and clock trees; runs r16 and r17), times the flow on
-sign-off's extraction data, and rebuilds both revisions on the new base. From a clean
-checkout, `make signoff` with `--record` built the base and both revisions to GDS, ran
-the project's own checks on all three and the whole sign-off run on each, and the
-release runs followed on the same build (run r17):
+Release 1.2 is the commit that adds run r20's record (the r20 build is of commit 5897924; the later
+commits add its records and documents). Its base carries spare cells in pools beside
+the logic that the revisions change and in islands over the rest of the logic
+(specification, Spare cells), and 1,500 pF of decap placed before detailed routing
+(specification, Decoupling capacitance). Both revisions are metal-only changes made
+of those spares: no cell of the base is added, removed, resized or moved. Revision 2
+needs new masks of Metal1 to Metal3 and Via1 to Via2 only; revision 1 also needs
+Metal4 and Via3, because Metal2 and Metal3 are full at the flag compare (runs r19
+and r20). From a clean checkout, `make signoff` with `--record` built the base and
+both revisions to GDS, ran the project's own checks on all three and the whole
+sign-off run on each, and the release runs followed on the same build (run r20):
 
     SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 signoff/pending is empty, so the base and both revisions are **signed off** at their
-targets. Release 1.0 is commit 979c41f (run r15).
+targets. Release 1.1 is commit ef43140 (run r17), release 1.0 commit 979c41f
+(run r15).
 
 ## Targets and results
 
-Figures from the release runs of release 1.1 (run r17), at the slow corner for setup
-and the fast corner for hold, on sign-off's own extraction; release 1.0's base (r15)
+Figures from the release runs of release 1.2 (run r20), at the slow corner for setup
+and the fast corner for hold, on sign-off's own extraction; release 1.1's base (r17)
 for comparison.
 
-| target | specification | base (r17) | revision 1 (r17) | revision 2 (r17) | base, release 1.0 (r15) |
+| target | specification | base (r20) | revision 1 (r20) | revision 2 (r20) | base, release 1.1 (r17) |
 | --- | --- | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.581 ns | +0.483 ns | +0.581 ns | +0.251 ns |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.530 ns | +0.172 ns | +0.530 ns | +0.581 ns |
 | fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met |
-| hold | slow, typical and fast corners, 50 ps uncertainty | +0.094 ns | +0.094 ns | +0.094 ns | +0.054 ns |
+| hold | slow, typical and fast corners, 50 ps uncertainty | +0.105 ns | +0.105 ns | +0.105 ns | +0.094 ns |
 | modes | `func`, and `shift` at 25 MHz | met at every corner | met | met | met |
 | throughput | one frame per 512 cycles | 512 cycles | 512 | 512 | 512 |
 | latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559, spread 0 |
 | outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
-| size | about 87,000 placed cells at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 87,617 placed cells, 66.5% utilization | 87,696 | 87,662 | 87,204 |
+| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | the base's cells, 0 added | the base's cells, 0 added | 87,617 placed cells, no spares or decap |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held |
-| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.31% (3.7 mV) | 0.31% | 0.31% | 0.30% |
-| power | | 231.9 mW on the workload (typical corner), clock tree 27.3 mW | 232.0 mW, clock tree 27.3 mW | 231.9 mW, clock tree 27.3 mW | 227.2 mW, clock tree 22.7 mW |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean |
-| DRC with the kit's extra rules | clean | clean (862 rules, `make drc-extra-base`) | clean (`drc-extra-eco1`) | clean (`drc-extra-eco2`) | clean on r11 only |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
+| power | | 233.5 mW on the workload (typical corner), clock tree 28.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
+| DRC, LVS, antennas | clean | clean, decap included (M1.b) | clean | clean | clean |
+| DRC with the kit's extra rules | clean | not run on release 1.2 | not run | not run | clean (862 rules) |
 | mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
 | coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.128 ns (layout check 0.125 ns; fast corner 0.095 ns) | 0.126 ns | 0.128 ns | 0.356 ns |
-| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.389 ns | the base's tree, frozen | the base's tree, frozen | 0.373 ns |
-| cells added | at most 150 | | 78 | 45 | |
-| cells moved | at most 1,744 (2% of 87,204, the configurations' goal; 2% of 87,617 is 1,752) | | 3 | 2 | |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
+| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.379 ns | the base's tree, frozen | the base's tree, frozen | 0.389 ns |
+| cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
 ## Revisions and their disturbance
 
 Sign-off's `frozen` check compares each revision's routed layout with the base's
-routed DEF of release 1.1: ports, pins, pin order, outline and clock tree are
-unchanged but for the new registers' clock pins, which its configuration lists. Both
-revisions were rebuilt on the new base by their unchanged scripts; revision 1's patch
-lost its `state_ready` term, which a proof on its RTL shows to be dead logic
-(runs/r17_release.rst).
+routed DEF of release 1.2: ports, pins, pin order, outline, clock tree and the base
+layers (every cell, fill and decap included, in the same place) are unchanged, no
+cell is added, removed, resized or moved, and the wires and vias of the layers that
+each revision holds are unchanged. Each revision's script (flow/revision_metal.tcl)
+maps its change, synthesized onto the spare kinds, onto the nearest free spares and
+routes the changed nets with every other net held (runs/r19_metal_only.rst).
 
-| figure | revision 1 (r17) | revision 2 (r17) |
+| figure | revision 1 (r20) | revision 2 (r20) |
 | --- | --- | --- |
-| cells added | 78 | 45 |
-| cells removed | 0 | 0 |
-| cells resized | 5 | 4 |
-| cells moved | 3 | 2 |
-| nets rerouted | 236 | 170 |
-| new registers | `u_flagger.state_word[15]` on a leaf of 5 sinks (scan chain 4) | `u_regs.status[3]`, `u_regs.irq_enable[3]` on one `hclk` leaf, 5 and 6 sinks (scan chain 7, 222 flops) |
+| masks that differ from the base | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 |
+| layers held (`[frozen] layers`) | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| spare cells used | 101: 85 gates, the flop, 10 `buf_2` and 5 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 12 `buf_2`, 10 `buf_8` |
+| nets rerouted | 195, of which 175 also changed on Via3 and Metal4 | 151, none above Metal3 |
+| new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_189_sdfrbpq_1` (its leaf and chain) | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_138` and `_135` (the register gate's leaf, chain 7) |
+| bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap), and a spare `buf_8` halfway on the wire | |
+| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +1.08, +0.07 ns; `cleaned_re` +2.33, +1.40 ns; `cleaned_im` +2.03, +1.10 ns; `flag_q` +2.62, +1.69 ns; `hrdata[0]` +7.25, +6.51 ns | `status` +8.25, +8.24 ns; `irq_enable` +8.40, +8.38 ns; `hrdata[1]` +7.34, +5.70 ns; `hrdata[3]` +7.64, +5.83 ns; `irq` +8.71, +8.41 ns |
 | ID register | 0x4C524602 | 0x4C524603 |
 
 Each revision's routed netlist is proved equal to its own patched RTL, by sign-off's
 `equiv` (against the resynthesized RTL) and `rtl` checks and by the project's
-equivalence check (`make eco1-checked`, `make eco2-checked`). The run record
-runs/r17_release.rst gives the slack before and after on the paths that each revision
-touches.
+equivalence check (`make eco1-checked`, `make eco2-checked`), which names each new
+register's spare flop after the register in its copy of the netlist.
 
 ## What is closed and what is open
 
 Closed: the full RTL of every unit at full size, frozen at commit 71c897e (see the
 specification, RTL freeze), the reference model and its generated cases, the
 self-checking testbench of 11 runs (12 on each revision), constraints by mode,
-synthesis, floorplan, macro and pin placement, power grid, scan stitching, the
-designed `clk` trunk and the clock trees below it, routing, routed repair, the GDS
-merge, both revisions as scripted changes on the routed base, every hand-off view
-with its checks, the kit's extra DRC rules on all three layouts, and the proof that
-revision 1's `state_ready` term is dead logic (`make prove-eco1-held`, shown failing
-on a bad copy with `make test-prove-eco1-held`). CI's test command took 13.1
-minutes in the last trial on a clean clone with an empty HOME (commit ef43140, beside a release run),
-against the aim of 30.
+synthesis, floorplan, macro and pin placement, power grid, spare cells, scan
+stitching, the designed `clk` trunk and the clock trees below it, routing with decap
+placed ahead of detailed routing, routed repair, the GDS merge, both revisions as
+metal-only changes on the base's spares, every hand-off view with its checks, and
+the proof that revision 1's `state_ready` term is dead logic (`make
+prove-eco1-held`, shown failing on a bad copy with `make test-prove-eco1-held`).
+The project's layout check counts the spares by kind and group and checks their
+tied inputs, clock leaves, chains and reach (scripts/check_spares.tcl), and fails on
+a broken copy of the layout (tests/cases/spares_bad). CI's test command took
+18.2 minutes in the last trial on a clean clone with an empty HOME (commit
+5897924, beside the release's sign-off runs), against the aim of 30.
 
 Open, and written down:
 
+- Revision 1 needs the masks of Metal1 to Metal4 and Via1 to Via3, against the goal
+  of Metal1 to Metal3 and Via1 to Via2. Held to Metal2 and Metal3, its nets took
+  detours through the full rows at the flag compare and missed setup by 1.22 ns
+  (run r19, attempt 4), so it also routes on Metal4, and its configuration holds
+  Via4 to TopMetal1 only. Revision 2 meets the goal.
+- A later change meets the mask goal only where the base nets that it rewires run on
+  Metal2 and Metal3: the base keeps the spares' tie nets and the two revisions' nets
+  there, and the router draws a changed net again whole (design review, E5). No
+  remedy exists for an antenna fault on a metal-only change (E6).
+- The decap amount rests on the block's own budget for the dynamic drop, a tenth of
+  the supply at the clock edge; no check measures the dynamic drop (E13).
+- The kit's extra DRC rules were run apart on release 1.1's three layouts (run r17),
+  not on release 1.2's.
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.31%, a tenth of the budget (specification, Power grid).
@@ -113,7 +135,8 @@ Open, and written down:
   they are the chip's (integration notes).
 - The `clk` tree waits for its longest branch, the median network's clock gate with
   2,048 registers: its mean insertion is 1.84 ns at the slow corner against 1.78 ns
-  in release 1.0, and its clock power 27.3 mW against 22.7 mW. A shorter tree needs
+  in release 1.0, and its clock power 27.3 mW (28.3 mW with release 1.2's spare
+  flops) against 22.7 mW. A shorter tree needs
   the gate split, an RTL change that the freeze rules out (design review, T4).
 - The flow's extraction reads the clock within 0.004 ns of sign-off's skew, but its
   worst hold path at the fast corner up to 0.004 ns better than sign-off (specification,
@@ -161,6 +184,7 @@ inputs changes.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), Python
 3 with NumPy, Verilator, OpenROAD, OpenSTA, KLayout, Tcl, SymbiYosys with Yosys
-(`read_slang`) and Yices for revision 1's proof, and the synthesis,
+(`read_slang`) and Yices for revision 1's proof, ngspice for the decap cells'
+capacitance (scripts/decap_capacitance.py, whose figures flow/decap.tcl holds), and the synthesis,
 layout, simulation and equivalence tools that tools/README.rst names, with their
 versions and the steps they run.
