@@ -20,7 +20,7 @@ of the base's sources in eco/NAME/ and a scripted change on the base's routed
 database, and each waits for its own approval, which can come after the base's masks
 are made.
 
-Release 1.2 is the commit that adds run r20's record (the r20 build is of commit 5897924; the later
+Release 1.2 is commit 4fc42c1 (the r20 build is of commit 5897924; the later
 commits add its records and documents). Its base carries spare cells in pools beside
 the logic that the revisions change and in islands over the rest of the logic
 (specification, Spare cells), and 1,500 pF of decap placed before detailed routing
