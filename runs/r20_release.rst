@@ -33,6 +33,23 @@ first of them.
 .. image:: img/r20_routed.png
    :width: 100%
 
+Items of the release runs' reports (report.json of each run), the kit's DRC deck
+with the decap cells in place among them::
+
+    liger_rfi drc deck: ran 590 KLayout rules; markers in build/signoff/liger_rfi/drc
+    liger_rfi lvs gds/wires: 0 shapes of the database are missing from the GDS
+    liger_rfi ir drop/VSS: 0.30417 % (at most 3), 3.65 mV at u_reorder.read_q0[1]$_DFF_P_ (35.943, 223.322)
+    liger_rfi ir drop/VDD: 0.089083 % (at most 3), 1.07 mV at _071256_ (802.561, 233.94)
+    liger_rfi placement legal: check_placement: clean
+    liger_rfi_eco1 frozen base_layers: 0 changes
+    liger_rfi_eco1 frozen layer/Via4: 0 changes
+    liger_rfi_eco1 frozen clock_tree: 0 changes
+    liger_rfi_eco1 equiv registers: 11456 of 11456 registers' next states proved equal to the synthesised netlist
+    liger_rfi_eco2 frozen base_layers: 0 changes
+    liger_rfi_eco2 frozen layer/Via3: 0 changes
+    liger_rfi_eco2 frozen layer/Metal4: 0 changes
+    liger_rfi_eco2 antenna nets: 0 nets break an antenna rule
+
 The base against release 1.1
 ----------------------------
 
