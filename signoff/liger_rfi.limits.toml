@@ -114,3 +114,9 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 4817000
+
+# Power on the testbench's workload at the typical corner, sign-off's
+# figure: at most 90% of release 1.2's 233.5 mW
+[[goal]]
+figure = "power_mw"
+max = 210
