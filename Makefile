@@ -75,9 +75,9 @@ clean-flow:
 
 # Checks that CI runs: the README's test command
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
-UNIT_TESTS := unit-fft unit-median unit-south unit-ends unit-control
+UNIT_TESTS := unit-fft unit-median unit-delay unit-south unit-ends unit-control
 
-.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) signoff-function signoff-early signoff-layout check-power-sources signoff release
+.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay signoff-function signoff-early signoff-layout check-power-sources signoff release
 
 LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
@@ -103,6 +103,13 @@ unit-fft:
 
 unit-median:
 	$(MAKE) -C tests/unit/median
+
+unit-delay:
+	$(MAKE) -C tests/unit/delay
+
+# The delay line's test must fail on each broken copy of the module.
+test-unit-delay:
+	$(MAKE) -C tests/unit/delay bad
 
 unit-south:
 	python3 tests/unit/south/run_tests.py

@@ -8,6 +8,7 @@
     "rtl/compare_exchange.sv",
     "rtl/config_sync.sv",
     "rtl/fft_butterfly.sv",
+    "rtl/fft_circular_delay.sv",
     "rtl/fft_delay_line.sv",
     "rtl/fft_sdf.sv",
     "rtl/fft_twiddle.sv",

@@ -13,6 +13,7 @@ module fft_sdf
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         in_start,
   input  logic [W-1:0] in_re,
@@ -386,8 +387,10 @@ module fft_sdf
     .out_im      (stage32_im)
   );
 
-  fft_delay_line #(.WIDTH(2 * W), .DEPTH(32)) u_delay32 (
+  fft_circular_delay #(.WIDTH(2 * W), .DEPTH(32)) u_delay32 (
     .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_data  ({stage32_feedback_re, stage32_feedback_im}),
     .out_data (delay32_out)
   );
@@ -426,8 +429,10 @@ module fft_sdf
     .out_im      (stage16_im)
   );
 
-  fft_delay_line #(.WIDTH(2 * W), .DEPTH(16)) u_delay16 (
+  fft_circular_delay #(.WIDTH(2 * W), .DEPTH(16)) u_delay16 (
     .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_data  ({stage16_feedback_re, stage16_feedback_im}),
     .out_data (delay16_out)
   );
@@ -453,8 +458,10 @@ module fft_sdf
     .out_im      (stage8_im)
   );
 
-  fft_delay_line #(.WIDTH(2 * W), .DEPTH(8)) u_delay8 (
+  fft_circular_delay #(.WIDTH(2 * W), .DEPTH(8)) u_delay8 (
     .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_data  ({stage8_feedback_re, stage8_feedback_im}),
     .out_data (delay8_out)
   );

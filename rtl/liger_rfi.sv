@@ -218,6 +218,7 @@ module liger_rfi
   fft_sdf #(.INVERSE(0)) u_fft_fwd (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .scan_en   (scan_en),
     .clear     (datapath_clear),
     .in_start  (frame_start),
     .in_re     (frame_i),
@@ -346,6 +347,7 @@ module liger_rfi
   fft_sdf #(.INVERSE(1)) u_fft_inv (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .scan_en   (scan_en),
     .clear     (datapath_clear),
     .in_start  (cleaned_start),
     .in_re     (cleaned_re),

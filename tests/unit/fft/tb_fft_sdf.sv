@@ -23,6 +23,7 @@ module tb_fft_sdf
   fft_sdf #(.W(W), .INVERSE(INVERSE)) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .clear     (clear),
     .in_start  (in_start),
     .in_re     (in_re),

@@ -325,7 +325,7 @@ def sources(testbench):
     pdk = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     memories = pdk / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     rtl = ROOT / "rtl"
-    files = [rtl / "liger_rfi_pkg.sv"]
+    files = [rtl / "liger_rfi_pkg.sv", rtl / "clock_gate.sv", ROOT / "tb" / "models" / "sg13g2_slgcp_1.v"]
     files += sorted(rtl.glob("fft_*.sv"))
     files += [rtl / "sram_2p_256x32.sv",
               memories / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
