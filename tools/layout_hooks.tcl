@@ -12,9 +12,13 @@ proc route_first {net layers max_length} {
 # build_clock_trees NETS LEAF_SINKS MAX_SKEW ?LEAD?: the tree builder builds a
 # tree on each of NETS, at most LEAF_SINKS sinks a leaf and MAX_SKEW ns of
 # skew; with LEAD 1 the latency set on a sink pin is built into the tree as
-# skew (a pin with -0.4 arrives 0.4 ns early) and then removed.
+# skew (a pin with -0.4 arrives 0.4 ns early) and then removed. The cells
+# that drive the registers come from clock_leaf_cells where it is set.
 proc build_clock_trees {nets leaf_sinks max_skew {lead 0}} {
   set options [list -clk_nets $nets -sink_clustering_size $leaf_sinks -max_skew $max_skew]
+  if {[info exists ::clock_leaf_cells]} {
+    lappend options -sink_clustering_buffer $::clock_leaf_cells
+  }
   if {$lead} {
     lappend options -latency_as_skew
   }
