@@ -58,7 +58,7 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 # The checker must reject a floorplan that breaks its rules.
 test-floorplan:
 	@mkdir -p $(BUILD)
-	@if PLACED_DEF=tests/cases/floorplan_bad/$(DESIGN).def SETTINGS=tests/cases/floorplan_bad/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
+	@if PLACED_DEF=tests/cases/floorplan_bad/$(DESIGN).def PENDING=/dev/null SETTINGS=tests/cases/floorplan_bad/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(BUILD)/floorplan_bad.log | xargs echo "floorplan_bad: failures found:"
 

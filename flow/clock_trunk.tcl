@@ -353,10 +353,16 @@ proc trunk_branch {iterm} {
     if {$driver eq "NULL"} {
       return ""
     }
+    # A gate with a tap of its own, or one cut off its region's tap, is a
+    # branch. One that stays on a tree belongs to that tree's branch.
     if {[[$driver getMaster] getName] eq $::clock_gate_cell} {
-      return gate:[$driver getName]
+      set input [$driver findITerm CLK]
+      if {[dict exists $::branch_taps [$driver getName]] || [$input getNet] eq "NULL"} {
+        return gate:[$driver getName]
+      }
+    } else {
+      set input [$driver findITerm $::trunk_input_pin]
     }
-    set input [$driver findITerm $::trunk_input_pin]
     if {$input eq "NULL"} {
       return ""
     }
@@ -365,7 +371,16 @@ proc trunk_branch {iterm} {
   return ""
 }
 
-# Mean, least and greatest register arrival of each branch of clk, in ns
+# Gates of one generate loop, such as the words of a delay line, form one
+# group
+proc gate_group {name} {
+  regsub -all {\\?\[[0-9]+\\?\]} $name {} group
+  return $group
+}
+
+# Middle of the range, least and greatest register arrival of each branch
+# of clk, in ns. Branches are balanced on the middle of their range, not
+# their mean, since the skew runs from the earliest register to the latest.
 proc branch_figures {} {
   set times {}
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -383,8 +398,9 @@ proc branch_figures {} {
   }
   set figures {}
   dict for {branch values} $times {
-    dict set figures $branch [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    dict set figures $branch [list [expr {($low + $high) / 2}] $low $high [llength $values]]
   }
   return $figures
 }
@@ -393,10 +409,10 @@ proc print_branches {label figures} {
   set all_low 1e9
   set all_high 0
   dict for {branch figure} $figures {
-    lassign $figure mean low high count
+    lassign $figure middle low high count
     set all_low [expr {min($all_low, $low)}]
     set all_high [expr {max($all_high, $high)}]
-    puts [format "branch %-9s %-42s %5d registers  %.3f / %.3f / %.3f ns" $label $branch $count $low $mean $high]
+    puts [format "branch %-9s %-42s %5d registers  %.3f / %.3f / %.3f ns" $label $branch $count $low $middle $high]
   }
   puts [format "branch %-9s all: %.3f to %.3f ns, spread %.3f ns" $label $all_low $all_high [expr {$all_high - $all_low}]]
 }

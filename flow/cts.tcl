@@ -19,17 +19,40 @@ foreach pin [all_registers -clock clk -clock_pins] {
 puts "[llength $macro_clock_pins] macro clock pins lead by $macro_clock_lead ns"
 set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
 
+# Each clock gate stands at the centre of its registers, which shortens
+# the tree below it. The placer puts a gate near its enable's driver,
+# which for a word of a delay line lies at one end of the word's flops.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set x 0
+  set y 0
+  set loads 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set box [[$pin getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / $loads - [$master getWidth] / 2}] [expr {$y / $loads - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
 # The clk trunk, then the tree builder below its taps, behind each clock
 # gate and on hclk
 source flow/clock_trunk.tcl
 set_wire_rc -clock -layer $trunk_estimate_layer
+set_cts_config -buf_list $clock_tree_cells
 set tap_nets [build_clock_trunk clk]
 set gates [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] ne $clock_gate_cell} continue; set inst }]
 set gated_nets [lmap inst $gates { [[$inst findITerm GCLK] getNet] getName }]
 
 # Gated branches first, with each gate still on its region's tap, which
 # gives each gate's branch delay from its clock pin to its registers.
-build_clock_trees $gated_nets $clock_leaf_sinks $clock_max_skew
+build_clock_trees $gated_nets $clock_leaf_sinks $clock_tree_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set gate_leads [gate_branch_delays $gates]
@@ -41,6 +64,7 @@ dict for {gate lead} $gate_leads {
 # its region, to be fed from the trunk. The others, the hclk gate and the
 # SRAM clock pins stay on their trees and lead, which the tree builder
 # builds as skew.
+set ::branch_taps {}
 set clk_gates {}
 foreach inst $gates {
   set pin [$inst findITerm CLK]
@@ -70,7 +94,7 @@ foreach pin $macro_clock_pins {
 # its leaves to it.
 set_max_fanout $clock_leaf_sinks [current_design]
 set tap_names [lmap net $tap_nets { $net getName }]
-build_clock_trees [concat $tap_names hclk] $clock_leaf_sinks $clock_max_skew 1
+build_clock_trees [concat $tap_names hclk] $clock_leaf_sinks $clock_tree_skew 1
 foreach inst $gates {
   if {$inst ni $clk_gates} {
     unset_clock_latency [get_pins [$inst getName]/CLK]
@@ -101,25 +125,63 @@ proc nearest_column_net {x y} {
   }
   return $nearest
 }
-set ::branch_taps {}
 set count 0
+set groups {}
 foreach inst $clk_gates {
-  set gate [$inst getName]
-  lassign [trunk_box $inst] x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  set y [expr {($y0 + $y1) / 2}]
-  set wanted [expr {$latest - [dict get $gate_leads $gate] - $trunk_tap_delay}]
+  dict lappend groups [gate_group [$inst getName]] $inst
+}
+
+# A gate alone gets a tap beside it. The gates of a group, such as the
+# words of a delay line, share one tap at their centre, and the tree
+# builder builds the tap's tree to their clock pins with each gate's
+# branch as lead.
+set group_nets {}
+set group_count 0
+dict for {group members} $groups {
+  set x 0.0
+  set y 0.0
+  set lead 0.0
+  foreach inst $members {
+    lassign [trunk_box $inst] x0 y0 x1 y1
+    set x [expr {$x + ($x0 + $x1) / 2 / [llength $members]}]
+    set y [expr {$y + ($y0 + $y1) / 2 / [llength $members]}]
+    set lead [expr {max($lead, [dict get $gate_leads [$inst getName]])}]
+  }
+  set depth [expr {[llength $members] > 1 ? 2 : 1}]
+  set wanted [expr {$latest - $lead - $depth * $trunk_tap_delay}]
   set feed [$block findNet clk_trunk_centre_clk]
   set column [nearest_column_net $x $y]
   if {[trunk_arrival $column] <= $wanted} {
     set feed $column
   }
-  set tap [trunk_cell clk_branch_tap_[incr count] $trunk_tap_master $x [expr {$y + 5}]]
+  if {[llength $members] == 1} {
+    set gate [$members getName]
+    set tap [trunk_cell clk_branch_tap_[incr count] $trunk_tap_master $x [expr {$y + 5}]]
+    [$tap findITerm $trunk_input_pin] connect $feed
+    [$members findITerm CLK] connect [trunk_output $tap]
+    dict set ::branch_taps $gate [$tap getName]
+    puts [format "clock gate %s: branch %.3f ns, tap %s on %s" $gate $lead [$tap getName] [$feed getName]]
+    continue
+  }
+  set tap [trunk_cell clk_tap_group_[incr group_count] $trunk_tap_master $x $y]
   [$tap findITerm $trunk_input_pin] connect $feed
-  [$inst findITerm CLK] connect [trunk_output $tap]
-  dict set ::branch_taps $gate [$tap getName]
-  puts [format "clock gate %s: branch %.3f ns, tap %s on %s" $gate [dict get $gate_leads $gate] [$tap getName] [$feed getName]]
+  foreach inst $members {
+    [$inst findITerm CLK] connect [trunk_output $tap]
+    set_clock_latency [expr {-[dict get $gate_leads [$inst getName]]}] [get_pins [$inst getName]/CLK]
+  }
+  lappend group_nets [[trunk_output $tap] getName]
+  puts [format "clock gate group %s: %d gates, branches up to %.3f ns, tap %s on %s" $group [llength $members] $lead [$tap getName] [$feed getName]]
 }
+if {[llength $group_nets]} {
+  build_clock_trees $group_nets $clock_leaf_sinks $clock_tree_skew 1
+  foreach inst $clk_gates {
+    if {![dict exists $::branch_taps [$inst getName]]} {
+      unset_clock_latency [get_pins [$inst getName]/CLK]
+    }
+  }
+  set_propagated_clock [all_clocks]
+}
+
 # An SRAM of the lower band is fed through the middle row's gap nearest to
 # it, by a feed buffer beside that gap's mouth on the mouth's own column, so
 # that the lower regions' mouths carry no SRAM load. The others are fed by
@@ -350,6 +412,18 @@ if {$splits} {
   detailed_placement
   check_placement
 }
+
+# Spare flops are dont_touch from here on, as the spare gates are, so that
+# the later repair neither resizes nor removes them. The scan stitch and the
+# tree builder needed them free until now.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm $scan_data_pin] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops: $spare_flops dont_touch"
 estimate_parasitics -placement
 
 tree_figures repaired

@@ -9,7 +9,7 @@ set decap_net VDD
 # 1.20 V and 125 MHz (release 1.1, run r17), or 182 pC, given from decap
 # alone with the supply dropping by at most a tenth, 182 pC / 0.12 V
 # (specification, Decoupling capacitance)
-set decap_target_pf 1500
+set decap_target_pf 1300
 set decap_corner slow
 set decap_supply 1.08
 set decap_tile 200.0

@@ -59,6 +59,11 @@ if {$sites * $site_width < $least_width} {
   set sites [expr {int(ceil($least_width / $site_width))}]
   set rows [expr {int(ceil($sites * $site_width / $aspect_ratio / $row_height))}]
 }
+# The frozen outline replaces the core that the cells would be given.
+if {[info exists frozen_core]} {
+  set rows [dict get $frozen_core rows]
+  set sites [dict get $frozen_core sites]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

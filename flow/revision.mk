@@ -4,7 +4,7 @@
 REVISIONS := eco1 eco2
 REVISION_START := $(BUILD)/final/$(DESIGN).odb
 REVISION_SOURCES := design.json $(shell find rtl tb model doc tests/cases -type f 2> /dev/null | sort)
-REVISION_SCRIPTS := flow/revision.tcl flow/route_held.tcl scripts/held_def.py $(FLOW_COMMON)
+REVISION_SCRIPTS := flow/revision.tcl flow/split_groups.tcl flow/route_held.tcl scripts/held_def.py $(FLOW_COMMON)
 
 .PHONY: revisions revision-benches revisions-checked revisions-signoff $(REVISIONS)
 .PHONY: $(foreach suffix,sources gds bench checked signoff,$(addsuffix -$(suffix),$(REVISIONS)))

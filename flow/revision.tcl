@@ -1,6 +1,8 @@
 # Procedures of a revision's change on the routed base: the change logic
 # from its synthesized netlist, joined to the base's registers and nets
 
+source flow/split_groups.tcl
+
 proc revision_dir {stage} {
   return $::revision_build/$stage
 }
@@ -218,32 +220,7 @@ proc insert_change {cells ports} {
   }
 
   # moved loads, after the change's inputs are connected
-  # A load moves when all that it reaches are the change's endpoints, and
-  # stays when none is; a load that reaches both can't be split here.
-  foreach {port net endpoints} $::load_moves {
-    set target [dict get $::port_nets $port]
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} continue
-      if {[[$pin getMTerm] getName] eq $::scan_data_pin} continue
-      if {[lsearch -exact $new [$pin getInst]] >= 0} continue
-      set inside 0
-      set outside 0
-      foreach name [reached_storage $pin] {
-        if {[matches_any $name $endpoints]} {
-          incr inside
-        } else {
-          incr outside
-        }
-      }
-      if {$inside == 0} continue
-      if {$outside > 0} {
-        error "revision: [[$pin getInst] getName] on [$net getName] reaches both the change's endpoints and other registers"
-      }
-      $pin disconnect
-      $pin connect $target
-      lappend ::moved_loads [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    }
-  }
+  move_loads $new
 
   # A base net that the change's loads take over the kit's fanout limit
   # gets a buffer for the change's loads, and for as many of its own as the
@@ -449,6 +426,19 @@ proc clock_root {net} {
   return ""
 }
 
+# A load pin onto another net. A waiting spare flop next in a scan chain is
+# dont_touch, which is lifted for the move and set again, since the spare
+# still waits.
+proc reconnect_pin {pin net} {
+  set inst [$pin getInst]
+  set term [[$pin getMTerm] getName]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $pin disconnect
+  [$inst findITerm $term] connect $net
+  $inst setDoNotTouch $held
+}
+
 proc join_register {inst patterns root} {
   set candidates {}
   dict for {name register} $::registers {
@@ -487,8 +477,7 @@ proc join_register {inst patterns root} {
   [$inst findITerm CLK] connect $clock
   [$inst findITerm $::clock_gate_test_pin] connect $enable
   set output [[$inst findITerm Q] getNet]
-  $after disconnect
-  $after connect $output
+  reconnect_pin $after $output
   [$inst findITerm $::scan_data_pin] connect $before
   lappend ::chain_inserts [string map {\\ ""} [$inst getName]] $name
   puts "revision: [$inst getName] on [$clock getName] ([net_load_count $clock] sinks) and [$enable getName], chained after $name"
@@ -654,7 +643,7 @@ proc take_spare {kind x y {root ""}} {
     error "revision: no free spare $kind[expr {$root ne {} ? " on $root" : {}}] is left"
   }
   dict set ::spares_free $kind [lsearch -all -inline -not -exact [dict get $::spares_free $kind] $best]
-  # a spare is dont_touch only while it waits
+  # a spare, gate or flop, is dont_touch only while it waits
   $best setDoNotTouch 0
   lappend ::spares_used [list [$best getName] $kind [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
   return $best
@@ -835,32 +824,45 @@ proc map_change {cells ports} {
 }
 
 # Loads that a change output takes over: a load moves when all the storage
-# that it reaches is the change's endpoints, and stays when none is; a load
-# that reaches both can't be split here.
+# that it reaches is the change's endpoints, and stays when none is. A
+# repair buffer or inverter pair that reaches both is looked through, and
+# its loads are judged in turn; any other load that reaches both can't be
+# split here.
+proc move_net_loads {net target new endpoints {inverted 0}} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    if {[[$pin getMTerm] getName] eq $::scan_data_pin} continue
+    if {[lsearch -exact $new [$pin getInst]] >= 0} continue
+    set inside 0
+    set outside 0
+    foreach name [reached_storage $pin] {
+      if {[matches_any $name $endpoints]} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    if {$inside == 0} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {$outside > 0 || $inverted} {
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        move_net_loads [$output getNet] $target $new $endpoints [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+        continue
+      }
+      error "revision: [$inst getName] on [$net getName] reaches both the change's endpoints and other registers"
+    }
+    # The net that loses the pin is routed again, also behind a buffer.
+    lappend ::extra_nets $net
+    $pin disconnect
+    $pin connect $target
+    lappend ::moved_loads [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+}
 proc move_loads {new} {
   foreach {port net endpoints} $::load_moves {
-    set target [dict get $::port_nets $port]
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} continue
-      if {[[$pin getMTerm] getName] eq $::scan_data_pin} continue
-      if {[lsearch -exact $new [$pin getInst]] >= 0} continue
-      set inside 0
-      set outside 0
-      foreach name [reached_storage $pin] {
-        if {[matches_any $name $endpoints]} {
-          incr inside
-        } else {
-          incr outside
-        }
-      }
-      if {$inside == 0} continue
-      if {$outside > 0} {
-        error "revision: [[$pin getInst] getName] on [$net getName] reaches both the change's endpoints and other registers"
-      }
-      $pin disconnect
-      $pin connect $target
-      lappend ::moved_loads [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    }
+    move_net_loads $net [dict get $::port_nets $port] $new $endpoints
   }
 }
 
@@ -908,7 +910,7 @@ proc spare_fanout {net kind} {
   }
   # the scan loads stay, with the first group and the buffers
   set limit [expr {$::max_fanout - 1 - $fixed}]
-  set groups [split_load_groups $loads $limit]
+  set groups [split_groups $loads $limit]
   set buffers {}
   foreach group [lrange $groups 1 end] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
@@ -933,19 +935,6 @@ proc spare_fanout {net kind} {
   }
   dict set ::spare_touched [$net getName] $net
   return $buffers
-}
-
-proc split_load_groups {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_load_groups [lrange $sorted 0 $half-1] $limit] [split_load_groups [lrange $sorted $half end] $limit]
 }
 
 # A spare delay cell ahead of a load pin, for hold
@@ -991,10 +980,7 @@ proc spare_buffer {net kind loads {place {}}} {
   set branch [odb::dbNet_create [ord::get_db_block] "[$net getName]_buffered_[llength $::spares_used]"]
   $output connect $branch
   foreach pin $loads {
-    set inst [$pin getInst]
-    set term [[$pin getMTerm] getName]
-    $pin disconnect
-    [$inst findITerm $term] connect $branch
+    reconnect_pin $pin $branch
   }
   dict set ::spare_touched [$net getName] $net
   dict set ::spare_touched [$branch getName] $branch
@@ -1176,8 +1162,19 @@ proc route_change {nets dir layers} {
     if {(![llength $pins] && ![llength $neighbours]) || $attempt == 4} {
       error $message
     }
+    # A base cell's pin that the held wires shut in can't be swapped; the
+    # neighbours drawn again may free it.
+    set base_pins {}
     foreach {name pin} $pins {
-      swap_spare [string map {\\ ""} $name]
+      set name [string map {\\ ""} $name]
+      if {[string match spare_* $name]} {
+        swap_spare $name
+      } else {
+        lappend base_pins $name/$pin
+      }
+    }
+    if {[llength $base_pins]} {
+      puts "revision: base pins shut in: $base_pins"
     }
     foreach name $neighbours {
       dict set ::spare_touched $name [[ord::get_db_block] findNet $name]

@@ -30,6 +30,9 @@ set synth_netlist build/flow/synth/$design.v
 set target_utilization 0.58
 set aspect_ratio 1.5
 set core_margin_y 11.34
+# The outline is fixed since RTL freeze, at the core that 58% gave release
+# 1.0's cells: 468 rows of 5,528 sites in a 2,688.00 x 1,791.72 um die.
+set frozen_core {rows 468 sites 5528}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -148,7 +151,8 @@ set report_paths 20
 # and a clk flop, and an hclk flop near hclk logic. The pools beside the
 # logic that the revisions change hold twice what each revision takes
 # when synthesized onto these kinds. Inputs are tied low, a flop's reset
-# high; spare gates and ties are dont_touch, flops stay free for the tree.
+# high; spare gates and ties are dont_touch, and flops become so once the
+# clock trees are built.
 set spare_pitch 200.0
 set spare_flop sg13g2_sdfrbpq_1
 set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
@@ -241,6 +245,14 @@ set region_leaf_units {u_flagger u_regs}
 set ungated_leaf_unit u_regs
 set macro_clock_lead 0.4
 set clock_max_skew 0.15
+# Small cells at the leaves. With every size to choose from, the tree
+# builder took sizes 16 for nearly every cell, at 26 mW of the clock's
+# 29 mW (r21).
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set clock_leaf_cells {sg13g2_buf_4 sg13g2_inv_4}
+# Each tree below a tap or a gate gets a third of the skew. Given all of
+# it, trees of those cells spread their registers by up to 0.16 ns (r21).
+set clock_tree_skew 0.05
 # The layout check holds the registers of each clock to the plan's 0.15 ns
 # of skew, on the flow's extraction.
 set clock_skew_limit $clock_max_skew

@@ -280,11 +280,19 @@ proc near_hclk {x y} {
   }
   return 0
 }
-set pitch [expr {round($spare_pitch * $dbu)}]
+# The points are spread evenly over the core at most a pitch apart, so that
+# the core's edges lie half a step from the outer points at most.
+set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
+set step_x [expr {[$core dx] / $columns}]
+set step_y [expr {[$core dy] / $rows}]
+set pitch [expr {min($step_x, $step_y)}]
 set islands 0
 set island_count 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {[$core yMin] + $step_y / 2 + $row * $step_y}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + $step_x / 2 + $column * $step_x}]
     set probe [free_place $x $y [expr {4 * $site_dbu}] [expr {$pitch / 2}]]
     if {$probe eq ""} continue
     set group i[format %02d [incr islands]]
@@ -299,7 +307,8 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     incr island_count $index
   }
 }
-puts "spare islands: $islands at a $spare_pitch um pitch, $island_count cells"
+puts [format "spare islands: %d on a grid of %d by %d points, %.1f by %.1f um apart, %d cells" $islands $columns $rows \
+  [expr {$step_x / double($dbu)}] [expr {$step_y / double($dbu)}] $island_count]
 
 # Taps: an unused memory output that a revision reads drives a spare
 # buffer beside its pin, so that the base's wires leave the pin's access

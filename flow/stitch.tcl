@@ -1,6 +1,7 @@
 # Scan chains of liger_rfi, stitched by location after placement
 source flow/settings.tcl
 source flow/load.tcl
+source flow/split_groups.tcl
 open_stage spares
 
 set block [ord::get_db_block]
@@ -231,18 +232,6 @@ puts [format "scan wire between flops: %.0f mm" [expr {$scan_wire / double($dbu)
 # buffer at its centre, and the buffers are grouped the same way up to the
 # port's buffer. repair_design alone strung buffers in long chains across
 # the macro rows (r08).
-proc split_groups {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]]
-}
 proc inst_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -266,9 +255,9 @@ if {[llength $port_loads] == 1 && [string match sg13g2_buf_* $first_master]} {
   [$root findITerm A] connect $port_net
   [$root findITerm X] connect $enable_net
 }
-# Buffers that the placed repair put on the enable go, and their loads
-# hang on the port buffer's net.
-proc enable_sinks {net} {
+# Buffers and inverter pairs that the placed repair put on the enable go,
+# and their loads hang on the port buffer's net.
+proc enable_sinks {net {inverted 0}} {
   global old_buffers
   set sinks {}
   foreach pin [$net getITerms] {
@@ -276,9 +265,12 @@ proc enable_sinks {net} {
     set master [[[$pin getInst] getMaster] getName]
     if {[string match sg13g2_buf_* $master]} {
       lappend old_buffers [$pin getInst]
-      lappend sinks {*}[enable_sinks [[[$pin getInst] findITerm X] getNet]]
+      lappend sinks {*}[enable_sinks [[[$pin getInst] findITerm X] getNet] $inverted]
     } elseif {[string match sg13g2_inv_* $master]} {
-      error "an inverter [[$pin getInst] getName] drives part of $::scan_enable_port"
+      lappend old_buffers [$pin getInst]
+      lappend sinks {*}[enable_sinks [[[$pin getInst] findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "[[$pin getInst] getName] takes $::scan_enable_port inverted"
     } else {
       lappend sinks $pin
     }
@@ -292,7 +284,7 @@ foreach pin $sinks {
   $pin connect $enable_net
 }
 foreach buffer $old_buffers {
-  set net [[$buffer findITerm X] getNet]
+  set net [[$buffer findITerm [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
   odb::dbInst_destroy $buffer
   if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net

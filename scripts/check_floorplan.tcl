@@ -15,6 +15,7 @@ set least_halo 20.0
 set highest_signal_layer Metal5
 set chip_layer TopMetal2
 
+set check_name check_floorplan
 source scripts/check_common.tcl
 read_layout $::env(PLACED_DEF)
 
@@ -246,4 +247,4 @@ if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: all passed, $opens open as pending"

@@ -26,6 +26,7 @@ set port_edges {
 set front_depth 40.0
 set least_front_cover 0.05
 
+set check_name check_layout
 source scripts/check_common.tcl
 read_layout $::env(LAYOUT_DEF)
 set lefs [concat [list $tech_lef $cell_lef] $macro_lefs]
@@ -322,4 +323,4 @@ if {$failures} {
   puts "check_layout: $failures failed"
   exit 1
 }
-puts "check_layout: all passed"
+puts "check_layout: all passed, $opens open as pending"

@@ -1,7 +1,6 @@
-# Spare cells of a routed liger_rfi base, read in OpenROAD: counts by kind
-# and group, tied inputs, clock leaves, scan chains and reach
-# LAYOUT_DEF=build/flow/final/liger_rfi.def SCAN_CHAINS=build/flow/stitch/chains.txt \
-#   openroad -exit -no_init scripts/check_spares.tcl
+# Spare cells of a routed liger_rfi base, read from its database in the
+# layout tool: counts by kind and group, tied inputs, dont_touch, clock
+# leaves, scan chains and reach (make check-layout)
 source flow/settings.tcl
 
 # The specification's numbers: every logic cell has a spare of each island
@@ -9,10 +8,10 @@ source flow/settings.tcl
 # (Manhattan) of its origin.
 set reach_limit 250.0
 # Islands that the 200 um grid puts on the logic bands
-set island_count 100
+set island_count 111
 
 source scripts/check_common.tcl
-read_layout $::env(LAYOUT_DEF)
+read_database $::env(LAYOUT_DB)
 if {![file readable $::env(SCAN_CHAINS)]} {
   error "cannot read $::env(SCAN_CHAINS)"
 }
@@ -48,7 +47,7 @@ foreach inst [$block getInsts] {
   lappend spares [list $inst $group]
 }
 if {![llength $spares]} {
-  verdict "spare counts" 0 "no spare cells in $::env(LAYOUT_DEF)"
+  verdict "spare counts" 0 "no spare cells in $::env(LAYOUT_DB)"
 }
 
 # Counts against the plan
@@ -168,6 +167,49 @@ foreach {group macro pin_name kind} $spare_taps {
 verdict "spare ties" [expr {![llength $loose]}] \
   [expr {[llength $loose] ? "[llength $loose] faults: [join [lrange $loose 0 9] {; }]" : "every spare input tied, [llength $ties] ties within $clock_leaf_sinks pins, $taps memory outputs tapped"}]
 
+# dont_touch, which the database carries and a DEF does not: every tie, and
+# every spare that still waits, with its data inputs on spare ties or a
+# tap's buffer on its memory output
+proc on_spare_tie {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  expr {$driver ne "NULL" && [string match spare_*_tie* [$driver getName]]}
+}
+set unheld {}
+set held [dict create flops 0 gates 0 ties 0]
+foreach tie $ties {
+  if {[$tie isDoNotTouch]} {
+    dict incr held ties
+  } else {
+    lappend unheld [$tie getName]
+  }
+}
+foreach item $spares {
+  set inst [lindex $item 0]
+  set flop [expr {[$inst findITerm $scan_data_pin] ne "NULL"}]
+  set waits 1
+  foreach pin [$inst getITerms] {
+    set mterm [$pin getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {$flop && [$mterm getName] ne "D"} continue
+    if {![on_spare_tie $pin] && [tapped_pin [$pin getNet]] eq ""} {
+      set waits 0
+    }
+  }
+  if {!$waits} continue
+  if {[$inst isDoNotTouch]} {
+    dict incr held [expr {$flop ? "flops" : "gates"}]
+  } else {
+    lappend unheld [$inst getName]
+  }
+}
+verdict "spare dont_touch" [expr {[dict get $held flops] > 0 && ![llength $unheld]}] \
+  [expr {[llength $unheld] ? "[llength $unheld] waiting spares or ties without it: [join [lrange $unheld 0 9] {; }]" \
+    : "every tie and waiting spare is dont_touch: [dict get $held flops] flops, [dict get $held gates] gates, [dict get $held ties] ties"}]
+
 # Clock leaves: a spare flop hangs on a tree's leaf (a net that a clock
 # buffer drives) within the leaf limits, under the root that its group
 # plans
@@ -271,6 +313,14 @@ foreach item $spares {
     set following {}
     foreach out_net $nets {
       if {$out_net eq "NULL"} continue
+      # The repair stages may replace the port buffer at a chain's end.
+      if {$next eq "scan_out_buffer_$chain" && $step > 0} {
+        foreach term [$out_net getBTerms] {
+          if {[$term getName] eq "scan_out\[$chain\]"} {
+            set found_next 1
+          }
+        }
+      }
       foreach pin [loads_of $out_net] {
         set load_inst [$pin getInst]
         set load [string map {\\ ""} [$load_inst getName]]

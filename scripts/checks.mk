@@ -10,21 +10,23 @@ LAYOUT_GDS ?= $(BUILD)/final/$(DESIGN).gds
 CLOCK_DEF ?= $(BUILD)/final/$(DESIGN).def
 CLOCK_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 SPARE_CHAINS ?= $(BUILD)/stitch/chains.txt
+SPARE_DB ?= $(BUILD)/final/$(DESIGN).odb
 
 LAYOUT_BAD := tests/cases/layout_bad
 CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|check_|Error|ERROR|\[ERROR)'
 
 .PHONY: check-layout test-check-layout check-clocks test-check-clocks
 
-# The DEF, its spare cells and the GDS are all checked, whichever fails
-# first.
+# The DEF, the spare cells and the GDS are all checked, whichever fails
+# first. The spare check reads the database, since a DEF does not carry
+# dont_touch.
 check-layout:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	LAYOUT_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -exit -no_init scripts/check_layout.tcl \
 	  > $(CHECKS_DIR)/layout.log 2>&1 || status=1; \
 	$(CHECK_LINES) $(CHECKS_DIR)/layout.log; \
-	LAYOUT_DEF=$(LAYOUT_DEF) SCAN_CHAINS=$(SPARE_CHAINS) $(OPENROAD) -exit -no_init scripts/check_spares.tcl \
+	LAYOUT_DB=$(SPARE_DB) SCAN_CHAINS=$(SPARE_CHAINS) $(call layout,scripts/check_spares.tcl) \
 	  > $(CHECKS_DIR)/spares.log 2>&1 || status=1; \
 	$(CHECK_LINES) $(CHECKS_DIR)/spares.log; \
 	$(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(LAYOUT_GDS) -rd top=$(DESIGN) \
@@ -52,20 +54,20 @@ endef
 test-check-layout:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failures,$(CHECKS_DIR)/layout_bad.log, \
-	  LAYOUT_DEF=$(LAYOUT_BAD)/liger_rfi.def FLOORPLAN_DEF=$(LAYOUT_BAD)/floorplan.def \
+	  LAYOUT_DEF=$(LAYOUT_BAD)/liger_rfi.def FLOORPLAN_DEF=$(LAYOUT_BAD)/floorplan.def PENDING=/dev/null \
 	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl, \
 	  outline utilization 'outline kept' pins 'macro u_fft_fwd.u_delay256.u_macro' \
 	  'macro u_history.u_bank0.u_macro' 'macro u_history.u_bank1.u_macro' 'signal layers' 'supply layers')
 	$(call expect_failures,$(CHECKS_DIR)/layout_missing.log, \
 	  LAYOUT_DEF=$(CHECKS_DIR)/missing.def FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	    $(OPENROAD) -exit -no_init scripts/check_layout.tcl,)
-	LAYOUT_DEF=$(LAYOUT_DEF) BAD_DEF=$(CHECKS_DIR)/spares_bad.def $(OPENROAD) -exit -no_init tests/cases/spares_bad/break_spares.tcl \
+	LAYOUT_DB=$(SPARE_DB) BAD_DB=$(CHECKS_DIR)/spares_bad.odb $(call layout,tests/cases/spares_bad/break_spares.tcl) \
 	  > $(CHECKS_DIR)/spares_break.log 2>&1 || { tail -5 $(CHECKS_DIR)/spares_break.log; exit 1; }
 	$(call expect_failures,$(CHECKS_DIR)/spares_bad.log, \
-	  LAYOUT_DEF=$(CHECKS_DIR)/spares_bad.def SCAN_CHAINS=$(SPARE_CHAINS) $(OPENROAD) -exit -no_init scripts/check_spares.tcl, \
-	  'spare counts' 'spare ties' 'spare leaves' 'spare chains' 'spare reach')
+	  LAYOUT_DB=$(CHECKS_DIR)/spares_bad.odb SCAN_CHAINS=$(SPARE_CHAINS) $(call layout,scripts/check_spares.tcl), \
+	  'spare counts' 'spare ties' 'spare dont_touch' 'spare leaves' 'spare chains' 'spare reach')
 	$(call expect_failures,$(CHECKS_DIR)/spares_missing.log, \
-	  LAYOUT_DEF=$(CHECKS_DIR)/missing.def SCAN_CHAINS=$(SPARE_CHAINS) $(OPENROAD) -exit -no_init scripts/check_spares.tcl,)
+	  LAYOUT_DB=$(CHECKS_DIR)/missing.odb SCAN_CHAINS=$(SPARE_CHAINS) $(call layout,scripts/check_spares.tcl),)
 	@$(KLAYOUT) -zz -r $(LAYOUT_BAD)/make_gds.py -rd out=$(CHECKS_DIR)/chip_layer.gds
 	$(call expect_failures,$(CHECKS_DIR)/gds_bad.log, \
 	  $(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(CHECKS_DIR)/chip_layer.gds -rd top=$(DESIGN), \

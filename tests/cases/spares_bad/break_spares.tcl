@@ -1,10 +1,11 @@
-# A copy of a routed base with one fault of each kind that the spare check
-# must find: a pool spare gone, a tied input on a signal, a spare flop off
-# its leaf, one out of its chain, and an island gone
-# LAYOUT_DEF=IN.def BAD_DEF=OUT.def openroad -exit -no_init tests/cases/spares_bad/break_spares.tcl
+# A copy of a routed base's database with one fault of each kind that the
+# spare check must find: a pool spare gone, a tied input on a signal, a
+# spare flop and a spare gate without dont_touch, a spare flop off its leaf,
+# one out of its chain, and an island gone
+# LAYOUT_DB=IN.odb BAD_DB=OUT.odb, in the layout tool (make test-check-layout)
 source flow/settings.tcl
 source scripts/check_common.tcl
-read_layout $::env(LAYOUT_DEF)
+read_database $::env(LAYOUT_DB)
 
 proc first {pattern} {
   foreach inst [$::block getInsts] {
@@ -15,24 +16,35 @@ proc first {pattern} {
   error "break_spares: nothing matches $pattern"
 }
 
+# A spare's pins change only with its dont_touch lifted, which is set again
+# so that each fault stays the only one of its kind.
+proc rewire {inst pin net} {
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] disconnect
+  if {$net ne "NULL"} {
+    [$inst findITerm $pin] connect $net
+  }
+  $inst setDoNotTouch 1
+}
+
 # counts
-odb::dbInst_destroy [first spare_flag_compare_*_nand2_1]
+set gone [first spare_flag_compare_*_nand2_1]
+$gone setDoNotTouch 0
+odb::dbInst_destroy $gone
 # ties: an input of an island gate on a flop's output net
-set gate [first spare_i03_*_nor2_1]
-set signal [[[first u_regs.*] findITerm Q] getNet]
-[$gate findITerm A] disconnect
-[$gate findITerm A] connect $signal
+rewire [first spare_i03_*_nor2_1] A [[[first {u_regs.*$_DFF*}] findITerm Q] getNet]
+# dont_touch: a waiting flop and a waiting gate of another island
+[first spare_i06_*_sdfrbpq_1] setDoNotTouch 0
+[first spare_i06_*_nand2_1] setDoNotTouch 0
 # leaves: a spare flop straight on the clk port
-set flop [first spare_i04_*_sdfrbpq_1]
-[$flop findITerm CLK] disconnect
-[$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
+rewire [first spare_i04_*_sdfrbpq_1] CLK [[$block findBTerm clk] getNet]
 # chains: a spare flop's scan input off its chain
-set flop [first spare_i05_*_sdfrbpq_1]
-[$flop findITerm $scan_data_pin] disconnect
+rewire [first spare_i05_*_sdfrbpq_1] $scan_data_pin NULL
 # reach: the islands next to the middle of the core go
 foreach inst [$block getInsts] {
   if {[regexp {^spare_i(4[0-9])_} [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
-write_def $::env(BAD_DEF)
+write_db $::env(BAD_DB)
