@@ -376,7 +376,8 @@ first stage of the reset synchronizer.
 
 Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1``, with the
 test enable on ``scan_en``. They gate the input and output data registers (active
-every other cycle), the register file and the median pipeline. The valid flops at
+every other cycle), the register file, the median pipeline and each word of the FFT
+delay lines of depth 32, 16 and 8, 119 gates in all. The valid flops at
 both ports run on the free clock.
 
 Memories
@@ -413,7 +414,8 @@ Memories
 Each macro sits behind a wrapper with its BIST inputs tied off and ``A_DLY`` and
 ``B_DLY`` tied to 1. Two-port wrappers write on port A and read on port B. The
 single-port wrapper asserts that no cycle both reads and writes. Delay lines shorter
-than 64 are flops. No function depends on a memory's contents after reset.
+than 64 are flops: those of depth 32, 16 and 8 circular buffers of words with a clock
+gate each (Power), those of depth 4, 2 and 1 shift registers. No function depends on a memory's contents after reset.
 
 At the slow corner the read data of a 2P 512x32 arrives 6.6 ns after its clock. With
 240 ps of uncertainty, 5% derate and a scan flop's setup, that leaves 0.41 ns for
@@ -424,20 +426,17 @@ pins lead the register tree by 0.4 ns at the slow corner.
 Size
 ----
 
-At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has about
-87,000 placed cells and 17 macros, and this is its planned size: 87,672 in release 1.2
-(run r20), 87,617 in release 1.1 (run r17) and 87,204 in release 1.0 (run r15), whose
-stock clock tree had 268 fewer clock buffers. Synthesis gives 75,810 cells, 11,455 of
-them flops. Release 1.2's layout keeps 73,981 of these and adds 13,691: 4,067 tie
-cells, 2,293 clock buffers and inverters, 1,383 scan enable buffers, 5,812 repair
-cells, 143 port buffers and two antenna diodes. Repair removes the other 1,829
-synthesized gates and buffers. Beside the function, the base carries 1,764 spare
-cells with 594 tie cells of their own (Spare cells) and 47,314 decap cells
-(Decoupling capacitance). Placed cells are counted as sign-off's placement check
-counts them, as every instance of the routed DEF except fill, decap and macros, so
-the spare cells and the antenna diodes count: 90,030 in release 1.2. Sign-off's size
-check reads the synthesized netlist instead, which has 73,862 cells with buffers
-and ties aside.
+At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 98,735
+placed cells and 17 macros in release 1.3 (run r21). Synthesis gives 84,165 cells,
+11,608 of them flops, of which the layout keeps 81,891. Release 1.3's circular delay
+lines (Power) account for most of the growth from release 1.2, which had 87,672
+function cells (run r20) from 75,810 synthesized cells and 11,455 flops; release 1.1
+had 87,617 (run r17) and release 1.0 87,204 (run r15). Beside the function, the base
+carries 1,918 spare cells with 649 tie cells of their own (Spare cells) and 41,633
+decap cells (Decoupling capacitance). Placed cells are counted as sign-off's
+placement check counts them, as every instance of the routed DEF except fill, decap
+and macros, so the spare cells and the antenna diodes count: 101,302 in release 1.3.
+Sign-off's size check reads the synthesized netlist instead.
 
 The first plan had about 110,000 placed cells. Its unit estimates (97,500 in all)
 shared out the requirements' proportions, half of the block for the two FFTs and a
@@ -497,135 +496,135 @@ repair insert. The estimates in the second table are the first plan's.
      - antenna diodes
      - placed
    * - ``u_framer``
-     - 3,105
-     - 230
+     - 3,062
+     - 228
      - 226
-     - 38
+     - 50
+     - 27
+     - 259
+     -
+     -
+     - 3,852
+   * - ``u_fft_fwd``
+     - 23,852
+     - 1,163
+     - 3,402
+     - 1,162
+     - 622
+     - 2,382
+     -
+     -
+     - 32,583
+   * - ``u_reorder``
+     - 159
+     - 228
+     - 145
+     - 25
      - 16
+     - 168
+     -
+     -
+     - 741
+   * - ``u_logpow``
+     - 2,002
+     - 18
+     - 259
+     - 26
+     - 25
+     - 134
+     -
+     -
+     - 2,464
+   * - ``u_history``
+     - 2,799
+     - 467
+     - 1,176
+     - 230
+     - 162
+     - 569
+     -
+     -
+     - 5,403
+   * - ``u_median``
+     - 9,861
+     - 218
+     - 2,048
+     - 344
+     - 337
+     - 210
+     -
+     -
+     - 13,018
+   * - ``u_flagger``
+     - 552
+     - 150
+     - 221
+     - 49
+     - 22
      - 255
      -
      -
-     - 3,870
-   * - ``u_fft_fwd``
-     - 19,956
-     - 1,129
-     - 3,334
-     - 451
-     - 307
-     - 1,693
+     - 1,249
+   * - ``u_fft_inv``
+     - 23,766
+     - 1,127
+     - 3,402
+     - 1,124
+     - 555
+     - 2,203
      -
      -
-     - 26,870
-   * - ``u_reorder``
-     - 162
-     - 231
-     - 145
-     - 13
+     - 32,177
+   * - ``u_overlap``
+     - 3,255
+     - 239
+     - 327
+     - 69
+     - 45
+     - 246
+     -
+     -
+     - 4,181
+   * - ``u_regs``
+     - 305
+     -
+     - 113
+     - 47
+     - 11
+     - 31
+     -
+     -
+     - 507
+   * - ``u_config_sync``, ``u_status_sync``
+     - 482
+     - 11
+     - 268
+     - 100
+     - 32
+     - 47
+     -
+     -
+     - 940
+   * - ``u_clk_reset``, ``u_hclk_reset``
      - 3
-     - 147
      -
+     - 4
+     - 1
      -
-     - 701
-   * - ``u_logpow``
-     - 1,993
-     - 15
-     - 259
-     - 14
-     - 8
-     - 170
-     -
-     -
-     - 2,459
-   * - ``u_history``
-     - 2,804
-     - 462
-     - 1,176
-     - 167
-     - 85
-     - 588
-     -
-     -
-     - 5,282
-   * - ``u_median``
-     - 9,826
-     - 214
-     - 2,048
-     - 357
-     - 194
-     - 336
-     -
-     -
-     - 12,975
-   * - ``u_flagger``
-     - 578
-     - 146
-     - 221
-     - 29
-     - 6
      - 139
      -
      -
-     - 1,119
-   * - ``u_fft_inv``
-     - 20,000
-     - 1,093
-     - 3,334
-     - 430
-     - 244
-     - 1,552
+     - 147
+   * - shared by several units
+     - 81
+     - 214
      -
-     -
-     - 26,653
-   * - ``u_overlap``
-     - 3,228
-     - 236
-     - 327
-     - 56
-     - 22
-     - 319
-     -
-     -
-     - 4,188
-   * - ``u_regs``
-     - 306
-     - 3
-     - 113
-     - 46
-     - 2
-     - 66
-     -
-     -
-     - 536
-   * - ``u_config_sync``, ``u_status_sync``
-     - 477
-     - 8
-     - 268
-     - 43
-     - 8
-     - 92
-     -
-     -
-     - 896
-   * - ``u_clk_reset``, ``u_hclk_reset``
-     - 2
+     - 521
+     - 486
+     - 24
      -
      - 4
-     -
-     -
-     - 122
-     -
-     -
-     - 128
-   * - shared by several units
-     - 80
-     - 300
-     -
-     - 649
-     - 488
-     - 333
-     -
-     - 2
-     - 1,852
+     - 1,330
    * - ports
      -
      -
@@ -637,15 +636,15 @@ repair insert. The estimates in the second table are the first plan's.
      -
      - 143
    * - total
-     - 62,517
-     - 4,067
-     - 11,455
-     - 2,293
-     - 1,383
-     - 5,812
+     - 70,179
+     - 4,063
+     - 11,591
+     - 3,748
+     - 2,340
+     - 6,667
      - 143
-     - 2
-     - 87,672
+     - 4
+     - 98,735
 
 .. list-table::
    :header-rows: 1
@@ -656,56 +655,56 @@ repair insert. The estimates in the second table are the first plan's.
      - placed
    * - ``u_framer``
      - 5,000
-     - 3,378
-     - 3,870
+     - 3,360
+     - 3,852
    * - ``u_fft_fwd``
      - 27,000
-     - 23,886
-     - 26,870
+     - 28,127
+     - 32,583
    * - ``u_reorder``
      - 2,000
-     - 308
-     - 701
+     - 309
+     - 741
    * - ``u_logpow``
      - 4,000
-     - 2,309
-     - 2,459
+     - 2,322
+     - 2,464
    * - ``u_history``
      - 4,000
-     - 4,179
-     - 5,282
+     - 4,134
+     - 5,403
    * - ``u_median``
      - 18,000
-     - 12,086
-     - 12,975
+     - 12,099
+     - 13,018
    * - ``u_flagger``
      - 3,000
-     - 832
-     - 1,119
+     - 821
+     - 1,249
    * - ``u_fft_inv``
      - 27,000
-     - 23,842
-     - 26,653
+     - 27,989
+     - 32,177
    * - ``u_overlap``
      - 5,000
-     - 3,670
-     - 4,188
+     - 3,681
+     - 4,181
    * - ``u_regs``
      - 2,000
-     - 433
-     - 536
+     - 430
+     - 507
    * - ``u_config_sync``, ``u_status_sync``
      - 500
-     - 786
-     - 896
+     - 788
+     - 940
    * - ``u_clk_reset``, ``u_hclk_reset``
      -
-     - 6
-     - 128
+     - 7
+     - 147
    * - shared by several units
      -
-     - 95
-     - 1,852
+     - 98
+     - 1,330
    * - ports
      -
      -
@@ -716,8 +715,8 @@ repair insert. The estimates in the second table are the first plan's.
      -
    * - total
      - 110,000
-     - 75,810
-     - 87,672
+     - 84,165
+     - 98,735
 
 The spare cells (Spare cells) and the decap cells (Decoupling capacitance) are counted
 apart from the units. The spare cells by kind and group, with the tie cells that
@@ -732,122 +731,122 @@ hold their inputs:
      - ``flag_compare`` pool
      - ``flag_state`` pool
      - ``register_file`` pool
-     - 100 islands
+     - 111 islands
      - total
    * - ``sg13g2_a21oi_1``
      - 14
      -
      - 8
-     - 100
-     - 122
+     - 111
+     - 133
    * - ``sg13g2_buf_2``
      - 8
      - 2
      - 4
-     - 100
-     - 114
+     - 111
+     - 125
    * - ``sg13g2_buf_8``
      - 4
      - 3
      - 4
-     - 100
      - 111
+     - 122
    * - ``sg13g2_dlygate4sd3_1``
      - 4
      - 2
      - 4
-     - 100
-     - 110
+     - 111
+     - 121
    * - ``sg13g2_inv_1``
      - 28
      - 4
      - 26
-     - 100
-     - 158
+     - 111
+     - 169
    * - ``sg13g2_mux2_1``
      - 2
      - 2
      - 2
-     - 100
-     - 106
+     - 111
+     - 117
    * - ``sg13g2_nand2_1``
      - 26
      - 4
      - 16
-     - 100
-     - 146
+     - 111
+     - 157
    * - ``sg13g2_nand3_1``
      - 16
      -
      - 18
-     - 100
-     - 134
+     - 111
+     - 145
    * - ``sg13g2_nor2_1``
      - 42
      - 4
      - 28
-     - 100
-     - 174
+     - 111
+     - 185
    * - ``sg13g2_nor3_1``
      - 18
      -
      - 12
-     - 100
-     - 130
+     - 111
+     - 141
    * - ``sg13g2_o21ai_1``
      - 16
      -
      - 8
-     - 100
-     - 124
+     - 111
+     - 135
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - 4
      - 6
-     - 109
-     - 121
+     - 120
+     - 132
    * - ``sg13g2_xnor2_1``
      - 4
      -
      - 2
-     - 100
-     - 106
+     - 111
+     - 117
    * - ``sg13g2_xor2_1``
      - 6
      -
      - 2
-     - 100
-     - 108
+     - 111
+     - 119
    * - cells
      - 190
      - 25
      - 140
-     - 1,409
-     - 1,764
+     - 1,563
+     - 1,918
    * - ``sg13g2_tiehi``
      - 1
      - 1
      - 1
-     - 100
-     - 103
+     - 111
+     - 114
    * - ``sg13g2_tielo``
      - 50
      - 5
      - 36
-     - 400
-     - 491
+     - 444
+     - 535
    * - ties
      - 51
      - 6
      - 37
-     - 500
-     - 594
+     - 555
+     - 649
    * - total
      - 241
      - 31
      - 177
-     - 1,909
-     - 2,358
+     - 2,118
+     - 2,567
 
 The decap cells:
 
@@ -860,14 +859,14 @@ The decap cells:
      - placed
      - area (um2)
    * - ``sg13g2_decap_4``
-     - 5,856
-     - 42,501
+     - 6,345
+     - 46,049
    * - ``sg13g2_decap_8``
-     - 41,458
-     - 526,550
+     - 35,288
+     - 448,186
    * - total
-     - 47,314
-     - 569,050
+     - 41,633
+     - 494,235
 
 All placed cells but fill, by what they are for:
 
@@ -880,17 +879,17 @@ All placed cells but fill, by what they are for:
      - count
      - area (um2)
    * - function cells
-     - 87,672
-     - 1,443,602
+     - 98,735
+     - 1,580,121
    * - spare cells with their ties
-     - 2,358
-     - 30,282
+     - 2,567
+     - 33,057
    * - decap cells
-     - 47,314
-     - 569,050
+     - 41,633
+     - 494,235
    * - total
-     - 137,344
-     - 2,042,935
+     - 142,935
+     - 2,107,413
 
 Floorplan
 ---------
@@ -914,6 +913,12 @@ The outline is a 3:2 rectangle whose core is sized for 58% starting utilization:
      - 4.70 mm2, 2,653 x 1,769 um
    * - die
      - 2,688 x 1,792 um
+
+The outline was fixed at RTL freeze and the limits hold it (at most 4,817,000 um2),
+so later releases keep this core of 468 rows of 5,528 sites rather than size it
+again. Release 1.3's circular delay lines (Power) add 78,000 um2 of cells, 1.237 mm2
+from synthesis, and the same core then starts at 59.7% against the 58% that set it
+(run r21). The floorplan and layout checks list that miss as open.
 
 Macros sit in three rows with their pin edges toward the logic, and neighbouring
 macros share their 20 um halos, so channels are 20 um wide. The row lengths against
@@ -984,10 +989,11 @@ Targets, all on the routed layout and the extraction below, without the 5% derat
 
 - ``clk`` registers spread over at most 0.15 ns of insertion delay at the slow corner,
   sign-off's ``clock_skew_ns``; the layout check holds it, and ``hclk`` to the same
-  bound. The base keeps at least 0.025 ns of that for the revisions: a new flop on a
-  leaf of 6 makes the leaf up to 0.024 ns slower (a ``buf_2`` leaf at the slow corner,
-  less on larger leaves; revision 1's flop made its leaf 0.003 ns slower and revision
-  2's two flops theirs 0.007 ns, r17), and the revisions freeze the tree.
+  bound. Release 1.1 kept 0.025 ns of that for the revisions, whose new flops joined
+  existing leaves and made them up to 0.024 ns slower. Since release 1.2 a
+  revision's new register is a spare flop that already stands on its leaf, and the
+  revisions freeze the tree and its loads, so their skew is the base's and the base
+  needs no reserve.
 - At the fast corner the spread follows from balancing at the slow one; it is
   measured and given here, not bounded.
 - The 26 SRAM clock pins lead the register mean by 0.4 ns within 0.075 ns at the slow
@@ -1027,15 +1033,21 @@ Three kinds of sink leave the regions, because a region's tree can't give them t
 lead:
 
 - A clock gate whose branch (gate clock pin to the mean of its registers) is longer
-  than 0.7 ns, about a region tree's depth. The gates of ``u_framer`` (1.13 ns, 32
-  registers), ``u_overlap`` (1.17 ns, 32) and ``u_median`` (1.45 ns, 2,048) get a tap
+  than 0.7 ns, about a region tree's depth. Before the trees are built, each clock
+  gate is moved to the centre of its registers, since the placer puts it near its
+  enable's driver, which for a word of a delay line lies at one end of the word.
+  The gates of ``u_framer`` (0.76 ns, 32 registers), ``u_overlap`` (0.80 ns, 32) and
+  ``u_median`` (1.09 ns, 2,048) get a tap
   of their own beside them, on the centre buffer's net or the nearest column's,
-  whichever leaves room for the branch; all three land on the centre's. The
-  median gate's branch is the longest path of the tree and sets its insertion delay
-  (1.84 ns mean at the slow corner on sign-off's extraction, against 1.78 ns in release
-  1.0). A shorter one
-  needs the gate split, which the RTL freeze rules out. The three shorter gates
-  (0.46 to 0.49 ns) stay in their regions, which build their lead as skew.
+  whichever leaves room for the branch; all three land on the centre's. The word
+  gates of one delay line (8, 16 or 32 of them, branches of 0.6 to 0.9 ns) share one
+  tap at their centre instead, and the tree builder builds the tap's tree to their
+  clock pins with each gate's branch as lead, so that the words' registers arrive
+  together; the six delay lines give six such group taps, also on the centre's
+  net (run r21). A group's tap feeds a tree of its own below it, so the group
+  branches set the tree's insertion delay: 2.15 ns mean at the slow corner on the
+  flow's extraction (r21), against 1.84 ns in release 1.2. The three short gates of
+  the register file (0.53 ns) stay in their regions, which build their lead as skew.
 - Each SRAM's clock pins get a tap of their own, 40 um off the macro's pin edge,
   beyond the read data flops that the placement pins there. An SRAM of the upper
   band is fed by the nearest column. One of the lower band (the bottom row and the
@@ -1045,15 +1057,22 @@ lead:
 - ``hclk`` keeps the stock tree from its port; the register file's gate leads on it by
   its branch (0.87 ns), built as skew.
 
-**Balance, at the slow corner.** Every branch (a region, a gate or an SRAM, the SRAMs
-counted 0.4 ns later for their lead) is brought to the latest by pad buffers
+**Tree cells.** The tree builder takes buffers and inverters up to size 16 above the
+registers and sizes 4 at them, with a third of the skew (0.05 ns) for each tree below
+a tap or a gate. With every size to choose from it took size 16 for nearly every
+cell, which drew 26 mW of a 29 mW clock tree (r21); with cells up to size 8 and the
+whole skew for each tree, the registers of one region spread over up to 0.16 ns.
+
+**Balance, at the slow corner.** Every branch (a region, a gate, a group of gates or
+an SRAM, the SRAMs counted 0.4 ns later for their lead) is brought, by the middle of
+its registers' range, to the latest by pad buffers
 (``sg13g2_buf_2``) ahead of its tap. The pads are set first on estimated wires, then
 again on the routed wires in up to four rounds of the repair stage, each followed by
 an incremental route of what moved, against the target that the first routed round
 finds. A pad adds about 0.125 ns there. A branch gets a pad where 0.7 of one is
 missing and loses one where it has gone 0.7 of a pad past; less than that is mended
 by the size of the last pad (``buf_8`` to ``buf_1``, about 0.02 to 0.04 ns a step),
-or for a gate or an SRAM by its tap's size. A region's tap drives its whole tree, and
+or for a gate or an SRAM by its tap's size. A region's tap, like a group's, drives a whole tree, and
 one size step there moved the branch by more than a pad (run r16), so it keeps its
 size. Pads scale from the slow corner to the fast one about as the region trees do
 (0.43 against 0.37 of their delay), so the balance holds there too: the registers
@@ -1137,7 +1156,8 @@ tree) and of release 1.1 (r17, the designed trunk):
 
 With the same cuts and scale, the flow's extraction reads the clock's insertion 0.008
 to 0.021 ns later than sign-off's and its skew within 0.004 ns, lower on the designed
-trunk, so the layout check's skew is kinder than sign-off's by up to 0.004 ns. The
+trunk, so the layout check's skew is kinder than sign-off's by up to 0.004 ns (on
+release 1.3's tree with its group taps by 0.010 ns: 0.111 against 0.121 ns, r21). The
 worst setup path reads about 0.1 ns worse (its many short nets carry more capacitance
 in the layout tool's extraction, 3.8% more in all on r15), which errs on the safe
 side, and the worst hold path at the fast corner up to 0.004 ns better, which does
@@ -1146,6 +1166,186 @@ Insertion and skew are read without the 5% derates, as sign-off's ``clock_skew_n
 is; setup and hold with them. The r17 flow figures at the slow corner are the layout
 check's and the repair stage's; those at the fast corner were read in OpenSTA on the
 flow's extraction of the same layout (run r16, attempt 5, whose DEF r17 equals).
+
+Power
+-----
+
+The block's power is sign-off's figure: the routed layout with its own extraction,
+on the testbench's workload (the sustained run of frames), at the typical corner.
+The chip carries two instances, so every milliwatt counts twice. Release 1.2 drew
+233.5 mW (run r20), and release 1.3 has a goal of at most 210 mW.
+
+**Budget of release 1.2.** Sign-off's instance report of run r20 divides the power
+so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - power
+   * - flip-flops
+     - 11,576
+     - 89.5 mW
+   * - SRAM macros
+     - 17
+     - 83.0 mW
+   * - clock tree (sign-off's clock figure)
+     - 2,286
+     - 28.3 mW
+   * - combinational logic
+     - 55,762
+     - 21.4 mW
+   * - other buffers and inverters (repair, ports, scan enable)
+     - 15,736
+     - 11.3 mW
+   * - clock gates, ties, decap and fill
+     -
+     - 0.1 mW
+
+Flops and macros keep their unit's name through synthesis, so they can be split
+by unit. The combinational logic and the clock tree are flat and are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - SRAMs
+   * - ``u_fft_fwd``
+     - 27.9 mW
+     - 22.8 mW
+   * - ``u_fft_inv``
+     - 29.3 mW
+     - 22.9 mW
+   * - ``u_median``
+     - 13.3 mW
+     -
+   * - ``u_history``
+     - 8.0 mW
+     - 10.8 mW
+   * - ``u_overlap``
+     - 2.6 mW
+     - 8.2 mW
+   * - ``u_reorder``
+     - 1.2 mW
+     - 7.6 mW
+   * - ``u_framer``
+     - 1.8 mW
+     - 5.9 mW
+   * - ``u_flagger``
+     - 1.4 mW
+     - 4.8 mW
+   * - ``u_logpow`` and the synchronizers
+     - 3.4 mW
+     -
+
+A flop clocked every cycle draws about 4.1 uW at 125 MHz with its data still (the
+quietest ones of ``u_flagger``), and 8.2 uW when its data moves every cycle. The
+FFTs' delay lines of depth 32, 16 and 8 are shift registers of 32-bit words, 1,792
+flops in each FFT, and every word moves one place each cycle: 8.4, 4.2 and 2.1 mW,
+29.4 mW for both FFTs. Depths 4, 2 and 1 add 1.9 mW per FFT. The six FFT delay
+macros read and write every cycle by design, and the other SRAMs are enabled only on
+access. The median network's 2,048 registers load every cycle. The framer's input
+and the overlap-add's output registers, which load every other cycle, already sit
+behind clock gates (Clocks, resets and modes).
+
+**Changes.** Release 1.3 makes these changes, each judged on a full layout and
+sign-off's power check (run r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cost
+     - power, r21
+   * - delay lines of depth 8 to 32 as circular buffers, each word's clock gated
+       on in its write cycle (below)
+     - 112 clock gates, 136 flops of position and select, an AND-OR read and an
+       AND on each word's write data, 78,000 um2 of cells in all
+     - flops 62.4 mW (89.5 mW before)
+   * - the tree's cells up to size 16, and size 4 at the registers
+     - 3,629 tree cells against 2,286, sign-off's skew 0.121 ns
+     - clock tree 22.1 mW (28.3 mW before)
+
+The first layout with the circular buffers (r21, attempt b) still gave 69.5 mW to
+the flops: a word's flops drew 2.6 uW each though clocked once in 32 cycles. A
+flop's master latch is open while its clock is low, and a gated clock stays low,
+so the word's data input, which moves every cycle, still switched the latch. Each
+word's write data is therefore held at zero but in its write cycle, which took the
+flops to 62.4 mW. The tree builder picked cells of size 16 for nearly every tree
+cell, 26 mW of the clock's 29 mW in that layout, against loads of eight registers
+that a size 4 drives with sharp edges (sign-off's clock slew at the typical corner
+stays under its 150 ps).
+
+Candidates that were weighed and not taken:
+
+- The median network's gate split into one gate per stage (r21, attempt a): each
+  stage's registers spread over about 600 by 400 um, so every stage's branch was
+  still 0.61 to 1.25 ns long against the single gate's 1.44 ns, and ten long
+  branches would each need a tap of their own. The median network keeps one gate.
+- Depths 4 and 2 as circular buffers: at most 1 mW per FFT, for six more gates and
+  their read paths.
+- Fewer repair buffers: 11.3 mW sit in 15,736 buffers and inverters, most of them
+  for slew and hold, which the corners need.
+
+**The circular buffers.** A delay line of depth *D* (8, 16 or 32) keeps *D* words of
+32 bits and a position *p*. Each cycle it reads word *p*, writes the new input into
+word *p* at the clock edge and moves *p* on by one, modulo *D*. A word is therefore
+read exactly *D* cycles after it was written, from any start position, so the
+delay needs no reset to be right. ``rst_n`` still sets *p* to 0, so that no
+position is unknown in a four-state simulation. Each word has a clock gate behind
+the ``clock_gate`` wrapper whose enable is the word's bit of a one-hot select
+register, decoded every cycle from the next position, so a select that scan shift
+leaves with no bit or several bits set lasts one cycle only. In the ``shift`` mode
+``scan_en`` forces every gate on, and every word flop is a scan flop in the chains
+like any other. The read is an AND of each word with its select bit and an OR over
+the words, and a word's write data is the input ANDed with its select bit. Reading
+and writing word *p* in one cycle is safe, since the flops give their old value
+until the edge.
+
+The read path adds the AND-OR of up to 32 words between the word flops and the
+butterfly, and the loop back through the butterfly's difference into the words
+closes within the 8 ns cycle (setup slack +0.41 ns on the whole block, r21).
+
+**Clock tree.** A word's 32 flops are spread over the delay line's area, about 340
+by 310 um, since the data of each bit joins all the words. Each word gate's branch,
+from its clock pin to its registers, is 0.6 to 0.9 ns, longer than a region's tree
+can lead, so the word gates leave their regions (Scan and clock trees). The gates of
+one delay line share one tap (below), and every clock gate stands at the centre of
+its registers, which shortened the branches by about 0.2 ns.
+
+**Result.** Release 1.3's base draws 201.5 mW (run r21), 22.1 mW of it in
+the clock tree by sign-off's clock figure, 32.0 mW less than release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 (r20)
+     - release 1.3 (r21)
+   * - flip-flops
+     - 89.5 mW
+     - 62.4 mW
+   * - SRAM macros
+     - 83.0 mW
+     - 83.0 mW
+   * - clock tree (sign-off's clock figure: 28.3 and 22.1 mW)
+     - 28.2 mW
+     - 21.8 mW
+   * - combinational logic
+     - 21.4 mW
+     - 22.3 mW
+   * - other buffers and inverters
+     - 11.3 mW
+     - 11.7 mW
+   * - clock gates, ties, decap and fill
+     - 0.1 mW
+     - 0.4 mW
+   * - total
+     - 233.5 mW
+     - 201.5 mW
+
 
 Power grid
 ----------
@@ -1209,10 +1409,11 @@ M1.b holds. Placed after detailed routing, as fill is, a decap cell's Metal1 can
 too close to a routed Metal1 wire, which is why the fill stage takes fill cells only.
 
 The amount is set by the clock edge, the sharpest step of the block's current. The
-clock tree draws 27.3 mW at 1.20 V and 125 MHz (release 1.1, run r17), which is
-182 pC at every rising edge. Decap alone gives that charge with the supply dropping
-by at most a tenth of its nominal 1.2 V (0.12 V) if it holds 182 pC / 0.12 V, so
-1,500 pF are placed. The tenth is a budget for the dynamic drop that the block
+clock tree of release 1.3 draws 23.5 mW at 1.20 V and 125 MHz (sign-off's clock
+figure on the same tree, r21, attempt g), which is 156 pC at every rising edge.
+Decap alone gives that charge with the supply dropping by at most a tenth of its
+nominal 1.2 V (0.12 V) if it holds 156 pC / 0.12 V, so 1,300 pF are placed. Release
+1.2 placed 1,500 pF for the 27.3 mW clock tree of release 1.1. The tenth is a budget for the dynamic drop that the block
 chooses; the requirements bound the static drop only, and no check measures the
 dynamic drop (design review E13). The
 capacitance of the other cells between the rails is not counted, which leaves a
@@ -1250,13 +1451,13 @@ of its row area free for the repair stage. Spare cells are placed before the dec
 and are not moved. Decap cells are fixed, so that repair does not move them under
 routed Metal1.
 
-Release 1.2's base (runs r19 and r20) holds 41,458 ``decap_8`` and 5,856 ``decap_4``
-cells, 1,500 pF in 569,050 um2, which is 19.2% of the row area. The rows are then 68.8% full. The tiles
-of the upper band between y = 1,400 and 1,600 um and x = 1,000 and 2,000 um, under
-the TopMetal1 straps farthest from the chip straps' crossings, hold the most, 58 to
-64 pF each (a tile is a 200 um square, 40,000 um2, of which the rows cover most).
-The decap's leakage, from the kit's Liberty, is 8.8 uW at the slow corner and 35 uW
-at the typical one, against the block's 232 mW. The cells are placed by the drop of
+Release 1.3's base (run r21) holds 35,288 ``decap_8`` and 6,345 ``decap_4`` cells,
+1,300 pF in 494,235 um2, which is 16.7% of the row area, and the rows are then 70.9%
+full. Release 1.2's (runs r19 and r20) held 41,458 and 5,856, 1,500 pF in 569,050
+um2, 19.2% of the rows. The tiles of the upper band between y = 800 and 1,600 um
+and x = 400 and 1,000 um hold the most, 36 to 45 pF each in r21 (a tile is a 200 um
+square, 40,000 um2, of which the rows cover most). The decap's leakage, from the
+kit's Liberty, is about 30 uW at the typical corner, against the block's 203 mW. The cells are placed by the drop of
 VDD. They join both rails, so they serve VSS as well, where the static drop is
 larger (Power grid).
 
@@ -1347,8 +1548,13 @@ compare itself.
 grid of 200 um pitch. Each island holds one cell of each of the 13 gate, buffer and
 delay kinds and a ``clk`` flop, and an ``hclk`` flop where an ``hclk`` register lies
 within one pitch. A grid point over a macro or its halo, with no row within half a
-pitch, gets no island, which leaves 100. An island's cells take the free sites
-nearest to its point, so they spread over up to 232 um (r19). The layout check
+pitch, gets no island. The grid's points are spread evenly over the core, at most
+200 um apart, so that the core's edges lie half a step from the outer points: 14 by
+9 points, 189.5 by 196.6 um apart on release 1.3's core, of which 111 get an island
+(r21). Release 1.2 started its grid half a pitch in from the core's corner, which
+left cells at the east edge up to 265 um from some kinds once release 1.3's delay
+lines filled that edge. An island's cells take the free sites nearest to its
+point, so they spread over up to about 200 um. The layout check
 finds a spare of each kind within 250 um (Manhattan) of every logic cell, and a
 spare flop of each register's clock within 250 um of the register. An island serves
 a change of a few gates, such as a fix of one term. A change of tens of gates
@@ -1362,8 +1568,11 @@ pool), and its scan pins are stitched into the nearest chain by location, like a
 flop. The tree builder and the leaf room rule (Scan and clock trees) count spare
 flops as sinks, so a revision's new register takes a spare flop whose leaf and chain
 already exist. Spare gates and ties are ``dont_touch``, so that repair neither
-removes nor resizes them. The spare flops are not, because the tree builder must be
-free to connect them. The tie nets, and the base nets that the two revisions rewire
+removes nor resizes them. The spare flops become ``dont_touch`` at the end of the
+clock tree stage, because the scan stitch and the tree builder must be free to
+connect them until then. A revision lifts ``dont_touch`` from each spare that it
+takes. A DEF does not carry the flag, so the layout check reads it from the routed
+base's database. The tie nets, and the base nets that the two revisions rewire
 (the threshold registers' outputs, the register file's address phase, the status
 crossing's message, a reset net, bit 15 of the flag-state memory's read data, and
 the nets behind ``hrdata`` bits 0, 1 and 3, ``irq`` and ``hwdata[3]``), are routed
@@ -1379,12 +1588,11 @@ the revision takes the buffer's output. The buffer is also the repair that relea
 The spares are placed by query after placement and its repair, in the gaps that
 these leave, and before the chains are stitched and the trees are built.
 
-**Cost.** Run r19 placed 1,764 spare cells (354 in the pools, the tap and 1,409 in
-the islands) and 594 tie cells for them, 30,300 um2 in all, 1.5% of the placed
-cells' area and 1.7% of their count. They do not switch. Their leakage is 0.4 uW at the typical
-corner, from the Liberty's cell leakage. The 121 spare flops load their clock
-leaves: sign-off's power on the workload is 233.5 mW with a clock tree of 28.3 mW
-(release 1.2, r20), against 231.9 mW and 27.3 mW in release 1.1 (r17).
+**Cost.** Run r21 placed 1,918 spare cells (355 in the pools and the tap, 1,563 in
+the islands) and 649 tie cells for them, 33,057 um2 in all, 2.1% of the placed
+cells' area and 2.5% of their count. They do not switch. The 132 spare flops load
+their clock leaves, as the function's flops do. Run r19 placed 1,764 spare cells and
+594 ties on release 1.2's grid of 100 islands.
 
 Revisions
 ---------
@@ -1438,14 +1646,28 @@ masks of Metal1 to Metal3 and Via1 to Via2 only. Revision 1 misses that goal: at
 the flag compare, Metal2 and Metal3 are so full that its nets, held to them, took
 detours of hundreds of um and missed setup by 1.22 ns (run r19). It routes on
 Metal2 to Metal4 and holds Via4, Metal5, TopVia1 and TopMetal1, so it needs the
-masks of Metal1 to Metal4 and Via1 to Via3. A revision that cannot be made
+masks of Metal1 to Metal4 and Via1 to Via3. Release 1.3 lays the base out again (run r21). Revision 2 is built again on it as a
+metal-only change (53 spares, 121 nets). Revision 1's script stops on the new base:
+a load of the threshold registers that repair had put behind an inverter pair, and
+the base's own pins that the held wires shut in, which the script now leaves to the
+router instead of taking for spares, leave its held route with two nets that differ
+from the router's (r21). Its masks, and an attempt from the base's side at the
+Metal1 to Metal3 goal, wait for that fix. A revision that cannot be made
 metal-only at all stays an all-layer change, built by the all-layer script with its
 own frozen settings, and the README and the pending list give the reason.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 71c897e, which keeps ``hreadyout`` high from the moment
+The RTL of release 1.3 is frozen at commit a188a0f. Release 1.3 changed the frozen
+RTL for power: sign-off's instance power report of release 1.2 (run r20) gives
+233.5 mW to each instance against the goal of 210 mW, 29.4 mW of it to the FFTs'
+delay lines of depth 32, 16 and 8, whose every word moves one place each cycle
+(Power). That commit keeps those lines as circular buffers of words with a clock
+gate each, in a module of their own (``fft_circular_delay``). The function, the
+latency of 2,559 cycles and every port are unchanged.
+
+Release 1.0 froze the RTL at commit 71c897e, which keeps ``hreadyout`` high from the moment
 ``hresetn`` is asserted, the one change that the reports of the first full pass
 called for (sign-off's gate-level runs). A later RTL change needs a reason from a
 report, a review or a failing test, and its commit gives that reason.
