@@ -194,3 +194,14 @@ figures that later whole runs are held to.
      - 90,030 placed cells (87,672 function, 2,358 spare with ties), 47,314 decap,
        clk skew 0.091 ns
      - r20_release
+   * - r21
+     - release 1.3's base: circular FFT delay lines, grouped word-gate taps, small
+       tree cells, the frozen outline; whole sign-off of the base, power 201.5 mW
+     - +0.407
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 101,302 placed cells (98,735 function, 2,567 spare with ties), 41,633 decap,
+       59.7% starting utilization, clk skew 0.121 ns
+     - r21_power

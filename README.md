@@ -10,7 +10,7 @@ AHB-Lite register interface. The specification is doc/plan.rst, the ports and
 registers are in doc/interface.rst, the design review is doc/design_review.rst, and
 the notes for chip integration are doc/integration.rst.
 
-![routed layout of release 1.2, run r20](runs/img/r20_routed.png)
+![routed layout of release 1.3's base, run r21](runs/img/r21_routed.png)
 
 The base and its two functional revisions are delivered side by side in the same
 outline. Revision 1 (flag hysteresis, `eco1`) keeps a bin flagged while it stays
@@ -19,6 +19,17 @@ sticky STATUS bit for a frame that flags more than 64 bins. Each revision is a p
 of the base's sources in eco/NAME/ and a scripted change on the base's routed
 database, and each waits for its own approval, which can come after the base's masks
 are made.
+
+Release 1.3, which is being built, cuts the block's power to meet the goal of at
+most 210 mW an instance (specification, Power). The FFTs' delay lines of depth 32,
+16 and 8 are circular buffers of words with a clock gate each (RTL frozen again at
+commit a188a0f), and the clock tree is built of smaller cells. Its base was laid out
+again in the same outline and drew 201.5 mW on the workload against release 1.2's
+233.5 mW (run r21). The base's whole sign-off run passed every check but the record
+of release 1.2's figures, which a run with `--record` renews. The revisions are not
+yet built again on this base: revision 1's script stops on it, and revision 2 was
+built but neither checked nor signed off, so release 1.3 is **not signed off**
+(signoff/pending lists its open items). Release 1.2 stays the signed-off release.
 
 Release 1.2 is commit 4fc42c1 (the r20 build is of commit 5897924; the later
 commits add its records and documents). Its base carries spare cells in pools beside
@@ -36,36 +47,37 @@ sign-off run on each, and the release runs followed on the same build (run r20):
     SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
-signoff/pending is empty, so the base and both revisions are **signed off** at their
-targets. Release 1.1 is commit ef43140 (run r17), release 1.0 commit 979c41f
+signoff/pending was then empty, so release 1.2's base and both revisions are
+**signed off** at their targets. Release 1.1 is commit ef43140 (run r17), release 1.0 commit 979c41f
 (run r15).
 
 ## Targets and results
 
-Figures from the release runs of release 1.2 (run r20), at the slow corner for setup
+Figures from the whole sign-off run of release 1.3's base (run r21) and the release
+runs of release 1.2 (run r20), at the slow corner for setup
 and the fast corner for hold, on sign-off's own extraction; release 1.1's base (r17)
 for comparison.
 
-| target | specification | base (r20) | revision 1 (r20) | revision 2 (r20) | base, release 1.1 (r17) |
-| --- | --- | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.530 ns | +0.172 ns | +0.530 ns | +0.581 ns |
-| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met |
-| hold | slow, typical and fast corners, 50 ps uncertainty | +0.105 ns | +0.105 ns | +0.105 ns | +0.094 ns |
-| modes | `func`, and `shift` at 25 MHz | met at every corner | met | met | met |
-| throughput | one frame per 512 cycles | 512 cycles | 512 | 512 | 512 |
-| latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559, spread 0 |
-| outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
-| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | the base's cells, 0 added | the base's cells, 0 added | 87,617 placed cells, no spares or decap |
-| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held |
-| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
-| power | | 233.5 mW on the workload (typical corner), clock tree 28.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
-| DRC, LVS, antennas | clean | clean, decap included (M1.b) | clean | clean | clean |
-| DRC with the kit's extra rules | clean | not run on release 1.2 | not run | not run | clean (862 rules) |
-| mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
-| coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
-| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.379 ns | the base's tree, frozen | the base's tree, frozen | 0.389 ns |
-| cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
+| target | specification | base, release 1.3 (r21) | base, release 1.2 (r20) | revision 1 (r20) | revision 2 (r20) | base, release 1.1 (r17) |
+| --- | --- | --- | --- | --- | --- | --- |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.407 ns | setup slack +0.530 ns | +0.172 ns | +0.530 ns | +0.581 ns |
+| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met | met |
+| hold | slow, typical and fast corners, 50 ps uncertainty | +0.066 ns | +0.105 ns | +0.105 ns | +0.105 ns | +0.094 ns |
+| modes | `func`, and `shift` at 25 MHz | met at every corner | met at every corner | met | met | met |
+| throughput | one frame per 512 cycles | 512 cycles | 512 cycles | 512 | 512 | 512 |
+| latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559, spread 0 |
+| outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2, the same outline; 59.7% starting utilization against 58% (open) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
+| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 98,735 function cells, 1,918 spare cells with 649 ties of their own, 41,633 decap cells; 101,302 placed cells as sign-off counts them | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | the base's cells, 0 added | the base's cells, 0 added | 87,617 placed cells, no spares or decap |
+| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held | held |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.44 mV) | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
+| power | at most 210 mW on the workload, typical corner (release 1.3's goal) | **201.5 mW**: flops 62.4, SRAMs 83.0, clock tree 21.8 (sign-off's clock figure 22.1), logic 22.3, other buffers 11.7 mW | 233.5 mW: flops 89.5, SRAMs 83.0, clock tree 28.2 (clock figure 28.3), logic 21.4, other buffers 11.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
+| DRC, LVS, antennas | clean | clean, decap included | clean, decap included (M1.b) | clean | clean | clean |
+| DRC with the kit's extra rules | clean | not run | not run on release 1.2 | not run | not run | clean (862 rules) |
+| mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
+| coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.121 ns (layout check 0.111 ns) | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
+| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.371 ns | 0.379 ns | the base's tree, frozen | the base's tree, frozen | 0.389 ns |
+| cells added, removed, resized, moved | 0 for a metal-only revision | | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
 ## Revisions and their disturbance
 
@@ -114,6 +126,18 @@ against the aim of 30.
 
 Open, and written down:
 
+- Release 1.3's revisions are not built again on its base. Revision 1's script stops
+  on the new base (specification, Revisions), so its layout, checks, sign-off and the
+  attempt at its Metal1 to Metal3 mask goal are not done; revision 2's layout was
+  built and not checked or signed off. signoff/pending keeps both revisions' power
+  rows at release 1.2's figures.
+- Release 1.3's base starts at 59.7% utilization in the outline fixed at RTL freeze,
+  against the requirements' 58%, since its circular delay lines add 78,000 um2 of
+  cells (specification, Floorplan). The floorplan and layout checks list it as open.
+- The word gates of the delay lines have branches of 0.6 to 0.9 ns, so the tree's
+  insertion delay rose from 1.81 to 2.13 ns and its skew from 0.091 to 0.121 ns
+  (sign-off, r21); the flow's layout check reads that skew 0.010 ns kinder.
+
 - Revision 1 needs the masks of Metal1 to Metal4 and Via1 to Via3, against the goal
   of Metal1 to Metal3 and Via1 to Via2. Held to Metal2 and Metal3, its nets took
   detours through the full rows at the flag compare and missed setup by 1.22 ns
@@ -126,7 +150,7 @@ Open, and written down:
 - The decap amount rests on the block's own budget for the dynamic drop, a tenth of
   the supply at the clock edge; no check measures the dynamic drop (E13).
 - The kit's extra DRC rules were run apart on release 1.1's three layouts (run r17),
-  not on release 1.2's.
+  not on release 1.2's or release 1.3's.
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.31%, a tenth of the budget (specification, Power grid).
@@ -134,11 +158,6 @@ Open, and written down:
   leaves them out above 10,000 cells, because they take about an hour on this die.
   They run apart (`make drc-extra`). The density rules and metal fill were not run;
   they are the chip's (integration notes).
-- The `clk` tree waits for its longest branch, the median network's clock gate with
-  2,048 registers: its mean insertion is 1.84 ns at the slow corner against 1.78 ns
-  in release 1.0, and its clock power 27.3 mW (28.3 mW with release 1.2's spare
-  flops) against 22.7 mW. A shorter tree needs
-  the gate split, an RTL change that the freeze rules out (design review, T4).
 - The flow's extraction reads the clock within 0.004 ns of sign-off's skew, but its
   worst hold path at the fast corner up to 0.004 ns better than sign-off (specification,
   Scan and clock trees). The hand-off parasitics and timing models come from it, and
