@@ -48,7 +48,7 @@ $(eval $(call layout_stage,pins,$(BUILD)/macros/$(DESIGN).odb))
 $(eval $(call layout_stage,scan,$(BUILD)/pins/$(DESIGN).odb))
 $(eval $(call layout_stage,grid,$(BUILD)/scan/$(DESIGN).odb))
 $(eval $(call layout_stage,place,$(BUILD)/grid/$(DESIGN).odb))
-$(eval $(call layout_stage,timing,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,timing,$(BUILD)/place/$(DESIGN).odb flow/lower_nets.tcl))
 $(eval $(call layout_stage,spares,$(BUILD)/timing/$(DESIGN).odb))
 
 # Floorplan and scan targets held against the placed design

@@ -12,7 +12,7 @@ final: $(BUILD)/final/$(DESIGN).def
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(eval $(call layout_stage,stitch,$(BUILD)/spares/$(DESIGN).odb flow/split_groups.tcl))
-$(eval $(call layout_stage,cts,$(BUILD)/stitch/$(DESIGN).odb))
+$(eval $(call layout_stage,cts,$(BUILD)/stitch/$(DESIGN).odb flow/lower_nets.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
 $(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(DESIGN).odb))

@@ -386,7 +386,12 @@ tree_figures built
 slack_figures cts $summary built {slow fast} {clk hclk all}
 
 # Setup first, on the functional mode alone, whose corners bind it
-repair_timing -setup -copy_registers off
+source flow/lower_nets.tcl
+repair_around_rewired {
+  repair_with_revision_room {
+    repair_timing -setup -copy_registers off
+  }
+}
 detailed_placement
 
 # Hold in both modes and at both corners. Shift paths from Q to the next
@@ -394,7 +399,9 @@ detailed_placement
 define_corners shift $shift_sdc shift_
 set_mode func
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -copy_registers off
+repair_around_rewired {
+  repair_timing -hold -hold_margin $hold_margin -copy_registers off
+}
 detailed_placement
 check_placement
 

@@ -5,11 +5,11 @@
 set decap_cell_ff {sg13g2_decap_8 33.77 sg13g2_decap_4 17.07}
 set decap_net VDD
 
-# The amount: the charge that the clock tree draws at each edge, 27.3 mW at
-# 1.20 V and 125 MHz (release 1.1, run r17), or 182 pC, given from decap
-# alone with the supply dropping by at most a tenth, 182 pC / 0.12 V
+# The amount: the charge that the clock tree draws at each edge, 22.1 mW
+# at 1.20 V and 125 MHz (release 1.3, run r21), or 147 pC, given from decap
+# alone with the supply dropping by at most a tenth, 147 pC / 0.12 V
 # (specification, Decoupling capacitance)
-set decap_target_pf 1300
+set decap_target_pf 1200
 set decap_corner slow
 set decap_supply 1.08
 set decap_tile 200.0

@@ -95,10 +95,14 @@ slack_figures eco $summary routed $scenes {clk hclk all}
 set before [cell_places]
 remove_fill
 global_route -start_incremental
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
-repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_around_rewired {
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+  repair_with_revision_room {
+    repair_timing -setup -setup_margin $eco_setup_margin -copy_registers off
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+}
 detailed_placement
 check_placement
 reroute_changed $before timing
@@ -109,7 +113,9 @@ reroute_changed $before timing
 extract_agreed [stage_dir eco] repaired $scenes
 set before [cell_places]
 global_route -start_incremental
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_around_rewired {
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+}
 detailed_placement
 check_placement
 reroute_changed $before electrical

@@ -60,3 +60,29 @@ proc keep_lower_nets {} {
   puts "lower nets: [llength $nets] nets kept on $::revision_layers"
   return [llength $nets]
 }
+
+# Runs a repair with those nets dont_touch, so that it puts no buffer on
+# them and a revision finds their loads where the base's logic has them. A
+# repair inverter pair on a threshold net hid the flag compare from
+# revision 1's script and from its spare pool (r21).
+proc repair_around_rewired {body} {
+  set nets [lower_metal_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  set status [catch {uplevel 1 $body} result options]
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  return -options $options $result
+}
+
+# Setup repair with room left for revision 1 on the registers that its
+# change feeds
+proc repair_with_revision_room {body} {
+  set pins [get_pins [lmap pattern $::revision_room_registers { string cat $pattern /CLK }]]
+  set_clock_uncertainty -setup [expr {$::clk_setup_uncertainty + $::revision_room_ns}] $pins
+  set status [catch {uplevel 1 $body} result options]
+  set_clock_uncertainty -setup $::clk_setup_uncertainty $pins
+  return -options $options $result
+}

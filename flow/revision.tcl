@@ -1205,3 +1205,4 @@ proc tap_output {macro pin_name} {
   lappend ::tap_nets [$net getName]
   return [$output getNet]
 }
+

@@ -175,7 +175,7 @@ set spare_pools {
     cells {
       {sg13g2_inv_1 28} {sg13g2_nand2_1 26} {sg13g2_nor2_1 42} {sg13g2_nand3_1 16} {sg13g2_nor3_1 18}
       {sg13g2_a21oi_1 14} {sg13g2_o21ai_1 16} {sg13g2_xor2_1 6} {sg13g2_xnor2_1 4} {sg13g2_mux2_1 2}
-      {sg13g2_buf_2 8} {sg13g2_buf_8 4} {sg13g2_dlygate4sd3_1 4} {sg13g2_sdfrbpq_1 2}
+      {sg13g2_buf_2 24} {sg13g2_buf_8 44} {sg13g2_dlygate4sd3_1 4} {sg13g2_sdfrbpq_1 2}
     }
   }
   flag_state {
@@ -220,6 +220,14 @@ set revision_rewired_pins {
   u_flagger.u_state_ram.u_macro {B_DOUT[15]}
 }
 set revision_rewired_ports {hrdata[0] hrdata[1] hrdata[3] irq hwdata[3]}
+
+# Revision 1's change logic lengthens the paths into the flag registers by
+# about 1.6 ns, which its metal-only change can't mend (r22: -0.48 ns), so
+# the base's setup repair holds these registers to 1.6 ns more setup
+# uncertainty than the constraints give. Sign-off times them as usual.
+set revision_room_registers {u_flagger.cleaned_re* u_flagger.cleaned_im* u_flagger.state_write_data* u_flagger.flag_q*}
+set revision_room_ns 1.6
+set clk_setup_uncertainty 0.24
 
 # Scan stitching
 # Chains 0 to 6 share the clk flops in strips of equal count, west to east,

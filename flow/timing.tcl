@@ -23,13 +23,18 @@ report_clocks placed
 
 # Every port that switches gets its own buffer beside the pin.
 buffer_ports -inputs -outputs
-repair_design
+source flow/lower_nets.tcl
+repair_around_rewired {
+  repair_design
+}
 estimate_parasitics -placement
 report_clocks buffered
 
 # Setup only: hold waits for the clock tree. Registers are not copied, so
 # that they still pair with the RTL's.
-repair_timing -setup -copy_registers off
+repair_around_rewired {
+  repair_timing -setup -copy_registers off
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

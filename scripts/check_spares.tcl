@@ -297,12 +297,17 @@ foreach item $spares {
   set in_net [[$inst findITerm $scan_data_pin] getNet]
   set before [expr {$in_net eq "NULL" ? "NULL" : [driver_of $in_net]}]
   set previous [expr {$position > 0 ? [dict get $chain_order $chain,[expr {$position - 1}]] : "scan_in_buffer_$chain"}]
-  for {set step 0} {$step < 4 && $before ne "NULL" && [string map {\\ ""} [$before getName]] ne $previous
-      && [regexp {^sg13g2_(buf|dlygate)} [kind_of $before]]} {incr step} {
+  # Repair may put buffers, delay cells or inverter pairs on the shift path.
+  set inversions 0
+  for {set step 0} {$step < 6 && $before ne "NULL" && [string map {\\ ""} [$before getName]] ne $previous
+      && [regexp {^sg13g2_(buf|dlygate|inv)} [kind_of $before]]} {incr step} {
+    if {[string match sg13g2_inv* [kind_of $before]]} {
+      incr inversions
+    }
     set in_net [[$before findITerm A] getNet]
     set before [expr {$in_net eq "NULL" ? "NULL" : [driver_of $in_net]}]
   }
-  if {$before eq "NULL" || [string map {\\ ""} [$before getName]] ne $previous} {
+  if {$before eq "NULL" || [string map {\\ ""} [$before getName]] ne $previous || $inversions % 2} {
     lappend unchained "$name scan input not from $previous"
   }
   set next [expr {[dict exists $chain_order $chain,[expr {$position + 1}]] ? [dict get $chain_order $chain,[expr {$position + 1}]] : "scan_out_buffer_$chain"}]

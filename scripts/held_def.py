@@ -198,7 +198,8 @@ def compare(options):
         if set(expected[section]) != set(result[section]):
             faults.append(f"{section} differ in names")
             continue
-        differ = [name for name, text in expected[section].items() if result[section][name] != text]
+        # The layout tool spaces a net's last patch apart from its semicolon.
+        differ = [name for name, text in expected[section].items() if result[section][name].split() != text.split()]
         held = [name for name in differ if name not in changed]
         if held:
             faults.append(f"{len(held)} held {section.lower()} differ: {' '.join(held[:10])}")
