@@ -557,9 +557,11 @@ than a change of the flow, the row says so.
      - Spare flops are not ``dont_touch`` after the trees are built, so repair may
        resize one.
      - low
-     - Open: a resized spare flop still serves; the layout check counts spares by
-       kind and would show it.
-     - layout check (spare counts)
+     - Fixed in release 1.3: the clock tree stage makes every spare flop
+       ``dont_touch`` after its last leaf split, a revision lifts the flag from a
+       flop that it takes, and the layout check reads the flag from the routed
+       database.
+     - layout check (spare dont_touch), failing on tests/cases/spares_bad
 
 The review's other points were wording (the buffer reach in step 5, the tile of the
 decap figures, the leakage figure), now corrected, and three that were not faults:
@@ -567,3 +569,134 @@ the SRAM clock lead helps their read data's setup and costs hold at their inputs
 the specification says; spare ``hclk`` flops join chain 7 by their clock, which
 sign-off's ``crossings`` check holds; the metal fill is not delivered and the
 density rules were not run, as the README says.
+
+Power recovery
+--------------
+
+Release 1.3's changes (specification, Power) were reviewed by reading the
+requirements and the specification only. The review worked these cases: a word of a
+circular delay line written and read in one cycle; the read and write positions
+after each reset alone, after both and after scan shift; the latency and the first
+frame after a reset; hold between a gated word and its write data at the fast
+corner; the read path into the butterfly at the slow corner; each gate's enables in
+shift and capture; the group taps against the skew target and the leaf-room rule;
+the power figures recomputed from the budget tables; and the outline against the
+requirements. The reading came after the RTL change had been written and laid out
+(run r21), not before it (P12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - The new cells (1.237 mm2 from synthesis) fill the frozen core of 4.694 mm2 to
+       59.7% at the start, against the requirements' 58%; 0.08 mm2 would have to
+       go, more than the change adds.
+     - high
+     - Open. The limits hold the outline of RTL freeze, and the goal of 210 mW
+       needs the change; a narrower datapath (15 bits, inside the accepted 12 to
+       16) or a changed requirement needs a decision that this release does not
+       make. The floorplan and layout checks list the miss.
+     - check_floorplan and check_layout (OPEN)
+   * - P2
+     - The centre buffer's net has 13 loads (four columns, three gate taps, six
+       group taps), over the fanout limit of 8.
+     - medium
+     - Not a fault on the layout: the tree stage splits every clock net over 8
+       loads by a copy of its driver, so no trunk net drives more than 8, which
+       sign-off's electrical check holds (19 of 19 items, r21). The specification's
+       spine delay was derived for the unsplit net.
+     - sign-off ``electrical``
+   * - P3
+     - Stacked trees (tap to gates, gate to registers) at 0.05 ns each and the pad
+       step of 0.125 ns allow a spread of up to 0.18 ns by the balance rules.
+     - medium
+     - Open as a bound: the measured spread is 0.121 ns (sign-off, r21), and the
+       layout check and sign-off fail any layout over 0.15 ns.
+     - sign-off ``clocks``, layout check (clk skew)
+   * - P4
+     - The slew argument for size-4 leaves is at the typical corner only, while
+       word leaves span 170 by 155 um.
+     - medium
+     - No change: the constraints set no clock-path slew limit, so the
+       requirements' own measurement does not apply; Liberty's limits at every
+       corner are held by sign-off's electrical check, and the clock slew at
+       registers is 51 ps at the typical corner against 150 ps (r21).
+     - sign-off ``electrical``, ``clocks``
+   * - P5
+     - No fast-corner clock figures for release 1.3, and hold from a word's
+       select flop into its write data and between words in a chain is not
+       argued.
+     - medium
+     - Sign-off times hold in both modes at every corner: +0.066 ns at the fast
+       corner (r21). The select flops are ungated ``clk`` registers on their
+       regions' trees.
+     - sign-off ``slack``
+   * - P6
+     - The decap was sized on an earlier attempt's 23.5 mW, not the 22.1 mW of the
+       base, and the flops' own clock-pin charge (about 222 pC at each edge) is
+       not counted.
+     - medium
+     - Fixed in part: 1,200 pF from 22.1 mW (r22). The budget covers the tree
+       only, which the specification now says; no check measures the dynamic drop
+       (E13).
+     - layout log (decap)
+   * - P7
+     - The power tables did not add up: the clock class counted the gates twice,
+       the unit table lacked the register file and spare flops, the decap text
+       gave 203 mW.
+     - low
+     - Fixed in the specification.
+     - none (documents)
+   * - P8
+     - The SRAM read budget's derate arithmetic is off by 0.05 ns, on the safe
+       side.
+     - low
+     - Open; the budget is release 1.0's and the SRAM lead is met (0.369 ns, layout
+       check, r22).
+     - layout check (SRAM lead)
+   * - P9
+     - Branch figures contradicted each other (the median gate's 1.44 and 1.09 ns;
+       word branches of 0.6 ns against the 0.7 ns rule; the register file's gates
+       placed in ``clk`` regions).
+     - low
+     - Fixed in the specification's wording.
+     - none (documents)
+   * - P10
+     - The island grid leaves about 57 um of margin to the 250 um reach, and the
+       spare tables were release 1.2's.
+     - low
+     - The layout check measures the reach on every layout (208 um for flops, r22)
+       and fails beyond 250 um; the tables are generated again from the routed
+       DEF.
+     - layout check (spare reach)
+   * - P11
+     - The leaf-room rule of 6 sinks serves a method that release 1.2 replaced.
+     - low
+     - Kept: it costs a few leaf buffers and leaves room for a later revision
+       that needs an all-layer change.
+     - layout check (leaf room)
+   * - P12
+     - The RTL was changed and frozen before this reading.
+     - low
+     - Stated above; no finding called for another RTL change.
+     -
+   * - P13
+     - The power grid's rail current is computed on an older core area (4.27
+       against 4.69 mm2), on the safe side.
+     - low
+     - Open; the static drop is measured (0.29%, r21).
+     - sign-off ``ir``
+
+The cases that showed no fault: a word read and written in one cycle gives its old
+value; every position is legal after scan shift, and a select with no bit or
+several bits set lasts one edge; the latency stays 2,559 cycles and the content
+before a reset leaves each stage ahead of the first frame; the loop through the
+butterfly closes at +0.41 ns (r21); every gate opens in shift; the skew needs no
+reserve for the metal-only revisions; the flop power recomputes to 62.2 to 62.8 mW
+against 62.4 mW.

@@ -1046,8 +1046,10 @@ lead:
   together; the six delay lines give six such group taps, also on the centre's
   net (run r21). A group's tap feeds a tree of its own below it, so the group
   branches set the tree's insertion delay: 2.15 ns mean at the slow corner on the
-  flow's extraction (r21), against 1.84 ns in release 1.2. The three short gates of
-  the register file (0.53 ns) stay in their regions, which build their lead as skew.
+  flow's extraction (r21), against 1.84 ns in release 1.2. Every word gate's
+  branch came out over the 0.7 ns limit (0.80 to 0.90 ns at the measurement, with
+  the gate still on its region's tap). The register file's three short gates
+  (0.53 ns) are on ``hclk`` and stay on its tree, which builds their lead as skew.
 - Each SRAM's clock pins get a tap of their own, 40 um off the macro's pin edge,
   beyond the read data flops that the placement pins there. An SRAM of the upper
   band is fed by the nearest column. One of the lower band (the bottom row and the
@@ -1190,9 +1192,10 @@ so:
    * - SRAM macros
      - 17
      - 83.0 mW
-   * - clock tree (sign-off's clock figure)
+   * - clock tree buffers and inverters (sign-off's clock figure, 28.3 mW, also
+       counts the clock gates)
      - 2,286
-     - 28.3 mW
+     - 28.2 mW
    * - combinational logic
      - 55,762
      - 21.4 mW
@@ -1203,7 +1206,7 @@ so:
      -
      - 0.1 mW
 
-Flops and macros keep their unit's name through synthesis, so they can be split
+The classes add up to 233.5 mW. Flops and macros keep their unit's name through synthesis, so they can be split
 by unit. The combinational logic and the clock tree are flat and are not.
 
 .. list-table::
@@ -1238,6 +1241,9 @@ by unit. The combinational logic and the clock tree are flat and are not.
      - 4.8 mW
    * - ``u_logpow`` and the synchronizers
      - 3.4 mW
+     -
+   * - the register file, the spare flops and the top level's flops
+     - 0.6 mW
      -
 
 A flop clocked every cycle draws about 4.1 uW at 125 MHz with its data still (the
@@ -1282,7 +1288,8 @@ Candidates that were weighed and not taken:
 
 - The median network's gate split into one gate per stage (r21, attempt a): each
   stage's registers spread over about 600 by 400 um, so every stage's branch was
-  still 0.61 to 1.25 ns long against the single gate's 1.44 ns, and ten long
+  still 0.61 to 1.25 ns long against the single gate's 1.42 ns in that layout (1.44
+  ns in r20, 1.09 ns once the gate stands at its registers' centre), and ten long
   branches would each need a tap of their own. The median network keeps one gate.
 - Depths 4 and 2 as circular buffers: at most 1 mW per FFT, for six more gates and
   their read paths.
@@ -1409,11 +1416,14 @@ M1.b holds. Placed after detailed routing, as fill is, a decap cell's Metal1 can
 too close to a routed Metal1 wire, which is why the fill stage takes fill cells only.
 
 The amount is set by the clock edge, the sharpest step of the block's current. The
-clock tree of release 1.3 draws 23.5 mW at 1.20 V and 125 MHz (sign-off's clock
-figure on the same tree, r21, attempt g), which is 156 pC at every rising edge.
-Decap alone gives that charge with the supply dropping by at most a tenth of its
-nominal 1.2 V (0.12 V) if it holds 156 pC / 0.12 V, so 1,300 pF are placed. Release
-1.2 placed 1,500 pF for the 27.3 mW clock tree of release 1.1. The tenth is a budget for the dynamic drop that the block
+clock tree of release 1.3 draws 22.1 mW at 1.20 V and 125 MHz (sign-off's clock
+figure, r21), which is 147 pC at every rising edge. Decap alone gives that charge
+with the supply dropping by at most a tenth of its nominal 1.2 V (0.12 V) if it
+holds 147 pC / 0.12 V, so 1,200 pF are placed. Release 1.2 placed 1,500 pF for the
+27.3 mW clock tree of release 1.1. The flops' own clock pins draw a charge at each
+edge too (about 4.1 uW for a flop clocked every cycle, 8,100 flops in release 1.3),
+which this budget leaves out, as it leaves out the other cells' capacitance between
+the rails (design review, P6). The tenth is a budget for the dynamic drop that the block
 chooses; the requirements bound the static drop only, and no check measures the
 dynamic drop (design review E13). The
 capacitance of the other cells between the rails is not counted, which leaves a
@@ -1451,13 +1461,14 @@ of its row area free for the repair stage. Spare cells are placed before the dec
 and are not moved. Decap cells are fixed, so that repair does not move them under
 routed Metal1.
 
-Release 1.3's base (run r21) holds 35,288 ``decap_8`` and 6,345 ``decap_4`` cells,
-1,300 pF in 494,235 um2, which is 16.7% of the row area, and the rows are then 70.9%
+Release 1.3's base (run r22) holds 32,672 ``decap_8`` and 5,662 ``decap_4`` cells,
+1,200 pF in 456,053 um2, which is 15.4% of the row area, and the rows are then 69.7%
 full. Release 1.2's (runs r19 and r20) held 41,458 and 5,856, 1,500 pF in 569,050
 um2, 19.2% of the rows. The tiles of the upper band between y = 800 and 1,600 um
-and x = 400 and 1,000 um hold the most, 36 to 45 pF each in r21 (a tile is a 200 um
+and x = 0 and 1,000 um hold the most, 34 to 46 pF each in r22 (a tile is a 200 um
 square, 40,000 um2, of which the rows cover most). The decap's leakage, from the
-kit's Liberty, is about 30 uW at the typical corner, against the block's 203 mW. The cells are placed by the drop of
+kit's Liberty, is about 28 uW at the typical corner, against the block's 201.5 mW
+(r21). The cells are placed by the drop of
 VDD. They join both rails, so they serve VSS as well, where the static drop is
 larger (Power grid).
 
@@ -1524,7 +1535,8 @@ mean place of its anchor cells.
    * - ``flag_compare``
      - the cells that the ``u_history.judge_threshold`` registers drive, the flag
        compare
-     - 190: twice revision 1's 85 gates, 2 ``mux2_1``, 8 ``buf_2``, 4 ``buf_8``,
+     - 246: twice revision 1's 85 gates, 2 ``mux2_1``, 24 ``buf_2``, 44 ``buf_8``
+       (twice the 12 and 22 that revision 1 took on release 1.3's first base, r22),
        4 delay cells and 2 ``clk`` flops
      - revision 1's threshold logic and its flag register
    * - ``flag_state``
