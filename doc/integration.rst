@@ -345,9 +345,9 @@ grid and the block's, whose drops add. The block uses 0.30% and leaves the chip
      - (802.6, 233.9)
      - 2.70%
 
-The block draws 201.5 mW at the typical corner on the testbench's sustained workload
-(sign-off, release 1.3's base, r21), which is 168 mA from 1.2 V for each instance and
-403 mW for the chip's two. The clock tree takes 22.1 mW of it and the SRAMs 83.0 mW.
+The block draws 201.8 mW at the typical corner on the testbench's sustained workload
+(sign-off, release 1.3's base, r22), which is 168 mA from 1.2 V for each instance and
+404 mW for the chip's two. The clock tree takes 22.3 mW of it and the SRAMs 83.0 mW.
 Release 1.2 drew 233.5 mW (r20), with 28.3 mW in the clock tree.
 
 Decap and spare cells
@@ -406,15 +406,15 @@ registers by this delay.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.129 ns
-     - 1.410 ns
-     - 0.998 ns
+     - 2.124 ns
+     - 1.409 ns
+     - 0.999 ns
    * - ``hclk``
-     - 1.397 ns
-     - 0.885 ns
-     - 0.597 ns
+     - 0.772 ns
+     - 0.500 ns
+     - 0.346 ns
 
-The figures are sign-off's ``clock_arrival`` figures of release 1.3's base (run r21),
+The figures are sign-off's ``clock_arrival`` figures of release 1.3's base (run r22),
 whose word gates' group taps set the ``clk`` tree's insertion (release 1.1 had
 1.837 ns and 0.959 ns at the slow corner, r17), and the
 ``func`` and ``shift`` modes give the same, since they share the tree. Release 1.0 had

@@ -426,16 +426,17 @@ pins lead the register tree by 0.4 ns at the slow corner.
 Size
 ----
 
-At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 98,735
-placed cells and 17 macros in release 1.3 (run r21). Synthesis gives 84,165 cells,
-11,608 of them flops, of which the layout keeps 81,891. Release 1.3's circular delay
+At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 98,864
+placed cells and 17 macros in release 1.3 (run r22; 98,735 in r21). Synthesis gives
+84,165 cells, 11,608 of them flops, of which the layout keeps 81,650. Release 1.3's circular delay
 lines (Power) account for most of the growth from release 1.2, which had 87,672
 function cells (run r20) from 75,810 synthesized cells and 11,455 flops; release 1.1
 had 87,617 (run r17) and release 1.0 87,204 (run r15). Beside the function, the base
-carries 1,918 spare cells with 649 tie cells of their own (Spare cells) and 41,633
+carries 1,974 spare cells with 656 tie cells of their own (Spare cells) and 38,334
 decap cells (Decoupling capacitance). Placed cells are counted as sign-off's
 placement check counts them, as every instance of the routed DEF except fill, decap
-and macros, so the spare cells and the antenna diodes count: 101,302 in release 1.3.
+and macros, so the spare cells and the antenna diodes count: 101,494 in release 1.3
+(r22).
 Sign-off's size check reads the synthesized netlist instead.
 
 The first plan had about 110,000 placed cells. Its unit estimates (97,500 in all)
@@ -496,135 +497,135 @@ repair insert. The estimates in the second table are the first plan's.
      - antenna diodes
      - placed
    * - ``u_framer``
-     - 3,062
+     - 3,049
      - 228
      - 226
-     - 50
+     - 49
      - 27
-     - 259
+     - 256
      -
      -
-     - 3,852
+     - 3,835
    * - ``u_fft_fwd``
-     - 23,852
+     - 23,743
      - 1,163
      - 3,402
-     - 1,162
+     - 1,154
      - 622
-     - 2,382
+     - 2,569
      -
      -
-     - 32,583
+     - 32,653
    * - ``u_reorder``
      - 159
      - 228
      - 145
      - 25
      - 16
-     - 168
+     - 158
      -
      -
-     - 741
+     - 731
    * - ``u_logpow``
-     - 2,002
+     - 2,001
      - 18
      - 259
-     - 26
+     - 27
      - 25
-     - 134
+     - 136
      -
      -
-     - 2,464
+     - 2,466
    * - ``u_history``
-     - 2,799
+     - 2,790
      - 467
      - 1,176
-     - 230
-     - 162
-     - 569
+     - 237
+     - 161
+     - 565
      -
      -
-     - 5,403
+     - 5,396
    * - ``u_median``
-     - 9,861
+     - 9,850
      - 218
      - 2,048
-     - 344
+     - 345
      - 337
-     - 210
+     - 242
      -
      -
-     - 13,018
+     - 13,040
    * - ``u_flagger``
-     - 552
+     - 540
      - 150
      - 221
-     - 49
+     - 52
      - 22
-     - 255
+     - 244
      -
      -
-     - 1,249
+     - 1,229
    * - ``u_fft_inv``
-     - 23,766
+     - 23,692
      - 1,127
      - 3,402
-     - 1,124
-     - 555
-     - 2,203
+     - 1,104
+     - 557
+     - 2,338
      -
      -
-     - 32,177
+     - 32,220
    * - ``u_overlap``
-     - 3,255
+     - 3,241
      - 239
      - 327
      - 69
      - 45
-     - 246
+     - 334
      -
      -
-     - 4,181
+     - 4,255
    * - ``u_regs``
      - 305
      -
      - 113
-     - 47
-     - 11
-     - 31
+     - 41
+     - 13
+     - 27
      -
      -
-     - 507
+     - 499
    * - ``u_config_sync``, ``u_status_sync``
-     - 482
+     - 484
      - 11
      - 268
-     - 100
+     - 74
      - 32
-     - 47
+     - 48
      -
      -
-     - 940
+     - 917
    * - ``u_clk_reset``, ``u_hclk_reset``
      - 3
      -
      - 4
      - 1
      -
-     - 139
+     - 164
      -
      -
-     - 147
+     - 172
    * - shared by several units
      - 81
      - 214
      -
-     - 521
-     - 486
-     - 24
+     - 502
+     - 483
+     - 26
      -
-     - 4
-     - 1,330
+     - 2
+     - 1,308
    * - ports
      -
      -
@@ -636,15 +637,15 @@ repair insert. The estimates in the second table are the first plan's.
      -
      - 143
    * - total
-     - 70,179
+     - 69,938
      - 4,063
      - 11,591
-     - 3,748
+     - 3,680
      - 2,340
-     - 6,667
+     - 7,107
      - 143
-     - 4
-     - 98,735
+     - 2
+     - 98,864
 
 .. list-table::
    :header-rows: 1
@@ -656,55 +657,55 @@ repair insert. The estimates in the second table are the first plan's.
    * - ``u_framer``
      - 5,000
      - 3,360
-     - 3,852
+     - 3,835
    * - ``u_fft_fwd``
      - 27,000
      - 28,127
-     - 32,583
+     - 32,653
    * - ``u_reorder``
      - 2,000
      - 309
-     - 741
+     - 731
    * - ``u_logpow``
      - 4,000
      - 2,322
-     - 2,464
+     - 2,466
    * - ``u_history``
      - 4,000
      - 4,134
-     - 5,403
+     - 5,396
    * - ``u_median``
      - 18,000
      - 12,099
-     - 13,018
+     - 13,040
    * - ``u_flagger``
      - 3,000
      - 821
-     - 1,249
+     - 1,229
    * - ``u_fft_inv``
      - 27,000
      - 27,989
-     - 32,177
+     - 32,220
    * - ``u_overlap``
      - 5,000
      - 3,681
-     - 4,181
+     - 4,255
    * - ``u_regs``
      - 2,000
      - 430
-     - 507
+     - 499
    * - ``u_config_sync``, ``u_status_sync``
      - 500
      - 788
-     - 940
+     - 917
    * - ``u_clk_reset``, ``u_hclk_reset``
      -
      - 7
-     - 147
+     - 172
    * - shared by several units
      -
      - 98
-     - 1,330
+     - 1,308
    * - ports
      -
      -
@@ -716,7 +717,7 @@ repair insert. The estimates in the second table are the first plan's.
    * - total
      - 110,000
      - 84,165
-     - 98,735
+     - 98,864
 
 The spare cells (Spare cells) and the decap cells (Decoupling capacitance) are counted
 apart from the units. The spare cells by kind and group, with the tie cells that
@@ -740,17 +741,17 @@ hold their inputs:
      - 111
      - 133
    * - ``sg13g2_buf_2``
-     - 8
+     - 24
      - 2
      - 4
      - 111
-     - 125
+     - 141
    * - ``sg13g2_buf_8``
-     - 4
+     - 44
      - 3
      - 4
      - 111
-     - 122
+     - 162
    * - ``sg13g2_dlygate4sd3_1``
      - 4
      - 2
@@ -818,11 +819,11 @@ hold their inputs:
      - 111
      - 119
    * - cells
-     - 190
+     - 246
      - 25
      - 140
      - 1,563
-     - 1,918
+     - 1,974
    * - ``sg13g2_tiehi``
      - 1
      - 1
@@ -830,23 +831,23 @@ hold their inputs:
      - 111
      - 114
    * - ``sg13g2_tielo``
-     - 50
+     - 57
      - 5
      - 36
      - 444
-     - 535
+     - 542
    * - ties
-     - 51
+     - 58
      - 6
      - 37
      - 555
-     - 649
+     - 656
    * - total
-     - 241
+     - 304
      - 31
      - 177
      - 2,118
-     - 2,567
+     - 2,630
 
 The decap cells:
 
@@ -859,14 +860,14 @@ The decap cells:
      - placed
      - area (um2)
    * - ``sg13g2_decap_4``
-     - 6,345
-     - 46,049
+     - 5,662
+     - 41,093
    * - ``sg13g2_decap_8``
-     - 35,288
-     - 448,186
+     - 32,672
+     - 414,961
    * - total
-     - 41,633
-     - 494,235
+     - 38,334
+     - 456,053
 
 All placed cells but fill, by what they are for:
 
@@ -879,17 +880,17 @@ All placed cells but fill, by what they are for:
      - count
      - area (um2)
    * - function cells
-     - 98,735
-     - 1,580,121
+     - 98,864
+     - 1,582,128
    * - spare cells with their ties
-     - 2,567
-     - 33,057
+     - 2,630
+     - 34,196
    * - decap cells
-     - 41,633
-     - 494,235
+     - 38,334
+     - 456,053
    * - total
-     - 142,935
-     - 2,107,413
+     - 139,828
+     - 2,072,377
 
 Floorplan
 ---------
@@ -1600,9 +1601,9 @@ the revision takes the buffer's output. The buffer is also the repair that relea
 The spares are placed by query after placement and its repair, in the gaps that
 these leave, and before the chains are stitched and the trees are built.
 
-**Cost.** Run r21 placed 1,918 spare cells (355 in the pools and the tap, 1,563 in
-the islands) and 649 tie cells for them, 33,057 um2 in all, 2.1% of the placed
-cells' area and 2.5% of their count. They do not switch. The 132 spare flops load
+**Cost.** Run r22 placed 1,974 spare cells (411 in the pools and the tap, 1,563 in
+the islands) and 656 tie cells for them, 34,196 um2 in all, 2.2% of the placed
+cells' area and 2.6% of their count. They do not switch. The 132 spare flops load
 their clock leaves, as the function's flops do. Run r19 placed 1,764 spare cells and
 594 ties on release 1.2's grid of 100 islands.
 
@@ -1658,13 +1659,22 @@ masks of Metal1 to Metal3 and Via1 to Via2 only. Revision 1 misses that goal: at
 the flag compare, Metal2 and Metal3 are so full that its nets, held to them, took
 detours of hundreds of um and missed setup by 1.22 ns (run r19). It routes on
 Metal2 to Metal4 and holds Via4, Metal5, TopVia1 and TopMetal1, so it needs the
-masks of Metal1 to Metal4 and Via1 to Via3. Release 1.3 lays the base out again (run r21). Revision 2 is built again on it as a
-metal-only change (53 spares, 121 nets). Revision 1's script stops on the new base:
-a load of the threshold registers that repair had put behind an inverter pair, and
-the base's own pins that the held wires shut in, which the script now leaves to the
-router instead of taking for spares, leave its held route with two nets that differ
-from the router's (r21). Its masks, and an attempt from the base's side at the
-Metal1 to Metal3 goal, wait for that fix. A revision that cannot be made
+masks of Metal1 to Metal4 and Via1 to Via3. Release 1.3 lays the base out again (runs r21 and r22), and both revisions are
+built again on it as metal-only changes. On the first layout a repair inverter pair
+on a threshold net hid the flag compare from revision 1's script and from its pool,
+whose four ``buf_8`` ran out, and the change missed setup by 1.99 ns (r22). The base
+now runs its repairs with the rewired nets ``dont_touch``, its ``flag_compare`` pool
+holds 44 ``buf_8`` and 24 ``buf_2``, and its setup repair holds the flag registers
+that revision 1 feeds to 1.6 ns more uncertainty than the constraints give, since
+the change lengthens their paths by about 1.9 ns. Revision 1 then meets setup by
+0.07 ns on the flow's extraction (r22). An attempt from the base's side at its
+Metal1 to Metal3 goal, with more of Metal2 and Metal3 left free around the pool,
+stopped in the held route's global routing with congestion (r22), so revision 1
+keeps Metal4 and Via3. Revision 2 misses its goal by one net on release 1.3's base:
+the scan output of the spare flop that it takes had a Metal4 jog, which the
+revision's redraw on Metal2 and Metal3 removes (r22). The base keeps the spares'
+tie nets on Metal2 and Metal3 but not the spare flops' scan outputs, which it must
+also keep there. A revision that cannot be made
 metal-only at all stays an all-layer change, built by the all-layer script with its
 own frozen settings, and the README and the pending list give the reason.
 

@@ -205,3 +205,15 @@ figures that later whole runs are held to.
      - 101,302 placed cells (98,735 function, 2,567 spare with ties), 41,633 decap,
        59.7% starting utilization, clk skew 0.121 ns
      - r21_power
+   * - r22
+     - release 1.3's base with the rewired nets free of repair buffers, room on
+       revision 1's flag registers and a larger flag compare pool; both revisions
+       built again; whole sign-off of all three with ``--record``
+     - +0.390 (revisions: see r22_revisions)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 101,494 placed cells (98,864 function, 2,630 spare with ties), 38,334 decap,
+       clk skew 0.132 ns, power 201.8 mW
+     - r22_revisions

@@ -10,7 +10,7 @@ AHB-Lite register interface. The specification is doc/plan.rst, the ports and
 registers are in doc/interface.rst, the design review is doc/design_review.rst, and
 the notes for chip integration are doc/integration.rst.
 
-![routed layout of release 1.3's base, run r21](runs/img/r21_routed.png)
+![routed layout of release 1.3's base, run r22](runs/img/r22_routed.png)
 
 The base and its two functional revisions are delivered side by side in the same
 outline. Revision 1 (flag hysteresis, `eco1`) keeps a bin flagged while it stays
@@ -20,16 +20,27 @@ of the base's sources in eco/NAME/ and a scripted change on the base's routed
 database, and each waits for its own approval, which can come after the base's masks
 are made.
 
-Release 1.3, which is being built, cuts the block's power to meet the goal of at
-most 210 mW an instance (specification, Power). The FFTs' delay lines of depth 32,
-16 and 8 are circular buffers of words with a clock gate each (RTL frozen again at
-commit a188a0f), and the clock tree is built of smaller cells. Its base was laid out
-again in the same outline and drew 201.5 mW on the workload against release 1.2's
-233.5 mW (run r21). The base's whole sign-off run passed every check but the record
-of release 1.2's figures, which a run with `--record` renews. The revisions are not
-yet built again on this base: revision 1's script stops on it, and revision 2 was
-built but neither checked nor signed off, so release 1.3 is **not signed off**
-(signoff/pending lists its open items). Release 1.2 stays the signed-off release.
+Release 1.3 cuts the block's power to meet the goal of at most 210 mW an instance
+(specification, Power). The FFTs' delay lines of depth 32, 16 and 8 are circular
+buffers of words with a clock gate each (RTL frozen again at commit a188a0f), and
+the clock tree is built of smaller cells. The base was laid out again in the same
+outline and draws 201.8 mW on the workload against release 1.2's 233.5 mW, and both
+revisions were built again on it as metal-only changes (runs r21 and r22). On the
+working tree's build, the whole sign-off runs with `--record` gave:
+
+    SIGNOFF PASS liger_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS liger_rfi_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL liger_rfi_eco2 (not signed off): 29 passed; failed: frozen; not applicable: rebuilt, levels, faults, record
+
+Revision 2's only miss is its frozen check: one base net that it draws again, the
+scan output of the spare flop that it takes, had a Metal4 jog in the base, so its
+Via3 and Metal4 masks change (signoff/pending; design review, E5).
+
+The release runs from a clean checkout have not been made yet, revision 2 misses its
+frozen check, and the starting utilization misses the requirements' 58% in the
+frozen outline; signoff/pending lists these with the surviving mutants, so release
+1.3 is **not signed off** and not yet released.
+Release 1.2 stays the released and signed-off design.
 
 Release 1.2 is commit 4fc42c1 (the r20 build is of commit 5897924; the later
 commits add its records and documents). Its base carries spare cells in pools beside
@@ -53,53 +64,53 @@ signoff/pending was then empty, so release 1.2's base and both revisions are
 
 ## Targets and results
 
-Figures from the whole sign-off run of release 1.3's base (run r21) and the release
+Figures from the whole sign-off run of release 1.3's base (run r22) and the release
 runs of release 1.2 (run r20), at the slow corner for setup
 and the fast corner for hold, on sign-off's own extraction; release 1.1's base (r17)
 for comparison.
 
-| target | specification | base, release 1.3 (r21) | base, release 1.2 (r20) | revision 1 (r20) | revision 2 (r20) | base, release 1.1 (r17) |
+| target | specification | base, release 1.3 (r22) | base, release 1.2 (r20) | revision 1 (r20) | revision 2 (r20) | base, release 1.1 (r17) |
 | --- | --- | --- | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.407 ns | setup slack +0.530 ns | +0.172 ns | +0.530 ns | +0.581 ns |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.390 ns | setup slack +0.530 ns | +0.172 ns | +0.530 ns | +0.581 ns |
 | fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met | met |
-| hold | slow, typical and fast corners, 50 ps uncertainty | +0.066 ns | +0.105 ns | +0.105 ns | +0.105 ns | +0.094 ns |
+| hold | slow, typical and fast corners, 50 ps uncertainty | +0.057 ns | +0.105 ns | +0.105 ns | +0.105 ns | +0.094 ns |
 | modes | `func`, and `shift` at 25 MHz | met at every corner | met at every corner | met | met | met |
 | throughput | one frame per 512 cycles | 512 cycles | 512 cycles | 512 | 512 | 512 |
 | latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559, spread 0 |
 | outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2, the same outline; 59.7% starting utilization against 58% (open) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
-| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 98,735 function cells, 1,918 spare cells with 649 ties of their own, 41,633 decap cells; 101,302 placed cells as sign-off counts them | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | the base's cells, 0 added | the base's cells, 0 added | 87,617 placed cells, no spares or decap |
+| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 98,864 function cells, 1,974 spare cells with 656 ties of their own, 38,334 decap cells; 101,494 placed cells as sign-off counts them | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | the base's cells, 0 added | the base's cells, 0 added | 87,617 placed cells, no spares or decap |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held | held |
-| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.44 mV) | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
-| power | at most 210 mW on the workload, typical corner (release 1.3's goal) | **201.5 mW**: flops 62.4, SRAMs 83.0, clock tree 21.8 (sign-off's clock figure 22.1), logic 22.3, other buffers 11.7 mW | 233.5 mW: flops 89.5, SRAMs 83.0, clock tree 28.2 (clock figure 28.3), logic 21.4, other buffers 11.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.49 mV) | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
+| power | at most 210 mW on the workload, typical corner (release 1.3's goal) | **201.8 mW**: flops 62.4, SRAMs 83.0, clock tree 21.9 (sign-off's clock figure 22.3), logic 22.3, other buffers 11.7 mW | 233.5 mW: flops 89.5, SRAMs 83.0, clock tree 28.2 (clock figure 28.3), logic 21.4, other buffers 11.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
 | DRC, LVS, antennas | clean | clean, decap included | clean, decap included (M1.b) | clean | clean | clean |
 | DRC with the kit's extra rules | clean | not run | not run on release 1.2 | not run | not run | clean (862 rules) |
 | mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
 | coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.121 ns (layout check 0.111 ns) | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
-| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.371 ns | 0.379 ns | the base's tree, frozen | the base's tree, frozen | 0.389 ns |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.132 ns (layout check 0.126 ns) | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
+| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.369 ns | 0.379 ns | the base's tree, frozen | the base's tree, frozen | 0.389 ns |
 | cells added, removed, resized, moved | 0 for a metal-only revision | | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
 ## Revisions and their disturbance
 
-Sign-off's `frozen` check compares each revision's routed layout with the base's
-routed DEF of release 1.2: ports, pins, pin order, outline, clock tree and the base
+Sign-off's `frozen` check compares each revision's routed layout with its base's
+routed DEF (release 1.3's for r22): ports, pins, pin order, outline, clock tree and the base
 layers (every cell, fill and decap included, in the same place) are unchanged, no
 cell is added, removed, resized or moved, and the wires and vias of the layers that
 each revision holds are unchanged. Each revision's script (flow/revision_metal.tcl)
 maps its change, synthesized onto the spare kinds, onto the nearest free spares and
 routes the changed nets with every other net held (runs/r19_metal_only.rst).
 
-| figure | revision 1 (r20) | revision 2 (r20) |
-| --- | --- | --- |
-| masks that differ from the base | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 |
-| layers held (`[frozen] layers`) | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 |
-| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| spare cells used | 101: 85 gates, the flop, 10 `buf_2` and 5 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 12 `buf_2`, 10 `buf_8` |
-| nets rerouted | 195, of which 175 also changed on Via3 and Metal4 | 151, none above Metal3 |
-| new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_189_sdfrbpq_1` (its leaf and chain) | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_138` and `_135` (the register gate's leaf, chain 7) |
-| bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap), and a spare `buf_8` halfway on the wire | |
-| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +1.08, +0.07 ns; `cleaned_re` +2.33, +1.40 ns; `cleaned_im` +2.03, +1.10 ns; `flag_q` +2.62, +1.69 ns; `hrdata[0]` +7.25, +6.51 ns | `status` +8.25, +8.24 ns; `irq_enable` +8.40, +8.38 ns; `hrdata[1]` +7.34, +5.70 ns; `hrdata[3]` +7.64, +5.83 ns; `irq` +8.71, +8.41 ns |
-| ID register | 0x4C524602 | 0x4C524603 |
+| figure | revision 1 (r22) | revision 2 (r22) | revision 1 (r20) | revision 2 (r20) |
+| --- | --- | --- | --- | --- |
+| masks that differ from the base | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal4, Via1 to Via3 as built, by one net's Via3 and Metal4 jog (goal: Metal1 to Metal3, Via1 to Via2; sign-off's frozen check fails) | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 |
+| layers held (`[frozen] layers`) | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| spare cells used | 118: 85 gates, the flop, 7 `buf_2` and 25 `buf_8` (the tap among them) | 72: 49 gates, 2 flops, 11 `buf_2`, 10 `buf_8` | 101: 85 gates, the flop, 10 `buf_2` and 5 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 12 `buf_2`, 10 `buf_8` |
+| nets rerouted | 226 (sign-off) | 148 (sign-off) | 195, of which 175 also changed on Via3 and Metal4 | 151, none above Metal3 |
+| new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_245_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_136` and `_138` | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_189_sdfrbpq_1` (its leaf and chain) | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_138` and `_135` (the register gate's leaf, chain 7) |
+| bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap) |  | the base's spare `buf_8` beside the memory (the tap), and a spare `buf_8` halfway on the wire | |
+| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +1.97, +0.07 ns; `cleaned_re` +2.63, +0.83 ns; `cleaned_im` +2.59, +0.78 ns; `flag_q` +2.80, +1.11 ns; `hrdata[0]` +7.06, +6.58 ns; sign-off's worst +0.068 ns | `hrdata[1]` +7.10, +5.05 ns; `hrdata[3]` +7.10, +5.81 ns; `irq` +8.83, +8.57 ns | `state_write_data` +1.08, +0.07 ns; `cleaned_re` +2.33, +1.40 ns; `cleaned_im` +2.03, +1.10 ns; `flag_q` +2.62, +1.69 ns; `hrdata[0]` +7.25, +6.51 ns | `status` +8.25, +8.24 ns; `irq_enable` +8.40, +8.38 ns; `hrdata[1]` +7.34, +5.70 ns; `hrdata[3]` +7.64, +5.83 ns; `irq` +8.71, +8.41 ns |
+| ID register | 0x4C524602 | 0x4C524603 | 0x4C524602 | 0x4C524603 |
 
 Each revision's routed netlist is proved equal to its own patched RTL, by sign-off's
 `equiv` (against the resynthesized RTL) and `rtl` checks and by the project's
@@ -126,17 +137,22 @@ against the aim of 30.
 
 Open, and written down:
 
-- Release 1.3's revisions are not built again on its base. Revision 1's script stops
-  on the new base (specification, Revisions), so its layout, checks, sign-off and the
-  attempt at its Metal1 to Metal3 mask goal are not done; revision 2's layout was
-  built and not checked or signed off. signoff/pending keeps both revisions' power
-  rows at release 1.2's figures.
+- Release 1.3 has not been built from a clean checkout, and its release runs
+  (`--release`) have not been made: the figures above come from the working tree's
+  build (run r22).
+- Revision 1 meets setup on release 1.3's base only because the base's setup repair
+  holds its flag registers to 1.6 ns more uncertainty than the constraints give
+  (specification, Revisions); it still needs Metal4 and Via3, and an attempt from
+  the base's side at the Metal1 to Metal3 goal failed in its held route (r22).
+- Six mutants survive the locked testbench (three of 30, and three of 20 in
+  control), above the bars; signoff/pending lists each, since the testbench can't
+  change in release 1.3.
 - Release 1.3's base starts at 59.7% utilization in the outline fixed at RTL freeze,
   against the requirements' 58%, since its circular delay lines add 78,000 um2 of
   cells (specification, Floorplan). The floorplan and layout checks list it as open.
 - The word gates of the delay lines have branches of 0.6 to 0.9 ns, so the tree's
-  insertion delay rose from 1.81 to 2.13 ns and its skew from 0.091 to 0.121 ns
-  (sign-off, r21); the flow's layout check reads that skew 0.010 ns kinder.
+  insertion delay rose from 1.81 to 2.12 ns and its skew from 0.091 to 0.132 ns
+  (sign-off, r22); the flow's layout check reads that skew 0.006 ns kinder.
 
 - Revision 1 needs the masks of Metal1 to Metal4 and Via1 to Via3, against the goal
   of Metal1 to Metal3 and Via1 to Via2. Held to Metal2 and Metal3, its nets took
@@ -150,7 +166,9 @@ Open, and written down:
 - The decap amount rests on the block's own budget for the dynamic drop, a tenth of
   the supply at the clock edge; no check measures the dynamic drop (E13).
 - The kit's extra DRC rules were run apart on release 1.1's three layouts (run r17),
-  not on release 1.2's or release 1.3's.
+  not on release 1.2's or release 1.3's. Three runs started side by side on release
+  1.3's layouts ran out of memory (each takes six KLayout processes of about 4 GB)
+  and were stopped; they must run one at a time, about an hour each.
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.31%, a tenth of the budget (specification, Power grid).
