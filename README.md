@@ -131,8 +131,7 @@ prove-eco1-held`, shown failing on a bad copy with `make test-prove-eco1-held`).
 The project's layout check counts the spares by kind and group and checks their
 tied inputs, clock leaves, chains and reach (scripts/check_spares.tcl), and fails on
 a broken copy of the layout (tests/cases/spares_bad). CI's test command took
-14.9 minutes in the last trial on a clean clone with an empty HOME (commit 9804be3),
-and 18.2 minutes on the build's commit 5897924 beside the release's sign-off runs,
+12.2 minutes in the last trial on a clean clone with an empty HOME (commit b92332d),
 against the aim of 30.
 
 Open, and written down:
