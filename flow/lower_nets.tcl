@@ -54,6 +54,15 @@ proc lower_metal_nets {} {
 
 proc keep_lower_nets {} {
   set nets [lower_metal_nets]
+  # The spare flops' scan outputs, which a revision draws again when it
+  # takes the flop
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_sdfrbpq* [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
   foreach net $nets {
     keep_to_layers [$net getName] $::revision_layers
   }

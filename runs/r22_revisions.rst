@@ -163,3 +163,11 @@ again alone.
 
 .. image:: img/r22_routed.png
    :width: 100%
+
+After the sign-off runs, a probe on a copy of the build kept the spare flops' scan
+outputs on Metal2 and Metal3 in the base too (886 nets kept low instead of 754) and
+built revision 2 again on it: sign-off's frozen check then found no change on Via3 or
+Metal4, its only failures being the two pending rows that nothing fails under any
+more. That base reached setup +0.30 ns and hold +0.02 ns on the flow's extraction,
+and its whole sign-off was not run. The flow of this commit keeps those nets low;
+the figures above are those of the flow of commit 76fecaf.
