@@ -1585,7 +1585,9 @@ removes nor resizes them. The spare flops become ``dont_touch`` at the end of th
 clock tree stage, because the scan stitch and the tree builder must be free to
 connect them until then. A revision lifts ``dont_touch`` from each spare that it
 takes. A DEF does not carry the flag, so the layout check reads it from the routed
-base's database. The tie nets, and the base nets that the two revisions rewire
+base's database. The tie nets, the spare flops' scan outputs (from release 1.3's
+flow after run r22, since revision 2 changed one that had a Metal4 jog), and the
+base nets that the two revisions rewire
 (the threshold registers' outputs, the register file's address phase, the status
 crossing's message, a reset net, bit 15 of the flag-state memory's read data, and
 the nets behind ``hrdata`` bits 0, 1 and 3, ``irq`` and ``hwdata[3]``), are routed

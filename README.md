@@ -34,7 +34,10 @@ working tree's build, the whole sign-off runs with `--record` gave:
 
 Revision 2's only miss is its frozen check: one base net that it draws again, the
 scan output of the spare flop that it takes, had a Metal4 jog in the base, so its
-Via3 and Metal4 masks change (signoff/pending; design review, E5).
+Via3 and Metal4 masks change (signoff/pending; design review, E5). The flow now
+keeps the spare flops' scan outputs on Metal2 and Metal3, which cleared that check
+in a probe on a copy of the build (runs/r22_revisions.rst); the base has not been
+signed off with it.
 
 The release runs from a clean checkout have not been made yet, revision 2 misses its
 frozen check, and the starting utilization misses the requirements' 58% in the
