@@ -171,3 +171,11 @@ Metal4, its only failures being the two pending rows that nothing fails under an
 more. That base reached setup +0.30 ns and hold +0.02 ns on the flow's extraction,
 and its whole sign-off was not run. The flow of this commit keeps those nets low;
 the figures above are those of the flow of commit 76fecaf.
+
+The base's layout then ran the kit's extra DRC rules alone (``make drc-extra-base``,
+52 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3137 s
+    deck ran 862 KLayout rules; markers in build/signoff/drc-base/drc
+
+The revisions' extra-rule runs were not made again.

@@ -86,7 +86,7 @@ for comparison.
 | static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.49 mV) | 0.30% (3.65 mV) | 0.30% | 0.30% | 0.31% |
 | power | at most 210 mW on the workload, typical corner (release 1.3's goal) | **201.8 mW**: flops 62.4, SRAMs 83.0, clock tree 21.9 (sign-off's clock figure 22.3), logic 22.3, other buffers 11.7 mW | 233.5 mW: flops 89.5, SRAMs 83.0, clock tree 28.2 (clock figure 28.3), logic 21.4, other buffers 11.3 mW | 233.6 mW, clock tree 28.3 mW | 233.5 mW, clock tree 28.3 mW | 231.9 mW, clock tree 27.3 mW |
 | DRC, LVS, antennas | clean | clean, decap included | clean, decap included (M1.b) | clean | clean | clean |
-| DRC with the kit's extra rules | clean | not run | not run on release 1.2 | not run | not run | clean (862 rules) |
+| DRC with the kit's extra rules | clean | clean (862 rules) | not run on release 1.2 | not run | not run | clean (862 rules) |
 | mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
 | coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
 | clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`); the layout check holds the same on the flow's extraction | 0.132 ns (layout check 0.126 ns) | 0.091 ns (layout check 0.093 ns) | 0.091 ns, the base's tree | 0.091 ns, the base's tree | 0.128 ns |
@@ -167,10 +167,10 @@ Open, and written down:
   remedy exists for an antenna fault on a metal-only change (E6).
 - The decap amount rests on the block's own budget for the dynamic drop, a tenth of
   the supply at the clock edge; no check measures the dynamic drop (E13).
-- The kit's extra DRC rules were run apart on release 1.1's three layouts (run r17),
-  not on release 1.2's or release 1.3's. Three runs started side by side on release
-  1.3's layouts ran out of memory (each takes six KLayout processes of about 4 GB)
-  and were stopped; they must run one at a time, about an hour each.
+- The kit's extra DRC rules ran clean on release 1.3's base (r22, 862 rules, 52
+  minutes, `make drc-extra-base`), and on release 1.1's three layouts (r17). They
+  were not run on release 1.3's revisions: three runs started side by side ran out
+  of memory (each takes six KLayout processes of about 4 GB) and were stopped.
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.31%, a tenth of the budget (specification, Power grid).
