@@ -657,8 +657,8 @@ requirements. The reading came after the RTL change had been written and laid ou
      - The SRAM read budget's derate arithmetic is off by 0.05 ns, on the safe
        side.
      - low
-     - Open; the budget is release 1.0's and the SRAM lead is met (0.369 ns, layout
-       check, r22).
+     - Fixed in the specification's figures (6.93 ns with the derate, 0.47 ns left);
+       the SRAM lead is met (0.369 ns, layout check, r22).
      - layout check (SRAM lead)
    * - P9
      - Branch figures contradicted each other (the median gate's 1.44 and 1.09 ns;
@@ -690,7 +690,8 @@ requirements. The reading came after the RTL change had been written and laid ou
      - The power grid's rail current is computed on an older core area (4.27
        against 4.69 mm2), on the safe side.
      - low
-     - Open; the static drop is measured (0.29%, r21).
+     - Fixed: the Power grid section gives the rail, via and strap figures again
+       for 168 mA on the 4.69 mm2 core; the static drop is measured (0.29%, r21).
      - sign-off ``ir``
 
 The cases that showed no fault: a word read and written in one cycle gives its old

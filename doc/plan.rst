@@ -418,7 +418,7 @@ than 64 are flops: those of depth 32, 16 and 8 circular buffers of words with a 
 gate each (Power), those of depth 4, 2 and 1 shift registers. No function depends on a memory's contents after reset.
 
 At the slow corner the read data of a 2P 512x32 arrives 6.6 ns after its clock. With
-240 ps of uncertainty, 5% derate and a scan flop's setup, that leaves 0.41 ns for
+240 ps of uncertainty, 5% derate and a scan flop's setup, that leaves 0.47 ns for
 wire and skew with ideal clocks (the Floorplan section's read budget), so every read
 data bit goes straight into one flop at the macro's pin edge, and the 26 macro clock
 pins lead the register tree by 0.4 ns at the slow corner.
@@ -959,8 +959,9 @@ upright macros (crossing their Metal4 supply pins) and TopMetal1 straps, which c
 the supply pins; TopMetal2 belongs to the chip.
 
 SRAM read budget at the slow corner: the 2P 512x32 read data arrives 6.6 ns after the
-clock (6.98 ns with the 5% derate), against 8 ns less 240 ps of uncertainty and a
-scan flop's 0.36 ns setup, which leaves 0.41 ns with ideal clocks (r03). Each read
+clock (6.93 ns with the 5% derate), against 8 ns less 240 ps of uncertainty and a
+scan flop's 0.36 ns setup, which leaves 0.47 ns with ideal clocks (r03's figures;
+release 1.0 gave 6.98 ns and 0.41 ns, an error of 0.05 ns on the safe side). Each read
 data bit goes straight into a flop that the placement pins beside the macro's pin, and
 the macros' clock pins are tapped about 0.4 ns ahead of the register tree.
 
@@ -1367,9 +1368,12 @@ through a via stack. The chip's TopMetal2 straps are taken to cross the block ev
 of its own TopMetal1 straps crosses them. Sign-off's drop analysis uses exactly those
 feed points (50 VDD and 51 VSS straps, 402 and 411 points).
 
-The straps are sized from the block's current. The workload draws 227 mW at the
-typical corner (r11), which is 189 mA at 1.2 V, and the drop budget is 3% (36 mV) on
-each rail, shared with the chip's grid. With the figures of the kit's technology LEF:
+The straps were sized from the block's current in release 1.0: the workload drew
+227 mW at the typical corner (r11), which is 189 mA at 1.2 V, on a core of 4.27 mm2.
+Release 1.3 draws 201.8 mW (r22), which is 168 mA, on the frozen core of 4.69 mm2,
+and the table gives its figures (release 1.0's in brackets). The drop budget is 3%
+(36 mV) on each rail, shared with the chip's grid. With the figures of the kit's
+technology LEF:
 
 .. list-table::
    :header-rows: 1
@@ -1379,18 +1383,19 @@ each rail, shared with the chip's grid. With the figures of the kit's technology
      - estimated drop
    * - Metal1 rail, 60 um between two straps of its supply (0.135 ohm/sq), fed at both
        ends
-     - 10 uA a segment (its 227 um2 of the 4.27 mm2 core)
-     - 0.02 mV
+     - 8.1 uA a segment (its 227 um2 of the 4.69 mm2 core; 10 uA of 4.27 mm2)
+     - 0.02 mV (0.02 mV)
    * - via stack from a rail to TopMetal1 (four cuts of 20 ohm and a TopVia1 of 4 ohm,
        one cut each)
-     - 5 uA
-     - 0.4 mV
+     - 4.0 uA (5 uA)
+     - 0.34 mV (0.4 mV)
    * - TopMetal1 strap (0.021 ohm/sq, 3.2 um), 200 um between feed points
-     - 3.8 mA a strap (189 mA over 50 straps)
-     - 0.08 mV
+     - 3.4 mA a strap (168 mA over 50 straps; 3.8 mA of 189 mA)
+     - 0.07 mV (0.08 mV)
 
-A strap of 3.2 um carries 3.8 mA against the LEF's limit of 15 mA/um (48 mA), and a
-via cut of the stack 5 uA against 0.4 mA. The pitch of 60 um keeps every rail segment
+A strap of 3.2 um carries 3.4 mA against the LEF's limit of 15 mA/um (48 mA), and a
+via cut of the stack 4 uA against 0.4 mA; release 1.2's 233.5 mW (195 mA, the most
+of any release) gives 3.9 mA and 5 uA. The pitch of 60 um keeps every rail segment
 short, so the drop in logic rows is set by the via stacks, and each TopMetal1 strap
 is fed at nine points along its 1,792 um, one under each TopMetal2 strap of the chip.
 The measured drop is higher than this estimate where the current is concentrated:
