@@ -575,21 +575,58 @@ proc tune_branch {branch slower} {
   }
   step_size [branch_tap $branch] $::trunk_tap_sizes [expr {$slower ? 1 : -1}]
 }
-proc balance_round {figures step target} {
+# A size step can be coarser than twice the tune threshold, so that a branch
+# swings between two sizes from round to round, and the last round may leave
+# it on the worse one (run r23: clk_tap_group_2's pad swung between buf_2 and
+# buf_1 and ended 0.06 ns late). So each branch's tunes go one way: where a
+# tune took a branch past the target, it is taken back if the branch stood
+# nearer before, and the branch is settled. In a settling round only those
+# take-backs are made.
+proc balance_round {figures step target {settling 0}} {
+  if {![info exists ::tuned]} {
+    set ::tuned {}
+  }
   set changed 0
   dict for {branch figure} $figures {
     set missing [expr {$target - [lindex $figure 0]}]
     set pads [expr {int(floor($missing / $step + 1 - $::trunk_pad_share))}]
-    if {$pads > 0} {
+    if {$settling} {
+      if {abs($missing) > $::trunk_tune_threshold} {
+        incr changed [settle_branch $branch $missing]
+      }
+    } elseif {$pads > 0} {
       pad_branch $branch $pads
       incr changed $pads
     } elseif {$missing < -$step * $::trunk_pad_share} {
       incr changed [unpad_branch $branch]
     } elseif {abs($missing) > $::trunk_tune_threshold} {
-      incr changed [tune_branch $branch [expr {$missing > 0}]]
+      set slower [expr {$missing > 0}]
+      if {[dict exists $::tuned $branch] && [lindex [dict get $::tuned $branch] 0] != $slower} {
+        incr changed [settle_branch $branch $missing]
+      } elseif {[tune_branch $branch $slower]} {
+        dict set ::tuned $branch [list $slower $missing]
+        incr changed
+      }
     }
   }
   return $changed
+}
+# A branch whose last tune went the other way: tuned back where it stood
+# nearer the target before that tune, then settled. Returns the cells changed.
+proc settle_branch {branch missing} {
+  if {![dict exists $::tuned $branch]} {
+    return 0
+  }
+  lassign [dict get $::tuned $branch] direction before
+  if {$direction eq "settled" || $direction == ($missing > 0)} {
+    return 0
+  }
+  dict set ::tuned $branch [list settled $before]
+  if {abs($missing) <= abs($before)} {
+    return 0
+  }
+  puts [format "clock trunk: %s tuned back, %.3f ns from the target against %.3f before" $branch $missing $before]
+  tune_branch $branch [expr {$missing > 0}]
 }
 
 # An SRAM's tap stands off the macro's pin edge, beyond the read data flops

@@ -84,6 +84,18 @@ for {set round 1} {$round <= $trunk_balance_rounds} {incr round} {
   check_placement
   reroute_changed $before balance_$round
 }
+# The last round's tunes are judged once more, and one that took its branch
+# further past the target than it stood before is taken back.
+extract_agreed [stage_dir eco] settle $scenes
+set before [cell_places]
+if {[balance_round [branch_figures] $step $target 1]} {
+  remove_fill
+  trunk_routing_rules
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  reroute_changed $before balance_settle
+}
 extract_agreed [stage_dir eco] routed $scenes
 set figures [branch_figures]
 print_branches balanced $figures
