@@ -70,3 +70,11 @@ reason = "asynchronous assertion, release through a two-stage reset synchronizer
 what = "unread_input"
 names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every register is at most 16 bits wide, and htrans[0] only tells SEQ from NONSEQ, which the slave treats alike"
+
+# The specification's clk skew target (Scan and clock trees): the registers'
+# spread at the slow corner on sign-off's own extraction. The flow's layout
+# check holds the same on the flow's extraction, which read 0.138 ns where
+# sign-off read 0.153 ns (run r23, attempt a), so sign-off judges it too.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.15
