@@ -14,8 +14,10 @@ as in its LEF and DEF, and a pin's coordinate is the centre of its shape along t
 edge. Figures marked r12 come from the base layout of run r12, which is the layout of
 r11 rebuilt from a clean checkout, and from the sign-off run on it; release 1.1 (run
 r17) changed only the clock tree and what its repair touched, and release 1.2 (run
-r20) added spare cells and decap in the rows' free space, so the floorplan, pins and
-grid of r12 stand, and figures that moved are marked r17 or r20.
+r20) added spare cells and decap in the rows' free space, and release 1.3 (run r23)
+laid the base out again in the same outline with its new delay lines, so the
+floorplan, pins and grid of r12 stand, and figures that moved are marked r17, r20 or
+r23.
 
 Hand-off views
 --------------
@@ -326,44 +328,44 @@ Drop budget
 ~~~~~~~~~~~
 
 The limit is 3% of the 1.2 V supply on each rail (36 mV), shared between the chip's
-grid and the block's, whose drops add. The block uses 0.30% and leaves the chip
-2.70% (32.4 mV) on each rail, from the supply pads to the feed points above.
+grid and the block's, whose drops add. The block uses 0.29% and leaves the chip
+2.71% (32.5 mV) on each rail, from the supply pads to the feed points above.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (sign-off, r20)
+     - block's drop (sign-off, r23)
      - worst point in the block
      - left to the chip
    * - VSS
-     - 0.30% (3.65 mV)
-     - (35.9, 223.3), beside the reorder banks at the west edge
-     - 2.70%
+     - 0.29% (3.52 mV)
+     - (19.6, 223.2), beside the reorder banks at the west edge
+     - 2.71%
    * - VDD
-     - 0.09% (1.07 mV)
-     - (802.6, 233.9)
-     - 2.70%
+     - 0.07% (0.79 mV)
+     - (1,878.0, 1,104.3)
+     - 2.93%
 
-The block draws 201.8 mW at the typical corner on the testbench's sustained workload
-(sign-off, release 1.3's base, r22), which is 168 mA from 1.2 V for each instance and
+The block draws 201.9 mW at the typical corner on the testbench's sustained workload
+(sign-off, release 1.3's base, r23), which is 168 mA from 1.2 V for each instance and
 404 mW for the chip's two. The clock tree takes 22.3 mW of it and the SRAMs 83.0 mW.
-Release 1.2 drew 233.5 mW (r20), with 28.3 mW in the clock tree.
+Release 1.2 drew 233.5 mW (r20), with 28.3 mW in the clock tree. Both revisions draw
+the same as the base, to 0.1 mW.
 
 Decap and spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 the block holds 1,500 pF of decap between VDD and VSS at the slow
-corner (1,575 pF at the typical one), in 41,458 ``decap_8`` and 5,856
-``decap_4`` cells that fill 19% of its rows, most of it in the upper band between
-y = 1,400 and 1,600 um (specification, Decoupling capacitance). It leaks 35 uW at the
-typical corner. The chip's own decap and its package need not allow for the block's
+Release 1.3's block holds 1,200 pF of decap between VDD and VSS at the slow corner,
+in 32,672 ``decap_8`` and 5,662 ``decap_4`` cells that fill 15.4% of its rows, most
+of it in the upper band between y = 800 and 1,600 um west of x = 1,000 um
+(specification, Decoupling capacitance; release 1.2 held 1,500 pF). It leaks about
+28 uW at the typical corner. The chip's own decap and its package need not allow for the block's
 clock edge beyond that.
 
-The block also holds 1,764 spare cells and 594 tie cells for them, which do not
-switch and leak 0.4 uW at the typical corner. The 121 spare flops are sinks of the
-clock trees and sit in the scan chains, so the clock power and the chains' lengths
-below include them.
+The block also holds 1,974 spare cells and 656 tie cells for them (r23), which do
+not switch. The 132 spare flops are sinks of the clock trees and sit in the scan
+chains, so the clock power and the chains' lengths below include them.
 
 TopMetal2, fill and density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,15 +408,15 @@ registers by this delay.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.124 ns
-     - 1.409 ns
+     - 2.122 ns
+     - 1.407 ns
      - 0.999 ns
    * - ``hclk``
-     - 0.772 ns
-     - 0.500 ns
-     - 0.346 ns
+     - 0.767 ns
+     - 0.499 ns
+     - 0.347 ns
 
-The figures are sign-off's ``clock_arrival`` figures of release 1.3's base (run r22),
+The figures are sign-off's ``clock_arrival`` figures of release 1.3's base (run r23),
 whose word gates' group taps set the ``clk`` tree's insertion (release 1.1 had
 1.837 ns and 0.959 ns at the slow corner, r17), and the
 ``func`` and ``shift`` modes give the same, since they share the tree. Release 1.0 had
@@ -425,10 +427,11 @@ holds the arrivals measured on the hand-off parasitics, which read the ``clk``
 insertion about 0.02 ns later than sign-off at the slow corner.
 
 Each clock pin drives one buffer beside it: ``clk`` the trunk's root
-(``sg13g2_buf_16``), 0.020 pF at the slow corner and 0.021 pF at the fast one in the
-timing models, and ``hclk`` its tree's root, 0.062 and 0.052 pF. The block was timed
+(``sg13g2_buf_16``), 0.021 pF at the slow corner and 0.022 pF at the fast one in the
+timing models, and ``hclk`` its tree's root, 0.083 and 0.073 pF (release 1.3's
+models, r23). The block was timed
 with a clock slew of that driver's into these loads; the largest slew at a register
-clock pin is 53 ps at the typical corner (sign-off, limit 150 ps). The SRAMs' fast
+clock pin is 52 ps at the typical corner (r23) (sign-off, limit 150 ps). The SRAMs' fast
 timing views are at -55 C, against -40 C for the cells; the kit has no SRAM view at
 -40 C. The extraction's resistance is nominal at every corner, and its capacitance is
 scaled by 1.12 at the slow corner and 0.88 at the fast one.
@@ -439,28 +442,28 @@ scaled by 1.12 at the slow corner and 0.88 at the fast one.
    * - skew figure
      - value
      - source
-   * - ``clk`` registers, spread of insertion delay, slow corner
-     - 0.128 ns (1.793 to 1.921 ns), against the plan's 0.15 ns
-     - sign-off ``clock_skew_ns``, r17
-   * - the same at the fast corner
-     - 0.095 ns (0.814 to 0.909 ns)
-     - sign-off, r17
+   * - ``clk`` skew over its registers, slow corner
+     - 0.131 ns, against the plan's 0.15 ns
+     - sign-off ``clock_skew_ns``, r23
+   * - ``clk`` registers' clock arrival in sign-off's timing report, slow and fast
+       corner
+     - 2.071 to 2.187 ns (0.115 ns) and 0.954 to 1.070 ns (0.116 ns)
+     - sign-off timing report, r23
    * - ``clk`` registers with the flow's extraction, slow corner
-     - 0.125 ns
-     - layout clock check, r17
+     - 0.112 ns (2.093 to 2.205 ns)
+     - layout clock check, r23
    * - ``hclk`` registers with the flow's extraction, slow corner
-     - 0.069 ns
-     - layout clock check, r17
-   * - ``clk`` port registers (80) around the mean, slow, typical and fast
-     - 0.081, 0.046 and 0.033 ns (limit 0.5 ns)
-     - sign-off, r17
+     - 0.132 ns
+     - layout clock check, r23
+   * - ``clk`` port registers (79) around the mean, slow, typical and fast
+     - 0.032, 0.042 and 0.038 ns (limit 0.5 ns)
+     - sign-off, r23
    * - ``hclk`` port registers (114) around the mean, slow, typical and fast
-     - 0.035, 0.034 and 0.032 ns (limit 0.6 ns)
-     - sign-off, r17
+     - 0.084, 0.064 and 0.044 ns (limit 0.6 ns)
+     - sign-off, r23
    * - SRAM clock pins ahead of the ``clk`` register mean
-     - 0.389 ns at the slow corner (planned 0.4 ns within 0.075 ns), 0.176 ns at
-       the fast one
-     - layout clock check, r17; flow extraction at the fast corner, run r16
+     - 0.373 ns at the slow corner (planned 0.4 ns within 0.075 ns)
+     - layout clock check, r23
 
 Release 1.0's ``clk`` tree spread over 0.356 ns at the slow corner, nearly all of it
 one branch routed round the middle macro row; release 1.1's designed trunk crosses
@@ -480,7 +483,7 @@ reference pin with the mean arrival as a number for its corner (``clk_arrival`` 
 ``hclk_arrival``), added to each port delay, and propagates the clocks.
 
 For example, at the slow corner the ``clk`` edge reaches the block's registers
-1.783 ns after it reaches the ``clk`` pin. ``in_i`` must then be stable at its pin
+2.122 ns after it reaches the ``clk`` pin (r23). ``in_i`` must then be stable at its pin
 3.6 ns after that mean arrival, and may change from the mean arrival on (minimum
 delay 0). For an output, the chip has 3.2 ns from the pin to its capturing register,
 setup included, when that register's clock is aligned with the mean arrival.
@@ -615,24 +618,24 @@ lockup latch.
      - revision 2
    * - 0 to 5
      - ``clk``
-     - 1,620 each
-     - 1,620 each
-     - 1,620 each
+     - 1,641 each
+     - 1,641 each
+     - 1,641 each
    * - 6
      - ``clk``
-     - 1,621
-     - 1,621
-     - 1,621
+     - 1,642
+     - 1,642
+     - 1,642
    * - 7
      - ``hclk``
      - 235
      - 235
      - 235
 
-The chains include the 121 spare flops (106 on ``clk``, 15 on ``hclk``), and a
+The chains include the 132 spare flops (117 on ``clk``, 15 on ``hclk``), and a
 revision's new registers are spare flops already in them, so the chains have the
-same order and length in all three layouts (release 1.2, run r20; release 1.1 had
-1,605 flops in each ``clk`` chain and 220 in chain 7). The scan shift simulation of
+same order and length in all three layouts (release 1.3, run r23; release 1.2 had
+1,620 flops in each ``clk`` chain and release 1.1 1,605 and 220 in chain 7). The scan shift simulation of
 each routed netlist passes through all eight chains. Each build writes its chain
 order, counted from ``scan_in``, next to its routed layout (``chains.txt``).
 
@@ -671,16 +674,16 @@ and 3.
        threshold is zero where THRESHOLD is 1,021 or less.
      - only ID changes
      - ``u_flagger.state_word[15]`` on the spare flop
-       ``spare_flag_compare_189_sdfrbpq_1``, chain 4, position 473
+       ``spare_flag_compare_245_sdfrbpq_1``, chain 3, position 1,318 (r23)
    * - revision 2, flag-count alarm (``eco2``)
      - 0x4C524603
      - A sticky status bit is set when one frame flags more than 64 bins, and is ORed
        into ``irq``.
      - STATUS bit 3 FLAG_ALARM (write 1 to clear), IRQ_ENABLE bit 3
-     - ``u_regs.status[3]`` on ``spare_register_file_138_sdfrbpq_1`` (chain 7,
-       position 178) and ``u_regs.irq_enable[3]`` on
-       ``spare_register_file_135_sdfrbpq_1`` (chain 7, position 26), on the register
-       gate's ``hclk`` leaf
+     - ``u_regs.status[3]`` on ``spare_register_file_136_sdfrbpq_1`` (chain 7,
+       position 25) and ``u_regs.irq_enable[3]`` on
+       ``spare_register_file_138_sdfrbpq_1`` (chain 7, position 39), on the register
+       gate's ``hclk`` leaf (r23)
 
 Neither revision changes a port, a pin, the outline, the power grid or the clock
 tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
@@ -701,7 +704,7 @@ the pins and the supply straps in its LEF are those of the base, so one chip
 floorplan, grid and routing serve all three. Revision 1 needs the trigger group's
 approval on field data, and revision 2 the approval of the station controller's
 owner; both can come after the base's masks are made. The figures below are
-sign-off's, from the runs of release 1.2 (run r20), with the flow's where marked.
+sign-off's, from the runs of release 1.3 (run r23), with the flow's where marked.
 
 .. list-table::
    :header-rows: 1
@@ -716,14 +719,14 @@ sign-off's, from the runs of release 1.2 (run r20), with the flow's where marked
      - 0
      - 0
    * - spare cells used
-     - 101: 85 gates, the flop, 10 ``buf_2`` and 5 ``buf_8`` (the tap among them)
-     - 73: 49 gates, 2 flops, 12 ``buf_2``, 10 ``buf_8``
+     - 116: 85 gates, the flop, 9 ``buf_2`` and 21 ``buf_8`` (the tap among them)
+     - 70: 49 gates, 2 flops, 10 ``buf_2``, 9 ``buf_8``
    * - nets rerouted
-     - 195
-     - 151
+     - 223
+     - 146
    * - setup and hold slack
-     - +0.172 ns, +0.105 ns
-     - +0.530 ns, +0.105 ns
+     - +0.073 ns, +0.015 ns
+     - +0.377 ns, +0.015 ns
 
 Revision 1 misses the block's goal of Metal1 to Metal3: Metal2 and Metal3 are full at
 the flag compare, so its nets also run on Metal4 (specification, Revisions).
