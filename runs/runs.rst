@@ -217,3 +217,15 @@ figures that later whole runs are held to.
      - 101,494 placed cells (98,864 function, 2,630 spare with ties), 38,334 decap,
        clk skew 0.132 ns, power 201.8 mW
      - r22_revisions
+   * - r23
+     - release 1.3 from a clean checkout of b94a82f: the base's branch balance tuned
+       one way (attempt a's 0.153 ns of skew), both revisions, whole sign-off of all
+       three with ``--record``, the release runs and the extra DRC rules on all three
+     - +0.377 (revision 1 +0.073, revision 2 +0.377)
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 101,422 placed cells (98,792 function, 2,630 spare with ties), 38,334 decap,
+       clk skew 0.131 ns, power 201.9 mW
+     - r23_release
