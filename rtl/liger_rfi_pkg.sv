@@ -10,6 +10,6 @@ package liger_rfi_pkg;
   parameter int COUNT_WIDTH = 15;
 
   // clock cycles from the 25 values to their median
-  parameter int MEDIAN_LATENCY = 10;
+  parameter int MEDIAN_LATENCY = 5;
 
 endpackage

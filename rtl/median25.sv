@@ -19,25 +19,12 @@ module median25
   localparam int LEVELS = 15;
   localparam int MEDIAN_LANE = 12;
 
-  // The first stage takes one level, because its inputs come over long wires from the
-  // history banks. The others take two, and stages past the end of the network only delay
-  // the median, which keeps the flops few. A latency below 8 puts more levels in a stage.
+  // Stage s ends at level floor(15 s / MEDIAN_LATENCY), so at a latency of 5 every stage
+  // takes three levels and the registers fall where few lanes are still live (25, 22, 15,
+  // 8 and 1 of them). The first stage's three levels follow the long wires from the
+  // history windows.
   function automatic int last_level(input int stage);
-    int span;
-    if (stage == 0) begin
-      return 0;
-    end
-    if (MEDIAN_LATENCY == 1) begin
-      return LEVELS;
-    end
-    span = (LEVELS + MEDIAN_LATENCY - 3) / (MEDIAN_LATENCY - 1);
-    if (span < 2) begin
-      span = 2;
-    end
-    if (1 + (stage - 1) * span < LEVELS) begin
-      return 1 + (stage - 1) * span;
-    end
-    return LEVELS;
+    return (stage * LEVELS) / MEDIAN_LATENCY;
   endfunction
 
   logic gated_clk;
