@@ -14,20 +14,17 @@ module fft_twiddle
 );
 
   localparam int QUARTER_BITS = LENGTH_BITS - 2;
-  localparam int PRODUCT_WIDTH = 2 * W - 1;
   localparam logic signed [2*W-1:0] ROUNDING = (2*W)'(1 <<< (W - 3));
   localparam logic signed [W+1:0] MAXIMUM = (W+2)'((1 <<< (W - 1)) - 1);
   localparam logic signed [W+1:0] MINIMUM = -(W+2)'(1 <<< (W - 1));
 
-  function automatic logic signed [W-1:0] round_product(input logic signed [2*W-1:0] value);
-    logic signed [W+1:0] shifted;
-    shifted = (W+2)'((value + ROUNDING) >>> (W - 2));
-    if (shifted > MAXIMUM) begin
+  function automatic logic signed [W-1:0] saturate(input logic signed [W+1:0] value);
+    if (value > MAXIMUM) begin
       return MAXIMUM[W-1:0];
-    end else if (shifted < MINIMUM) begin
+    end else if (value < MINIMUM) begin
       return MINIMUM[W-1:0];
     end
-    return shifted[W-1:0];
+    return value[W-1:0];
   endfunction
 
   // exponent e = (r mod Q) * k, with k = 0, 2, 1, 3 by quadrant
@@ -75,23 +72,24 @@ module fft_twiddle
     twiddle_sin <= table_word[W-1:0];
   end
 
-  // products
-  logic signed [PRODUCT_WIDTH-1:0] re_cos;
-  logic signed [PRODUCT_WIDTH-1:0] im_sin;
-  logic signed [PRODUCT_WIDTH-1:0] re_sin;
-  logic signed [PRODUCT_WIDTH-1:0] im_cos;
+  // products, summed and rounded in the same cycle
+  logic signed [2*W-1:0] sum_re;
+  logic signed [2*W-1:0] sum_im;
+  logic signed [W+1:0]   shifted_re;
+  logic signed [W+1:0]   shifted_im;
+
+  assign sum_re = in_re * twiddle_cos - in_im * twiddle_sin + ROUNDING;
+  assign sum_im = in_re * twiddle_sin + in_im * twiddle_cos + ROUNDING;
 
   always_ff @(posedge clk) begin
-    re_cos <= in_re * twiddle_cos;
-    im_sin <= in_im * twiddle_sin;
-    re_sin <= in_re * twiddle_sin;
-    im_cos <= in_im * twiddle_cos;
+    shifted_re <= (W+2)'(sum_re >>> (W - 2));
+    shifted_im <= (W+2)'(sum_im >>> (W - 2));
   end
 
-  // sums, rounding and saturation
+  // saturation
   always_ff @(posedge clk) begin
-    out_re <= round_product((2*W)'(re_cos) - (2*W)'(im_sin));
-    out_im <= round_product((2*W)'(re_sin) + (2*W)'(im_cos));
+    out_re <= saturate(shifted_re);
+    out_im <= saturate(shifted_im);
   end
 
 endmodule
