@@ -121,11 +121,14 @@ reroute_changed $before timing
 
 # Nets that the first round moved can come out longer than repair
 # estimated, so slew and capacitance are repaired once more on the new
-# wires.
+# wires. Hold is repaired again too: the first round judges a new hold
+# buffer's wires by estimate, and routed beside its driver the buffer gave
+# less delay than that (r23: 0.019 ns left of the 0.05 ns margin).
 extract_agreed [stage_dir eco] repaired $scenes
 set before [cell_places]
 global_route -start_incremental
 repair_around_rewired {
+  repair_timing -hold -hold_margin $eco_hold_margin -copy_registers off
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 }
 detailed_placement
