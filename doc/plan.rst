@@ -450,7 +450,7 @@ units, which synthesize to 21,690 cells fewer than their estimates:
 
 * The median network has 12,086 cells against 18,000. It is a selection network of
   103 compare-exchange cells pruned to the median output, with 2,048 flops in its 10
-  stages.
+  stages (1,136 in 5 from release 1.4, Area).
 * Each FFT has 23,886 or 23,842 cells against 27,000. Of these, 3,334 are flops for
   the pipeline and the delay lines shorter than 64 words.
 * The framer, reorder, log power, flagger, overlap-add and register file came to
@@ -892,6 +892,328 @@ All placed cells but fill, by what they are for:
      - 139,756
      - 2,071,929
 
+Area
+----
+
+The floorplan's starting utilization counts the cells from synthesis, the area that
+scan adds to their flops and the macros, over the frozen core of 4,694,041 um2 (468
+rows of 5,528 sites). The requirements ask for 58% at most, which leaves 2,722,544
+um2. Release 1.3 filled 59.74% (run r23), 81,450 um2 too much, because its circular
+delay lines (Power) added 78,000 um2 of cells to a core that was sized for release
+1.0. Release 1.4 takes the area back out of the flops.
+
+**Budget of release 1.3.** The floorplan report of run r23, shared out by unit
+with the rule of the size tables (a gate goes to the unit whose flops and macros it
+drives, else to the one that feeds it). A flop counts at its scan cell's area, 63.5
+um2 for ``sdfrbpq_1``, of which 14.5 um2 is the scan increase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - logic
+     - macros
+     - total
+   * - ``u_fft_fwd``
+     - 216,059
+     - 231,378
+     - 288,800
+     - 736,236
+   * - ``u_fft_inv``
+     - 216,081
+     - 230,755
+     - 288,800
+     - 735,636
+   * - ``u_history``
+     - 74,681
+     - 25,371
+     - 271,856
+     - 371,907
+   * - ``u_median``
+     - 130,056
+     - 85,311
+     -
+     - 215,367
+   * - ``u_overlap``
+     - 20,773
+     - 31,516
+     - 150,650
+     - 202,939
+   * - ``u_framer``
+     - 14,354
+     - 29,566
+     - 150,650
+     - 194,570
+   * - ``u_reorder``
+     - 9,210
+     - 1,368
+     - 159,440
+     - 170,018
+   * - ``u_flagger``
+     - 14,034
+     - 5,463
+     - 88,482
+     - 107,979
+   * - other units and shared cells
+     - 40,896
+     - 28,445
+     -
+     - 69,341
+   * - total
+     - 736,144
+     - 669,172
+     - 1,398,677
+     - 2,803,994
+
+The flops hold 736,144 um2 of the 1,405,316 um2 of standard cells, more than half,
+so they were the first place to look. Logic is dominated by the FFTs' twiddle
+multipliers and delay-line read multiplexers and by the median's comparators, all
+of which the datapath needs at 16 bits.
+
+**Changes.** Release 1.4 makes two changes to the RTL. Neither changes the
+function, the latency or a port. Both were judged by synthesis first (the areas
+below, against 1,236,709 um2 of cells and 11,608 registers for release 1.3's RTL
+with the same script) and then on a full layout (run r24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flops
+     - floorplan area
+     - cost
+   * - median network in 5 stages of three levels (below)
+     - 2,048 to 1,136
+     - -60,350 um2
+     - the history read starts 5 cycles later, and each stage has three levels of
+       compare-exchange in a cycle
+   * - twiddle products summed and rounded before the register (below)
+     - 744 to 216 in the six multipliers
+     - -43,834 um2
+     - two 16 by 16 bit products and their sum in one cycle
+   * - total, with synthesis's own spread in the other units (+2,799 um2)
+     - 11,591 to 10,151 in the floorplan's count
+     - -101,385 um2
+     -
+
+**The median network.** The network of 103 compare-exchange cells has 15 levels.
+Release 1.3 registered it after level 1 and then after every second level, 10
+stages at a latency of 10 cycles, the last two only delaying the median. A stage
+register holds every lane that a later level still reads, and the lanes die off
+slowly: 25 lanes are live after levels 1 to 3, then 24, 23, 22, 20, 19, 15, 13, 13,
+8, 4, 2 and 1. Stage *s* now ends at level floor(15 *s* / 5), that is after levels 3,
+6, 9, 12 and 15, where 25, 22, 15, 8 and 1 lanes are live, so the network holds 71
+lanes of 16 bits (1,136 flops) where it held 128 (2,048). The options that synthesis
+was asked for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - levels after which a stage is registered
+     - flops
+     - cells from synthesis
+     - estimate's spare time
+   * - 10 (release 1.3)
+     - 1, 3, 5, 7, 9, 11, 13, 15, 15, 15
+     - 2,048
+     - 1,236,709 um2
+     - 0.03 ns
+   * - 6
+     - 1, 4, 7, 10, 13, 15
+     - 1,392
+     - 1,200,737 um2
+     - 0.01 ns
+   * - 5
+     - 1, 5, 9, 13, 15
+     - 1,088
+     - 1,190,245 um2
+     - 0.007 ns, on a median stage
+   * - 5 (taken)
+     - 3, 6, 9, 12, 15
+     - 1,136
+     - 1,190,340 um2
+     - 0.04 ns
+   * - 4
+     - 1, 6, 11, 15
+     - 976
+     - 1,199,340 um2
+     - 0.01 ns
+   * - 4
+     - 3, 7, 11, 15
+     - 944
+     - 1,187,518 um2
+     - 0.003 ns, on a median stage
+   * - 4
+     - 4, 8, 12, 15
+     - 832
+     - 1,185,296 um2
+     - 0.004 ns, on a median stage
+
+Synthesis trades all spare time for area, so a stage that gets more levels gets
+faster and larger comparators. At four or five levels a stage the logic grew by up
+to 15,000 um2 (latency 4), and the median's stages became the latest paths of the
+block. Three levels a stage gives nearly the same area with the median off
+the latest paths. The first stage now takes three levels after the long wires from
+the history windows. In release 1.3's layout the slowest median stage (two levels of
+logic that synthesis had made small) kept 0.68 ns at the slow corner on the flow's
+extraction. Run r24 gives the three-level stages their own figures (below).
+
+The history read leads the judged bin by two bins plus the median's latency
+(Units and pipeline), so ``history_banks`` derives its schedule from
+``MEDIAN_LATENCY``: the frame boundary falls at phase 520 - 5 - 8 = 507 of the
+spectrum, and the judged frame's settings go to the flagger with the median of bin
+0 when the read address reaches 510 + 6 + 5 = 521, that is 9 of the pass. Each median then reaches the compare in
+the same cycle as its bin did before, and the latency stays at 2,559 cycles. The
+median pipeline's clock gate and its enable rule are unchanged. The median's unit
+test runs at the new latency, and the history unit test checks every window and the
+band's latency of 521 cycles against the model.
+
+**The twiddle multipliers.** Each of the six twiddle multipliers (block lengths
+512, 128 and 32 in both FFTs) registered its four 31-bit products in the first
+cycle and formed the sums, the rounding and the saturation in the second: 124 flops
+for the products. It now forms, in the first cycle, ``xr*c - xi*s + 2^13`` and
+``xr*s + xi*c + 2^13`` in 32 bits, which is exact since each product is at most
+2^29 in magnitude, and registers them shifted right by 14 and cut to 18 bits, as the second
+cycle did before. The second cycle saturates to 16 bits. The arithmetic of the
+Forward FFT section is unchanged bit for bit, the multiplier keeps its latency of
+two cycles, and the twiddle table is still read one cycle ahead of its sample. That
+leaves 36 flops for the sums, 88 fewer in each multiplier. The block-length-8 rotation (``fft_twiddle8``) has no multiplier and is unchanged.
+
+**Candidates weighed and not taken.**
+
+- The circular delay lines' AND on every bit of every word's write data (3,584
+  gates): a gate for each group of a few words would keep most of its 7.1 mW saving
+  for a fraction of the cells (below). The two changes above reach the goal with
+  19,935 um2 to spare, so the lines keep their gates.
+- The FFT butterflies' output registers (32 flops each, nine a stage in each FFT):
+  each one sits in the feedback loop of its stage or sets the lag of the next
+  stage's control, and removing one changes the FFT's latency, which the framer
+  would then have to absorb. The twiddle change gives eight times as much without
+  touching the loop.
+- A narrower datapath: it costs suppression depth (design review, P1), so it is
+  not an area recovery.
+- Ties, spares and repair buffers: the starting utilization does not count them.
+
+**Release 1.4 (run r24).** The floorplan report of the first layout of the changed
+RTL, against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan report line
+     - release 1.3 (r23)
+     - release 1.4 (r24)
+   * - cells from synthesis
+     - 1,237,070.6 um2
+     - 1,156,587.5 um2
+   * - scan increase
+     - 168,245.7 um2 (11,591 flops)
+     - 147,343.8 um2 (10,151 flops)
+   * - macros
+     - 1,398,677.3 um2
+     - 1,398,677.3 um2
+   * - total
+     - 2,803,993.6 um2
+     - 2,702,608.6 um2
+   * - utilization of the 4,694,041 um2 core
+     - 59.74%
+     - 57.58%, 19,935 um2 under 58%
+
+The median's share fell from 215,367 to 155,017 um2 and the FFTs' from 1,471,872 to
+1,428,038 um2. The placed cells by class (scripts/gen_size_table.py ``--area`` on
+the routed DEF of each run; flops at their scan cell's area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3 (r23)
+     - release 1.4 (r24)
+   * - flops of the function
+     - 736,673 um2
+     - 645,380 um2
+   * - logic
+     - 643,545 um2
+     - 635,684 um2
+   * - ties
+     - 29,488 um2
+     - 28,166 um2
+   * - clock tree (gates, designed trunk, tree buffers)
+     - 90,943 um2
+     - 85,905 um2
+   * - scan enable tree
+     - 22,854 um2
+     - 10,054 um2
+   * - repair buffers
+     - 56,789 um2
+     - 68,089 um2
+   * - port buffers and antenna diodes
+     - 1,388 um2
+     - 1,285 um2
+   * - spare cells with their ties
+     - 34,196 um2
+     - 34,764 um2
+   * - decap cells
+     - 456,053 um2
+     - 456,784 um2
+   * - total
+     - 2,071,929 um2
+     - 1,966,111 um2
+
+Repair grew by 11,300 um2, 10,200 of it in the FFTs. By the repair's own names in
+the routed DEF, fanout buffers went from 1,650 to 2,490 (+6,700 um2) and gates that
+setup repair remapped from 822 to 1,556 (+6,900 um2), while hold buffers went from
+1,645 to 1,274 (-2,800 um2). Which FFT nets took them was not analysed further.
+The routed
+repair now repairs hold a second time on the routed wires (Scan and clock trees,
+Hold across branches), which took the worst fast-corner hold path from +0.015 to
++0.097 ns. The scan enable tree shrank with the
+flops that it drives. Decap keeps its 1,200 pF (38,764 cells, Decoupling capacitance)
+and the spare grid finds room for 113 islands where it found 111.
+
+Sign-off's figures of the same layout (an ``--only`` run of the timing, clock,
+power and drop checks): setup +0.611 ns, hold +0.097 ns, ``clk`` skew 0.102 ns,
+insertion delay 2.05 ns, 191.2 mW, static drop 0.29%. The median's stages keep 0.72
+(the first, from the history windows), 0.95, 1.03, 0.85 and 0.95 ns at the slow
+corner on the flow's extraction, and the twiddle multipliers' first cycle 0.62 ns.
+The power by class, from sign-off's instance report with the classes of the Power
+section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3 (r23)
+     - release 1.4 (r24)
+   * - flip-flops
+     - 62.4 mW (11,723 cells)
+     - 52.0 mW (10,286 cells)
+   * - SRAM macros
+     - 83.0 mW
+     - 83.0 mW
+   * - clock tree buffers and inverters
+     - 22.0 mW
+     - 19.8 mW
+   * - combinational logic
+     - 21.8 mW
+     - 23.0 mW
+   * - other buffers and inverters
+     - 12.3 mW
+     - 13.0 mW
+   * - clock gates, ties, decap and fill
+     - 0.4 mW
+     - 0.4 mW
+   * - total
+     - 201.9 mW
+     - 191.2 mW
+
+The 912 median flops that went loaded every cycle, and the 528 twiddle flops took a
+new product every cycle, so 1,440 fewer flops saved 10.4 mW, about 7 uW each, and
+their clock leaves 2.2 mW. The wider comparators and the product trees added 1.2 mW
+of logic.
+
 Floorplan
 ---------
 
@@ -917,9 +1239,9 @@ The outline is a 3:2 rectangle whose core is sized for 58% starting utilization:
 
 The outline was fixed at RTL freeze and the limits hold it (at most 4,817,000 um2),
 so later releases keep this core of 468 rows of 5,528 sites rather than size it
-again. Release 1.3's circular delay lines (Power) add 78,000 um2 of cells, 1.237 mm2
-from synthesis, and the same core then starts at 59.7% against the 58% that set it
-(run r21). The floorplan and layout checks list that miss as open.
+again. Release 1.3's circular delay lines (Power) added 78,000 um2 of cells, and
+the same core then started at 59.7% (run r21). Release 1.4 takes 101,000 um2 of
+flops and their scan increase back out (Area) and starts at 57.58% (run r24).
 
 Macros sit in three rows with their pin edges toward the logic, and neighbouring
 macros share their 20 um halos, so channels are 20 um wide. The row lengths against
@@ -1039,7 +1361,7 @@ lead:
   gate is moved to the centre of its registers, since the placer puts it near its
   enable's driver, which for a word of a delay line lies at one end of the word.
   The gates of ``u_framer`` (0.76 ns, 32 registers), ``u_overlap`` (0.80 ns, 32) and
-  ``u_median`` (1.09 ns, 2,048) get a tap
+  ``u_median`` (1.09 ns, 2,048 registers in r21, 1,136 from release 1.4) get a tap
   of their own beside them, on the centre buffer's net or the nearest column's,
   whichever leaves room for the branch; all three land on the centre's. The word
   gates of one delay line (8, 16 or 32 of them, branches of 0.6 to 0.9 ns) share one
@@ -1093,7 +1415,14 @@ r17).
 the scan chains, which are stitched by location before the tree exists and cross
 several regions each. The repair stages repair hold in both modes (``func`` and
 ``shift``) at both corners after the tree (0.1 ns of margin) and again on the routed
-wires (0.05 ns), and sign-off judges hold in both modes at every corner.
+wires (0.05 ns), and sign-off judges hold in both modes at every corner. The routed
+repair runs twice. The first round judges the wires of the hold buffers that it
+adds by estimate, and a buffer that is placed and routed right beside its driver
+gives less delay than that: in release 1.3 (r23) one path into the flag-state SRAM's
+address kept 0.019 ns of the 0.05 ns that the repair asked for on the flow's
+extraction (0.015 ns at sign-off). The second round repairs hold again on the
+routed wires of the first, and release 1.4's worst hold path keeps 0.097 ns at
+sign-off (r24).
 
 **Trunk wires.** The trunk's nets (the outputs of the root, centre, column, mouth, feed
 and pad buffers) are routed on Metal4 and Metal5 only, above the cells' pins, where
@@ -1694,7 +2023,14 @@ own frozen settings, and the README and the pending list give the reason.
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit a188a0f. Release 1.3 changed the frozen
+The RTL of release 1.4 is frozen at commit f0ed279. Release 1.4 changed the frozen
+RTL for area: the floorplan report of release 1.3 (run r23) gives a starting
+utilization of 59.74% against the requirements' 58%, and the outline is locked.
+Commit 6c0630f registers the median network after every third level and commit
+f0ed279 registers the twiddle multipliers' rounded sums in place of their products
+(Area). The function, the latency of 2,559 cycles and every port are unchanged.
+
+The RTL of release 1.3 was frozen at commit a188a0f. Release 1.3 changed the frozen
 RTL for power: sign-off's instance power report of release 1.2 (run r20) gives
 233.5 mW to each instance against the goal of 210 mW, 29.4 mW of it to the FFTs'
 delay lines of depth 32, 16 and 8, whose every word moves one place each cycle

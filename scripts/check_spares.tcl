@@ -8,7 +8,7 @@ source flow/settings.tcl
 # (Manhattan) of its origin.
 set reach_limit 250.0
 # Islands that the 200 um grid puts on the logic bands
-set island_count 111
+set island_count 113
 
 source scripts/check_common.tcl
 read_database $::env(LAYOUT_DB)

@@ -497,7 +497,9 @@ def area_budget(arguments):
     allowed = report["goal"] / 100 * report["core"]
     print(f"{arguments[0]}: {area_figure(placed_total)} um2 of cells besides fill and macros", file=sys.stderr)
     print(f"{arguments[2]}: the total fills {100 * report['total'] / report['core']:.2f}% of the {area_figure(report['core'])} um2 core, "
-          f"and {report['goal']:.0f}% leaves it {area_figure(allowed)} um2, {area_figure(report['total'] - allowed)} um2 less",
+          f"and {report['goal']:.0f}% leaves it {area_figure(allowed)} um2, "
+          + (f"{area_figure(report['total'] - allowed)} um2 less" if report["total"] > allowed
+             else f"{area_figure(allowed - report['total'])} um2 to spare"),
           file=sys.stderr)
 
 
