@@ -77,7 +77,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
 UNIT_TESTS := unit-fft unit-median unit-delay unit-south unit-ends unit-control
 
-.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay signoff-function signoff-early signoff-layout check-power-sources signoff release
+.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay test-unit-median signoff-function signoff-early signoff-layout check-power-sources signoff release
 
 LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
@@ -88,7 +88,7 @@ check:
 	$(MAKE) -j 4 check-rtl check-routed
 	@echo "check: every step passed"
 
-check-rtl: model-test unit-tests signoff-function revision-benches
+check-rtl: model-test unit-tests test-unit-delay test-unit-median signoff-function revision-benches
 
 check-routed: check-floorplan test-floorplan signoff-early gds signoff-layout check-power-sources \
     $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence test-equivalence check-views-base test-check-views
@@ -110,6 +110,10 @@ unit-delay:
 # The delay line's test must fail on each broken copy of the module.
 test-unit-delay:
 	$(MAKE) -C tests/unit/delay bad
+
+# The median's test must fail on a network with one comparator bit stuck.
+test-unit-median:
+	$(MAKE) -C tests/unit/median bad
 
 unit-south:
 	python3 tests/unit/south/run_tests.py

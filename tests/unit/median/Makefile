@@ -14,7 +14,7 @@ SOURCES := $(RTL_DIR)/liger_rfi_pkg.sv $(RTL_DIR)/clock_gate.sv $(ROOT)/tb/model
            $(RTL_DIR)/compare_exchange.sv $(RTL_DIR)/median25_stage.sv $(RTL_DIR)/median25.sv \
            $(TEST_DIR)/tb_median25.sv
 
-.PHONY: all wide every_input clean
+.PHONY: all wide every_input bad clean
 all: wide every_input
 
 $(BUILD)/width16/Vtb_median25: $(SOURCES)
@@ -41,5 +41,25 @@ every_input: $(BUILD)/width1/Vtb_median25
 	grep -h -E '^(PASS|FAIL)' $(BUILD)/width1.log; \
 	grep -q '^PASS' $(BUILD)/width1.log || { grep -m 10 ERROR $(BUILD)/width1.log; exit 1; }
 
+# The wide runs must fail on a network whose cell 62 in level 4 compares with bit 5
+# of its b input stuck at 0, the mutant that the top-level testbench lets through.
+BAD_SOURCES := $(RTL_DIR)/liger_rfi_pkg.sv $(RTL_DIR)/clock_gate.sv $(ROOT)/tb/models/sg13g2_slgcp_1.v \
+               $(TEST_DIR)/broken/compare_exchange.sv $(BUILD)/bad/median25_stage.sv $(RTL_DIR)/median25.sv \
+               $(TEST_DIR)/tb_median25.sv
+
+$(BUILD)/bad/median25_stage.sv: $(RTL_DIR)/median25_stage.sv
+	mkdir -p $(@D)
+	sed 's/compare_exchange #(/compare_exchange #(.STUCK((level == 4 \&\& entry == 62) ? 5 : -1),/' $< > $@
+	grep -q 'STUCK' $@
+
+$(BUILD)/bad/Vtb_median25: $(BAD_SOURCES)
+	verilator $(VERILATOR_FLAGS) -GWIDTH=16 -Mdir $(BUILD)/bad $(BAD_SOURCES) \
+	  > $(BUILD)/bad.build.log 2>&1 || (cat $(BUILD)/bad.build.log; exit 1)
+
+bad: $(BUILD)/bad/Vtb_median25
+	@$< +verilator+seed+1 +verilator+rand+reset+2 > $(BUILD)/bad.log 2>&1; \
+	if grep -q '^PASS' $(BUILD)/bad.log; then echo "median test passed a broken network"; exit 1; fi; \
+	grep -h -E '^FAIL' $(BUILD)/bad.log || { echo "median test on the broken network ended without a verdict"; exit 1; }
+
 clean:
-	rm -rf $(BUILD)/width16 $(BUILD)/width1 $(BUILD)/width16*.log $(BUILD)/width1*.log
+	rm -rf $(BUILD)/width16 $(BUILD)/width1 $(BUILD)/bad $(BUILD)/width16*.log $(BUILD)/width1*.log $(BUILD)/bad*.log
