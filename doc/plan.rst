@@ -426,17 +426,19 @@ pins lead the register tree by 0.4 ns at the slow corner.
 Size
 ----
 
-At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 98,792
-placed cells and 17 macros in release 1.3 (run r23; 98,864 in r22 and 98,735 in r21). Synthesis gives
-84,165 cells, 11,608 of them flops, of which the layout keeps 81,650. Release 1.3's circular delay
+At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 95,688
+placed cells and 17 macros in release 1.4 (run r24), and had 98,792 in release 1.3
+(run r23). Synthesis gives 81,343 cells, 10,168 of them flops, of which the layout
+keeps 78,794 (release 1.3: 84,165 cells and 11,608 flops). Release 1.4 has 1,440
+flops fewer (Area). Release 1.3's circular delay
 lines (Power) account for most of the growth from release 1.2, which had 87,672
 function cells (run r20) from 75,810 synthesized cells and 11,455 flops; release 1.1
 had 87,617 (run r17) and release 1.0 87,204 (run r15). Beside the function, the base
-carries 1,974 spare cells with 656 tie cells of their own (Spare cells) and 38,334
+carries 2,003 spare cells with 666 tie cells of their own (Spare cells) and 38,764
 decap cells (Decoupling capacitance). Placed cells are counted as sign-off's
 placement check counts them, as every instance of the routed DEF except fill, decap
-and macros, so the spare cells and the antenna diodes count: 101,422 in release 1.3
-(r23).
+and macros, so the spare cells and the antenna diodes count: 98,357 in release 1.4
+(r24) and 101,422 in release 1.3 (r23).
 Sign-off's size check reads the synthesized netlist instead.
 
 The first plan had about 110,000 placed cells. Its unit estimates (97,500 in all)
@@ -1903,8 +1905,9 @@ delay kinds and a ``clk`` flop, and an ``hclk`` flop where an ``hclk`` register 
 within one pitch. A grid point over a macro or its halo, with no row within half a
 pitch, gets no island. The grid's points are spread evenly over the core, at most
 200 um apart, so that the core's edges lie half a step from the outer points: 14 by
-9 points, 189.5 by 196.6 um apart on release 1.3's core, of which 111 get an island
-(r21). Release 1.2 started its grid half a pitch in from the core's corner, which
+9 points, 189.5 by 196.6 um apart on release 1.3's core, of which 113 get an island
+in release 1.4 (r24) and 111 did in release 1.3 (r21), where the placement was
+denser. Release 1.2 started its grid half a pitch in from the core's corner, which
 left cells at the east edge up to 265 um from some kinds once release 1.3's delay
 lines filled that edge. An island's cells take the free sites nearest to its
 point, so they spread over up to about 200 um. The layout check
@@ -1943,9 +1946,10 @@ the revision takes the buffer's output. The buffer is also the repair that relea
 The spares are placed by query after placement and its repair, in the gaps that
 these leave, and before the chains are stitched and the trees are built.
 
-**Cost.** Run r22 placed 1,974 spare cells (411 in the pools and the tap, 1,563 in
-the islands) and 656 tie cells for them, 34,196 um2 in all, 2.2% of the placed
-cells' area and 2.6% of their count. They do not switch. The 132 spare flops load
+**Cost.** Run r24 placed 2,003 spare cells (411 in the pools and the tap, 1,592 in
+the islands) and 666 tie cells for them, 34,764 um2 in all, 2.3% of the placed
+cells' area and 2.7% of their count (run r22: 1,974 cells and 656 ties). They do not
+switch. The 135 spare flops load
 their clock leaves, as the function's flops do. Run r19 placed 1,764 spare cells and
 594 ties on release 1.2's grid of 100 islands.
 
