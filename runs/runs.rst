@@ -229,3 +229,15 @@ figures that later whole runs are held to.
      - 101,422 placed cells (98,792 function, 2,630 spare with ties), 38,334 decap,
        clk skew 0.131 ns, power 201.9 mW
      - r23_release
+   * - r24
+     - release 1.4's first layout: the median in 5 stages of three levels, the
+       twiddle sums registered, hold repaired twice on the routed wires; both
+       revisions; sign-off's timing, clock, power and drop checks
+     - +0.611
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 98,357 placed cells (95,688 function, 2,669 spare with ties), 38,764 decap,
+       57.58% starting utilization, clk skew 0.102 ns, power 191.2 mW
+     - r24_area
