@@ -1086,9 +1086,13 @@ leaves 36 flops for the sums, 88 fewer in each multiplier. The block-length-8 ro
 **Candidates weighed and not taken.**
 
 - The circular delay lines' AND on every bit of every word's write data (3,584
-  gates): a gate for each group of a few words would keep most of its 7.1 mW saving
-  for a fraction of the cells (below). The two changes above reach the goal with
-  19,935 um2 to spare, so the lines keep their gates.
+  gates). A gate for each group of 8, 4 and 4 words (depths 32, 16 and 8) and a
+  registered group select, decoded from the next position like the word select,
+  synthesized to 26,517 um2 less (640 gates and 20 more flops). Each group then sees
+  the write data for as many cycles as it has words, which by the count of words
+  held still keeps about three quarters of the 7.1 mW saving and gives about 1.7 mW
+  back (an estimate, no power run). The two changes above reach the goal with 19,935
+  um2 to spare, so the lines keep a gate for each word.
 - The FFT butterflies' output registers (32 flops each, nine a stage in each FFT):
   each one sits in the feedback loop of its stage or sets the lag of the next
   stage's control, and removing one changes the FFT's latency, which the framer
