@@ -125,6 +125,7 @@ reroute_changed $before timing
 # buffer's wires by estimate, and routed beside its driver the buffer gave
 # less delay than that (r23: 0.019 ns left of the 0.05 ns margin).
 extract_agreed [stage_dir eco] repaired $scenes
+slack_figures eco $summary first_round {fast shift_fast} {clk hclk all}
 set before [cell_places]
 global_route -start_incremental
 repair_around_rewired {

@@ -336,7 +336,10 @@ repair_design -case_ports
 detailed_placement
 check_placement
 
-# scan_en tree and fanout limit
+# scan_en tree and fanout limit. The tree's buffers become dont_touch: the
+# timing repair after the clock tree otherwise took 1,085 of them out and
+# buffered their loads again for area (r24), since the functional mode holds
+# scan_en at 0 and times none of it.
 proc enable_tree {net depth} {
   global deepest widest buffers
   set deepest [expr {max($deepest, $depth)}]
@@ -349,6 +352,7 @@ proc enable_tree {net depth} {
     foreach {pattern output} {sg13g2_buf_* X sg13g2_inv_* Y} {
       if {[string match $pattern $master]} {
         incr buffers
+        $inst setDoNotTouch 1
         enable_tree [[$inst findITerm $output] getNet] [expr {$depth + 1}]
       }
     }
