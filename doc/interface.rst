@@ -256,6 +256,13 @@ Requests that meet
      - only the latest values are sent; the ``clk`` side sees no intermediate value
    * - HIST_CLEAR written twice before the snapshot is taken
      - one clear
+   * - ``rst_n`` and a HIST_CLEAR that meet
+     - the clear applies after the reset only if the ``clk`` side receives the snapshot
+       that carries it after ``rst_n`` is released (a transfer still in flight, or one
+       that starts later). It is then taken at the first judged frame, frame 0's
+       spectrum never joins, and with an interval of 2 the first frame that can be
+       flagged is frame 11. Otherwise ``rst_n`` has emptied the history itself and
+       the first is frame 10
    * - write of 1 to a STATUS bit in the cycle in which its event sets it
      - the bit stays set
    * - PROBE written while a probe is outstanding
