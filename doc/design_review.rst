@@ -705,3 +705,134 @@ before a reset leaves each stage ahead of the first frame; the loop through the
 butterfly closes at +0.41 ns (r21); every gate opens in shift; the skew needs no
 reserve for the metal-only revisions; the flop power recomputes to 62.2 to 62.8 mW
 against 62.4 mW.
+
+Area recovery
+-------------
+
+Release 1.4's changes (specification, Area) were reviewed by reading the
+requirements, the specification and the interface specification only. The review
+worked these cases: the area budget recomputed from the floorplan report; the
+median's slowest stage at the slow corner at three levels a stage; the history read
+schedule at a median latency of 5, the first frame's background after ``rst_n``, a
+restart, a history clear and a reset with a clear, and the latency; the twiddle
+multiplier against the FFT's arithmetic, its latency and the twiddle index; the
+clock gates in the shift mode; the power recomputed from the class table; and the
+starting utilization, the decap room and the spare reach in the smaller placement.
+The reading came after the first layout of the changed RTL (run r24, attempt a).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - A1
+     - Nothing showed either revision built again on the new base: no setup of
+       revision 1's change, no frozen check, no equivalence, and the patches were
+       written against release 1.3's RTL. The first layout was judged by an
+       ``--only`` run, without DRC, LVS, antennas or the placement check.
+     - high
+     - Both revisions were built again on each layout of r24, and both patches
+       apply to the new RTL. Revision 1's flag-state write data keeps +0.60 ns of
+       setup on the flow's extraction (+2.29 ns before the change), against +0.09
+       ns in release 1.3. The release build runs the whole sign-off of all three.
+     - r24 (frozen check of both revisions), the release build (r25)
+   * - A2
+     - The island rule was written as purely geometric, yet the count moved from
+       111 to 113 with the placement; and the 200 um pitch does not promise the
+       250 um reach (193 um to a rectangle's centre plus an island's spread of up
+       to 195 um).
+     - medium
+     - The specification now states the rule as it is built (four free sites in a
+       row within half a pitch of the point), and that the layout check, not the
+       pitch, holds the 250 um: it measures every spare of each kind wherever the
+       bound could pass 250 um and fails the build on any cell beyond it.
+     - layout check (spare reach, 250 um and 203 um in r24)
+   * - A3
+     - The scan enable tree's area fell from 22,854 to 10,054 um2 while its loads
+       fell by 12%, and repair grew by 11,300 um2.
+     - medium
+     - A real fault of the flow. The timing repair after the clock tree sized the
+       whole design for area once one endpoint failed, and took 1,085 of the
+       designed scan enable buffers out, buffering their loads again under repair's
+       names (the tree was still within its fanout of 8 and met in the shift mode).
+       The stitch stage now makes the tree's buffers ``dont_touch``; in attempt b
+       all 2,340 stay and the class is 22,854 um2 again. Repair stays 8,700 um2
+       above release 1.3, in fanout buffers and remapped gates of the FFTs, which
+       was not traced net by net.
+     - r24 attempt b (size script, stitch and clock tree logs)
+   * - A4
+     - Stale figures: the size section's release 1.2 counts read as current, the
+       chains' lengths, the decap derivation on release 1.3's 22.1 mW (1,228 pF
+       by its own rule, 2% over the 1,200 pF placed), the power goal's wording.
+     - medium
+     - The release 1.2 figures are marked as such, and the size tables, chain
+       lengths and decap derivation are taken again from the release build. On
+       release 1.4's 20.2 mW clock figure the rule asks 1,120 pF, so the 1,200 pF
+       kept leave 7% in hand.
+     - the release build (r25)
+   * - A5
+     - The core was said to be sized for release 1.0 at 58%, but r03's own figures
+       fill it to 58.10%; and the recovery was called 101,000 um2 of flops where
+       91,300 um2 are flops with their scan increase and about 10,000 um2 logic.
+     - low
+     - Both corrected in the specification (Area, Floorplan).
+     - document
+   * - A6
+     - The history schedule's phase 0 and the 8 in its boundary were not defined,
+       and the read's lead was given as two bins plus the median's latency where it
+       is four plus the latency (9 addresses at a latency of 5).
+     - low
+     - The specification now defines the phase from ``spectrum_start``, gives the
+       read of bin 510 at phase 508 and the boundary at 507, and the lead as two
+       bins for the window's half width, one cycle of SRAM read, one of window
+       register and the median's latency.
+     - history unit test (every window, band latency 521), locked testbench
+       (latency 2,559, spread 0)
+   * - A7
+     - A HIST_CLEAR that meets ``rst_n``: the first frame that can be flagged is
+       10 or 11 (interval 2), and the specification did not say which.
+     - low
+     - Both happen, by when the ``clk`` side receives the snapshot that carries
+       the clear: the request drops the pending clear as its transfer starts, so a
+       clear whose snapshot arrives before ``rst_n`` is lost with the reset's own
+       clear (frame 10), and one that arrives after it is taken at the first judged
+       frame (frame 11). The interface specification's table of requests that meet
+       now says so. This release does not change that behaviour.
+     - not covered by a test; read in the RTL of the configuration crossing
+   * - A8
+     - The twiddle change was written for W = 16 only, although the datapath
+       accepts 12 to 16 bits, and two phrases on the butterfly registers were
+       wrong.
+     - low
+     - The widths are now given in terms of W (2 W bit sums, a shift by W - 2,
+       W + 2 bit registers), and the phrases are corrected.
+     - document; FFT unit test and locked testbench at W = 16
+   * - A9
+     - The better hold of r24 was credited to the routed repair's second round,
+       although the RTL changed too, and no figure after the first round was given.
+     - low
+     - The routed repair now reports hold after its first round. In attempt b the
+       first round left +0.090 ns at the fast corner on the flow's extraction,
+       the second added 59 hold buffers, and the routed result is +0.090 ns. The
+       r23 path that stopped at +0.019 ns was a buffer placed beside its driver;
+       the second round covers that case where it recurs, and is a safeguard, not
+       the cause of this release's margin.
+     - r24 attempt b (routed repair summary)
+
+The review also noted that the specification gives the register file's clock gate
+branch as 0.53 ns in one place and 0.87 ns in another. That was not settled in this
+release; ``hclk``'s skew is measured by the layout check (0.057 ns in r24, attempt
+b) and by sign-off.
+
+The cases that showed no fault: the floorplan report's sums and the 57.58%; the
+71 live lanes and 1,136 flops of the median, and every row of the options table;
+the median's stages at 0.72 to 1.03 ns of slack on the flow's extraction; the
+history schedule for every bin including the wrap-around windows, and the band's
+521 cycles in the latency of 2,559; the twiddle sum's exactness, the 18-bit cut and
+the saturation; 119 clock gates, none new, all open in shift; the power classes
+adding up to 191.2 mW, and the flops' saving of about 7 uW each; the spare and decap
+counts.
