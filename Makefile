@@ -17,15 +17,28 @@ place: $(BUILD)/spares/$(DESIGN).odb
 
 # Content-based reruns: a stage's stamp holds the sums of its inputs and
 # the command line, and is rewritten only when they change, so a touched
-# but unchanged file starts nothing.
-define stamp
-	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# but unchanged file starts nothing. Each make writes the new stamp under a
+# name of its own (the shell's process number) beside the old one and
+# renames it over it, so two makes at once never share a file.
+#
+# A stamp's line is written +@$(call stamp,COMMAND LINE[,FOLDERS]). Make
+# brings the stamp up to date as it expands the line, which is then empty,
+# and the + has it read the stamp's time again even under make -n, so that
+# make -n lists only the steps whose inputs' content changed. Under make -n
+# an input that is not built yet leaves the stamp as it is. FOLDERS adds
+# the sums of every file in them, listed when the stamp is written.
+stamp_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+stamp_sums = sha256sum $(filter-out FORCE,$^)$(if $(2), $$(find $(2) -type f | LC_ALL=C sort))
+define stamp_write
+mkdir -p $(@D) && new=$@.$$$$.new \
+  && { printf '%s\n' '$(subst ','\'',$(1))' && $(if $(2),ls -d $(2) > /dev/null &&) $(stamp_sums); } > $$new 2> /dev/null \
+  && { if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi; } \
+  || { rm -f $$new; echo failed; }
 endef
+stamp = $(if $(shell $(stamp_write)),$(if $(stamp_dry_run),,echo "stamp: cannot read the inputs of $@"; $(stamp_sums) > /dev/null; exit 1))
 
 $(BUILD)/synth.stamp: $(RTL_SOURCES) tools/synth.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$(call synthesize,$(BUILD)/synth,$(RTL_SOURCES)))
+	+@$(call stamp,$(call synthesize,$(BUILD)/synth,$(RTL_SOURCES)))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.stamp
 	@mkdir -p $(@D)
@@ -35,7 +48,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.stamp
 # Each layout stage reads the database of the one before it.
 define layout_stage
 $(BUILD)/$(1).stamp: $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
-	$$(call stamp,$$(call layout,flow/$(1).tcl))
+	+@$$(call stamp,$$(call layout,flow/$(1).tcl))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $$(@D)

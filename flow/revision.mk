@@ -46,14 +46,14 @@ $(1)-signoff: $(1)-checked
 	signoff run signoff/liger_rfi_$(1).toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi_$(1)
 
 build/$(1)/sources.stamp: eco/$(1)/change.patch scripts/revision_source.py $(REVISION_SOURCES) FORCE
-	$$(call stamp,revision_source $(1))
+	+@$$(call stamp,revision_source $(1))
 
 build/$(1)/design.json: build/$(1)/sources.stamp
 	python3 scripts/revision_source.py $(1)
 
 # The revision's RTL, synthesized as the base is, for the equivalence proof
 build/$(1)/synth.stamp: build/$(1)/sources.stamp tools/synth.tcl $(FLOW_COMMON) FORCE
-	$$(call stamp,$$(call synthesize,build/$(1)/synth,revision sources))
+	+@$$(call stamp,$$(call synthesize,build/$(1)/synth,revision sources))
 
 build/$(1)/synth/$(DESIGN).v: build/$(1)/synth.stamp build/$(1)/design.json
 	@mkdir -p $$(@D)
@@ -63,7 +63,7 @@ build/$(1)/synth/$(DESIGN).v: build/$(1)/synth.stamp build/$(1)/design.json
 
 # The change logic alone
 build/$(1)/change.stamp: eco/$(1)/change.v eco/$(1)/change.sdc tools/synth_change.tcl flow/settings.tcl FORCE
-	$$(call stamp,$(call revision_cells,$(4)) $$(call synthesize_change,build/$(1)/change,$(2),eco/$(1)/change.sdc,eco/$(1)/change.v))
+	+@$$(call stamp,$(call revision_cells,$(4)) $$(call synthesize_change,build/$(1)/change,$(2),eco/$(1)/change.sdc,eco/$(1)/change.v))
 
 build/$(1)/change/$(2).v: build/$(1)/change.stamp
 	@mkdir -p $$(@D)
@@ -73,7 +73,7 @@ build/$(1)/change/$(2).v: build/$(1)/change.stamp
 # The change on the routed base, placed and routed
 build/$(1)/final.stamp: $(REVISION_START) $(BUILD)/stitch/chains.txt build/$(1)/change/$(2).v eco/$(1)/layout.tcl \
     $(call revision_script,$(4)) $(REVISION_SCRIPTS) FORCE
-	$$(call stamp,$$(call layout,$(call revision_script,$(4))))
+	+@$$(call stamp,$$(call layout,$(call revision_script,$(4))))
 
 build/$(1)/final/$(DESIGN).odb: build/$(1)/final.stamp
 	@mkdir -p $$(@D)

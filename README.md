@@ -213,7 +213,8 @@ Liberty models and SPEF at the slow, typical and fast corners, the routed netlis
 the stand-alone SDC of both modes. `make signoff` and `make release` build every one
 of them before they check them. `make eco1` or `make eco2` builds one revision's
 layout. Every stage saves its database, and reruns only when the content of its
-inputs changes.
+inputs changes. `make -n` brings the stamps up to date and lists only the steps whose
+inputs' content changed. Two makes at once never share a stamp's temporary file.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), Python
 3 with NumPy, Verilator, OpenROAD, OpenSTA, KLayout, Tcl, SymbiYosys with Yosys
