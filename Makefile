@@ -37,6 +37,22 @@ mkdir -p $(@D) && new=$@.$$$$.new \
 endef
 stamp = $(if $(shell $(stamp_write)),$(if $(stamp_dry_run),,echo "stamp: cannot read the inputs of $@"; $(stamp_sums) > /dev/null; exit 1))
 
+# A project check runs once per build, and again only when the content of
+# its inputs or its recipe changes. check NAME INPUTS RECIPE [FOLDERS]:
+# NAME.stamp holds the recipe and the sums of INPUTS (and of the files in
+# FOLDERS); the recipe runs when the stamp changes, and NAME.pass, a copy of
+# the stamp, is written only when it passed, so a failed check leaves no
+# pass stamp and runs again. RECIPE is given as $$(VARIABLE) or
+# $$(call MACRO,...), and names its files without automatic variables.
+define check
+$(strip $(1)).stamp: $(2) FORCE
+	+@$$(call stamp,$(strip $(3)),$(strip $(4)))
+$(strip $(1)).pass: $(strip $(1)).stamp
+	@rm -f $$@
+	$(strip $(3))
+	@cp $$< $$@.$$$$$$$$.new && mv -f $$@.$$$$$$$$.new $$@
+endef
+
 $(BUILD)/synth.stamp: $(RTL_SOURCES) tools/synth.tcl $(FLOW_COMMON) FORCE
 	+@$(call stamp,$(call synthesize,$(BUILD)/synth,$(RTL_SOURCES)))
 
@@ -64,24 +80,43 @@ $(eval $(call layout_stage,place,$(BUILD)/grid/$(DESIGN).odb))
 $(eval $(call layout_stage,timing,$(BUILD)/place/$(DESIGN).odb flow/lower_nets.tcl))
 $(eval $(call layout_stage,spares,$(BUILD)/timing/$(DESIGN).odb))
 
+# The floorplan and placement stages write the DEF beside the database.
+$(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/$(DESIGN).odb ;
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/place/$(DESIGN).odb ;
+
 # Floorplan and scan targets held against the placed design
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
+define check_floorplan
 	PLACED_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
+endef
+$(eval $(call check,$(BUILD)/checks/floorplan, \
+  $(BUILD)/place/$(DESIGN).def scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl signoff/pending,$$(check_floorplan)))
+check-floorplan: $(BUILD)/checks/floorplan.pass
 
 # The checker must reject a floorplan that breaks its rules.
-test-floorplan:
+define test_floorplan
 	@mkdir -p $(BUILD)
 	@if PLACED_DEF=tests/cases/floorplan_bad/$(DESIGN).def PENDING=/dev/null SETTINGS=tests/cases/floorplan_bad/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -c '^FAIL' $(BUILD)/floorplan_bad.log | xargs echo "floorplan_bad: failures found:"
+endef
+$(eval $(call check,$(BUILD)/checks/floorplan_bad, \
+  $(addprefix tests/cases/floorplan_bad/,$(DESIGN).def settings.tcl) scripts/check_floorplan.tcl scripts/check_common.tcl flow/settings.tcl, \
+  $$(test_floorplan)))
+test-floorplan: $(BUILD)/checks/floorplan_bad.pass
 
-# Equivalence of the final routed netlist with the RTL
+# Equivalence of the final routed netlist with the RTL, which reads the
+# synthesis hints. The checker empties its work folder, so the stamps lie
+# beside it.
 .PHONY: equivalence test-equivalence
-equivalence: final
-	$(call check_equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/final)
+EQUIVALENCE_INPUTS := $(BUILD)/final/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v design.json $(RTL_SOURCES) flow/settings.tcl tools/eqcheck.sh
 
-test-equivalence: final
-	$(call check_broken_netlist,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/broken)
+$(eval $(call check,$(BUILD)/equivalence/final,$(EQUIVALENCE_INPUTS), \
+  $$(call check_equivalence,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/final),$(BUILD)/synth/hints))
+equivalence: $(BUILD)/equivalence/final.pass
+
+$(eval $(call check,$(BUILD)/equivalence/broken,$(EQUIVALENCE_INPUTS), \
+  $$(call check_broken_netlist,$(BUILD)/final/$(DESIGN).v,$(BUILD)/equivalence/broken),$(BUILD)/synth/hints))
+test-equivalence: $(BUILD)/equivalence/broken.pass
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -90,7 +125,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
 UNIT_TESTS := unit-fft unit-median unit-delay unit-south unit-ends unit-control
 
-.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay test-unit-median signoff-function signoff-early signoff-layout check-power-sources signoff release
+.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay test-unit-median signoff-function signoff-early signoff-layout check-power-sources signoff-checks signoff release
 
 LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
@@ -153,28 +188,33 @@ signoff-layout: gds
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -j 8 --out build/signoff/ci-layout
 
 # The supply feed points follow the routed grid.
-check-power-sources: final
+define check_power_sources
 	python3 scripts/gen_power_sources.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/power.toml
 	@cmp -s signoff/liger_rfi.power.toml $(BUILD)/final/power.toml || { \
 	  echo "signoff/liger_rfi.power.toml differs from the routed grid; regenerate it"; exit 1; }
+endef
+$(eval $(call check,$(BUILD)/checks/power_sources, \
+  $(BUILD)/final/$(DESIGN).def scripts/gen_power_sources.py signoff/liger_rfi.power.toml,$$(check_power_sources)))
+check-power-sources: $(BUILD)/checks/power_sources.pass
 
 # Every result from a clean checkout to GDS, the base and both revisions,
 # the project's own layout, gate-level and view checks, and the whole
 # sign-off run of each, one at a time. A release runs them with --release.
-signoff: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revisions-checked check-views prove-eco1-held test-prove-eco1-held
+# Each check writes a pass stamp and runs again only when the content of
+# its inputs changes, so a release after make signoff on the same build
+# runs the three sign-off runs alone.
+signoff-checks: gds check-power-sources $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence revisions-checked check-views prove-eco1-held test-prove-eco1-held
+
+signoff: signoff-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi
 	$(MAKE) revisions-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# The layout and clock checks read the routed views, which make must have
-# built before them when CI runs steps side by side.
-$(LAYOUT_CHECKS): gds
-
 include flow/backend.mk
-include flow/revision.mk
 include tests/gates/gates.mk
+include flow/revision.mk
 include tests/formal/formal.mk
 include scripts/checks.mk
 include flow/views.mk

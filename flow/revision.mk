@@ -36,11 +36,16 @@ $(1)-bench: build/$(1)/design.json
 	signoff run signoff/liger_rfi_$(1).toml --only lock,design,bench -j 4 --out build/signoff/ci-$(1)-bench
 
 # The project's own checks of the revision's routed layout: equivalence with
-# its RTL, scan shift through its chains and reset from X
-$(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/synth/$(DESIGN).v
-	$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence,$(if $(filter metal,$(4)),build/$(1)/final/registers.txt))
-	$$(MAKE) scan-shift xprop NETLIST=build/$(1)/final/$(DESIGN).v SCAN_CHAINS=build/$(1)/final/chains.txt \
-	  GATES_BUILD=build/$(1)/gates ID_VALUE=$(3)
+# its RTL, scan shift through its chains and reset from X, each with a pass
+# stamp. The equivalence reads the revision's RTL and synthesis hints; its
+# checker empties its work folder, so the stamp lies beside it.
+$$(eval $$(call check,build/$(1)/equivalence,build/$(1)/final/$(DESIGN).v build/$(1)/synth/$(DESIGN).v build/$(1)/design.json \
+  $(if $(filter metal,$(4)),build/$(1)/final/registers.txt) flow/settings.tcl tools/eqcheck.sh, \
+  $$$$(call check_revision_equivalence,build/$(1)/design.json,build/$(1)/final/$(DESIGN).v,build/$(1)/synth/hints,build/$(1)/equivalence,$(if $(filter metal,$(4)),build/$(1)/final/registers.txt)), \
+  build/$(1)/synth/hints build/$(1)/src/rtl))
+$(if $(filter build/$(1)/gates,$(GATES_BUILD)),,$$(eval $$(call gate_checks,build/$(1)/final/$(DESIGN).v,build/$(1)/final/chains.txt,build/$(1)/gates,$(3))))
+
+$(1)-checked: build/$(1)/final/$(DESIGN).gds build/$(1)/equivalence.pass build/$(1)/gates/scan_shift.pass build/$(1)/gates/xprop.pass
 
 $(1)-signoff: $(1)-checked
 	signoff run signoff/liger_rfi_$(1).toml $(SIGNOFF_FLAGS) -j 8 --out build/signoff/liger_rfi_$(1)
@@ -81,7 +86,7 @@ build/$(1)/final/$(DESIGN).odb: build/$(1)/final.stamp
 	  $$(call layout,$(call revision_script,$(4))) > build/$(1)/final.log 2>&1 || { tail -20 build/$(1)/final.log; exit 1; }
 	@grep '^patch:\|^repair:\|^spares used:\|^hold round\|^router violations\|^electrical violations' build/$(1)/final.log
 
-build/$(1)/final/$(DESIGN).def build/$(1)/final/$(DESIGN).v: build/$(1)/final/$(DESIGN).odb ;
+build/$(1)/final/$(DESIGN).def build/$(1)/final/$(DESIGN).v build/$(1)/final/chains.txt build/$(1)/final/registers.txt: build/$(1)/final/$(DESIGN).odb ;
 
 build/$(1)/final/$(DESIGN).gds: build/$(1)/final/$(DESIGN).def flow/gds.py $(BUILD)/final/views.txt
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def_path=$$< -rd views=$(BUILD)/final/views.txt \

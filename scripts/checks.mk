@@ -17,10 +17,15 @@ CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|check_|Error|ERROR|\[ERROR)'
 
 .PHONY: check-layout test-check-layout check-clocks test-check-clocks
 
+# What the checks' scripts read besides the layout: the flow's settings,
+# the shared procedures and signoff/pending
+CHECK_COMMON := flow/settings.tcl scripts/check_common.tcl signoff/pending
+LAYOUT_CHECK_SCRIPTS := scripts/check_layout.tcl scripts/check_spares.tcl scripts/check_gds_layers.py $(CHECK_COMMON)
+
 # The DEF, the spare cells and the GDS are all checked, whichever fails
 # first. The spare check reads the database, since a DEF does not carry
 # dont_touch.
-check-layout:
+define check_layout
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	LAYOUT_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(OPENROAD) -exit -no_init scripts/check_layout.tcl \
@@ -33,14 +38,22 @@ check-layout:
 	  > $(CHECKS_DIR)/gds_layers.log 2>&1 || status=1; \
 	$(CHECK_LINES) $(CHECKS_DIR)/gds_layers.log; \
 	exit $$status
+endef
+$(eval $(call check,$(CHECKS_DIR)/layout, \
+  $(LAYOUT_DEF) $(FLOORPLAN_DEF) $(SPARE_DB) $(SPARE_CHAINS) $(LAYOUT_GDS) $(LAYOUT_CHECK_SCRIPTS),$$(check_layout)))
+check-layout: $(CHECKS_DIR)/layout.pass
 
-check-clocks:
+define check_clocks
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	LAYOUT_DEF=$(CLOCK_DEF) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) $(OPENROAD) -exit -no_init scripts/check_clocks.tcl \
 	  > $(CHECKS_DIR)/clocks.log 2>&1 || status=1; \
 	$(CHECK_LINES) $(CHECKS_DIR)/clocks.log; \
 	exit $$status
+endef
+$(eval $(call check,$(CHECKS_DIR)/clocks, \
+  $(CLOCK_DEF) $(CLOCK_SPEF) scripts/check_clocks.tcl $(SDC_FILES) flow/settings.tcl signoff/pending,$$(check_clocks)))
+check-clocks: $(CHECKS_DIR)/clocks.pass
 
 # expect_failures LOG, COMMAND, CHECK NAMES
 # Passes only if the command fails and prints a FAIL line for every name.
@@ -51,7 +64,8 @@ define expect_failures
 	@echo "$(notdir $(1)): failed as it must, `grep -c '^FAIL' $(1)` FAIL lines"
 endef
 
-test-check-layout:
+# The checks must fail on each bad input, and on a missing file.
+define test_check_layout
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failures,$(CHECKS_DIR)/layout_bad.log, \
 	  LAYOUT_DEF=$(LAYOUT_BAD)/liger_rfi.def FLOORPLAN_DEF=$(LAYOUT_BAD)/floorplan.def PENDING=/dev/null \
@@ -74,8 +88,13 @@ test-check-layout:
 	  'chip layers')
 	$(call expect_failures,$(CHECKS_DIR)/gds_missing.log, \
 	  $(KLAYOUT) -zz -r scripts/check_gds_layers.py -rd gds=$(CHECKS_DIR)/missing.gds -rd top=$(DESIGN),)
+endef
+$(eval $(call check,$(CHECKS_DIR)/layout_bad, \
+  $(addprefix $(LAYOUT_BAD)/,liger_rfi.def floorplan.def make_gds.py) tests/cases/spares_bad/break_spares.tcl \
+  $(FLOORPLAN_DEF) $(SPARE_DB) $(SPARE_CHAINS) $(LAYOUT_CHECK_SCRIPTS),$$(test_check_layout)))
+test-check-layout: $(CHECKS_DIR)/layout_bad.pass
 
-test-check-clocks:
+define test_check_clocks
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failures,$(CHECKS_DIR)/clocks_bad.log, \
 	  LAYOUT_DEF=$(LAYOUT_BAD)/clocks.def SDC=$(LAYOUT_BAD)/clocks.sdc PENDING=/dev/null \
@@ -87,3 +106,7 @@ test-check-clocks:
 	  'clock parasitics')
 	$(call expect_failures,$(CHECKS_DIR)/clocks_missing.log, \
 	  LAYOUT_DEF=$(CHECKS_DIR)/missing.def $(OPENROAD) -exit -no_init scripts/check_clocks.tcl,)
+endef
+$(eval $(call check,$(CHECKS_DIR)/clocks_bad, \
+  $(addprefix $(LAYOUT_BAD)/,clocks.def clocks.sdc clocks.spef) scripts/check_clocks.tcl $(SDC_FILES) flow/settings.tcl,$$(test_check_clocks)))
+test-check-clocks: $(CHECKS_DIR)/clocks_bad.pass

@@ -47,37 +47,69 @@ expect_failure = \
     cat $(3)/result.txt; echo "the bench passed a bad input ($(3))"; exit 1; fi; \
   grep -e '$(5)' $(3)/result.txt || { cat $(3)/result.txt; echo "the bench failed, but not on the expected fault ($(3))"; exit 1; }
 
-scan-shift: $(NETLIST)
-	@$(call gate_inputs,$(NETLIST) $(SCAN_CHAINS) $(GATE_MODELS))
-	@mkdir -p $(GATES_BUILD)/scan_shift
-	@tclsh tests/gates/chain_probes.tcl $(SCAN_CHAINS) $(GATES_BUILD)/scan_shift/chain_probes.svh
-	@$(call gate_simulation,scan_shift_tb,$(NETLIST),$(GATES_BUILD)/scan_shift,SCAN SHIFT PASS)
+# scan_shift NETLIST SCAN_CHAINS GATES_BUILD, test_scan_shift, xprop NETLIST
+# GATES_BUILD ID_VALUE and test_xprop NETLIST GATES_BUILD: the recipes
+define scan_shift
+	@$(call gate_inputs,$(1) $(2) $(GATE_MODELS))
+	@mkdir -p $(3)/scan_shift
+	@tclsh tests/gates/chain_probes.tcl $(2) $(3)/scan_shift/chain_probes.svh
+	@$(call gate_simulation,scan_shift_tb,$(1),$(3)/scan_shift,SCAN SHIFT PASS)
+endef
 
-test-scan-shift: $(NETLIST)
-	@$(call gate_inputs,$(NETLIST) $(SCAN_CHAINS) $(GATE_MODELS))
-	@mkdir -p $(GATES_BUILD)/scan_bypass $(GATES_BUILD)/scan_short
+define test_scan_shift
+	@$(call gate_inputs,$(1) $(2) $(GATE_MODELS))
+	@mkdir -p $(3)/scan_bypass $(3)/scan_short
 
 	@echo "bad input: chain $(SCAN_BYPASS_CHAIN) with the flop before position $(SCAN_BYPASS_POSITION) bypassed"
-	@tclsh tests/gates/break_netlist.tcl bypass $(NETLIST) $(GATES_BUILD)/scan_bypass/$(DESIGN).v \
-	  $(SCAN_CHAINS) $(SCAN_BYPASS_CHAIN) $(SCAN_BYPASS_POSITION)
-	@tclsh tests/gates/chain_probes.tcl $(SCAN_CHAINS) $(GATES_BUILD)/scan_bypass/chain_probes.svh
-	@$(call expect_failure,scan_shift_tb,$(GATES_BUILD)/scan_bypass/$(DESIGN).v,$(GATES_BUILD)/scan_bypass,SCAN SHIFT PASS,^FAIL: chain $(SCAN_BYPASS_CHAIN):)
+	@tclsh tests/gates/break_netlist.tcl bypass $(1) $(3)/scan_bypass/$(DESIGN).v \
+	  $(2) $(SCAN_BYPASS_CHAIN) $(SCAN_BYPASS_POSITION)
+	@tclsh tests/gates/chain_probes.tcl $(2) $(3)/scan_bypass/chain_probes.svh
+	@$(call expect_failure,scan_shift_tb,$(3)/scan_bypass/$(DESIGN).v,$(3)/scan_bypass,SCAN SHIFT PASS,^FAIL: chain $(SCAN_BYPASS_CHAIN):)
 
 	@echo "bad input: chain $(SCAN_SHORT_CHAIN) one flop short in the chain order"
 	@awk -v chain=$(SCAN_SHORT_CHAIN) '$$1 == chain { last = NR } { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print line[n] }' \
-	  $(SCAN_CHAINS) > $(GATES_BUILD)/scan_short/chains.txt
-	@tclsh tests/gates/chain_probes.tcl $(GATES_BUILD)/scan_short/chains.txt $(GATES_BUILD)/scan_short/chain_probes.svh
-	@$(call expect_failure,scan_shift_tb,$(NETLIST),$(GATES_BUILD)/scan_short,SCAN SHIFT PASS,^FAIL: chain $(SCAN_SHORT_CHAIN):)
+	  $(2) > $(3)/scan_short/chains.txt
+	@tclsh tests/gates/chain_probes.tcl $(3)/scan_short/chains.txt $(3)/scan_short/chain_probes.svh
+	@$(call expect_failure,scan_shift_tb,$(1),$(3)/scan_short,SCAN SHIFT PASS,^FAIL: chain $(SCAN_SHORT_CHAIN):)
 	@echo "test-scan-shift: both bad inputs failed the scan shift simulation"
+endef
 
-xprop: $(NETLIST)
-	@$(call gate_inputs,$(NETLIST) $(GATE_MODELS))
-	@mkdir -p $(GATES_BUILD)/xprop
-	@$(call gate_simulation,xprop_tb,-GID_VALUE=$(shell printf %d $(ID_VALUE)) $(NETLIST),$(GATES_BUILD)/xprop,XPROP PASS)
+define xprop
+	@$(call gate_inputs,$(1) $(GATE_MODELS))
+	@mkdir -p $(2)/xprop
+	@$(call gate_simulation,xprop_tb,-GID_VALUE=$(shell printf %d $(3)) $(1),$(2)/xprop,XPROP PASS)
+endef
 
-test-xprop: $(NETLIST)
-	@$(call gate_inputs,$(NETLIST) $(GATE_MODELS))
-	@mkdir -p $(GATES_BUILD)/xprop_no_reset
-	@tclsh tests/gates/break_netlist.tcl no-reset $(NETLIST) $(GATES_BUILD)/xprop_no_reset/$(DESIGN).v '$(XPROP_NO_RESET_FLOP)'
-	@$(call expect_failure,xprop_tb,$(GATES_BUILD)/xprop_no_reset/$(DESIGN).v,$(GATES_BUILD)/xprop_no_reset,XPROP PASS,^out_valid .*FAIL)
+define test_xprop
+	@$(call gate_inputs,$(1) $(GATE_MODELS))
+	@mkdir -p $(2)/xprop_no_reset
+	@tclsh tests/gates/break_netlist.tcl no-reset $(1) $(2)/xprop_no_reset/$(DESIGN).v '$(XPROP_NO_RESET_FLOP)'
+	@$(call expect_failure,xprop_tb,$(2)/xprop_no_reset/$(DESIGN).v,$(2)/xprop_no_reset,XPROP PASS,^out_valid .*FAIL)
 	@echo "test-xprop: the netlist without that reset failed the reset simulation"
+endef
+
+# gate_checks NETLIST SCAN_CHAINS GATES_BUILD ID_VALUE: scan shift and reset
+# from X on a netlist, each with a pass stamp in GATES_BUILD. The kit's
+# models are named in the recipes; the bench and its scripts are summed.
+define gate_checks
+$$(eval $$(call check,$(3)/scan_shift,$(1) $(2) tests/gates/scan_shift_tb.sv tests/gates/chain_probes.tcl, \
+  $$$$(call scan_shift,$(1),$(2),$(3))))
+$$(eval $$(call check,$(3)/xprop,$(1) tests/gates/xprop_tb.sv, \
+  $$$$(call xprop,$(1),$(3),$(4))))
+endef
+
+# The bad inputs' runs, on the final routed netlist or the one named
+define gate_tests
+$$(eval $$(call check,$(3)/scan_shift_bad,$(1) $(2) tests/gates/scan_shift_tb.sv tests/gates/chain_probes.tcl tests/gates/break_netlist.tcl, \
+  $$$$(call test_scan_shift,$(1),$(2),$(3))))
+$$(eval $$(call check,$(3)/xprop_bad,$(1) tests/gates/xprop_tb.sv tests/gates/break_netlist.tcl, \
+  $$$$(call test_xprop,$(1),$(3))))
+endef
+
+$(eval $(call gate_checks,$(NETLIST),$(SCAN_CHAINS),$(GATES_BUILD),$(ID_VALUE)))
+$(eval $(call gate_tests,$(NETLIST),$(SCAN_CHAINS),$(GATES_BUILD)))
+
+scan-shift: $(GATES_BUILD)/scan_shift.pass
+test-scan-shift: $(GATES_BUILD)/scan_shift_bad.pass
+xprop: $(GATES_BUILD)/xprop.pass
+test-xprop: $(GATES_BUILD)/xprop_bad.pass

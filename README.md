@@ -203,8 +203,10 @@ and then the whole sign-off run of the base, revision 1 and revision 2, one afte
 another, and the proof that revision 1's `state_ready` term is dead logic. `make
 release` is the same with `--release` on each run. Sign-off writes runs/signoff.csv
 only in a run without `--release`, so a release after a layout change renews it first
-with `make signoff SIGNOFF_FLAGS=--record` and then runs `--release` on the same
-build. `make drc-extra` runs sign-off's `drc` check alone with the kit's extra DRC
+with `make -j 3 signoff SIGNOFF_FLAGS=--record` and then `make release` on the same
+build, which runs only the three whole sign-off runs, since the checks have passed on
+that build; `make signoff-checks` runs the checks alone, without the sign-off runs.
+`make drc-extra` runs sign-off's `drc` check alone with the kit's extra DRC
 rules on the base and each revision, each in a run of its own (about an hour each
 on 3 or 4 cores and up to 10 GB in r23, or 54 minutes and about 15 GB with every
 core). `make views`
@@ -213,8 +215,13 @@ Liberty models and SPEF at the slow, typical and fast corners, the routed netlis
 the stand-alone SDC of both modes. `make signoff` and `make release` build every one
 of them before they check them. `make eco1` or `make eco2` builds one revision's
 layout. Every stage saves its database, and reruns only when the content of its
-inputs changes. `make -n` brings the stamps up to date and lists only the steps whose
-inputs' content changed. Two makes at once never share a stamp's temporary file.
+inputs changes. So does each of the project's checks, the runs on bad inputs
+included: NAME.stamp beside its logs holds its recipe and the sums of its inputs, and
+NAME.pass, a copy of it, is written only when the check passed, so a check runs once
+per build, a file touched but unchanged starts nothing, and a failed check leaves no
+pass stamp and runs again. `make -n` brings the stamps up to date and lists only the
+steps whose inputs' content changed. Two makes at once never share a stamp's
+temporary file.
 
 Tools that the project needs: the `signoff` command (the project's sign-off), Python
 3 with NumPy, Verilator, OpenROAD, OpenSTA, KLayout, Tcl, SymbiYosys with Yosys
