@@ -3,7 +3,9 @@
 // state has been written. Everything after the forward FFT runs on one 512-cycle
 // schedule from the first spectrum after a reset or restart, and the lemmas tie
 // each stage to the cycles counted since then, which makes the set inductive.
-module eco1_held_properties (
+module eco1_held_properties
+  import liger_rfi_pkg::*;
+(
   input logic        clk,
   input logic        clk_rst_n,
   input logic        datapath_clear,
@@ -42,8 +44,9 @@ module eco1_held_properties (
   // is 0 in that cycle.
   localparam logic [8:0] SPECTRUM_POSITION = 9'd17;
 
-  // Cycles from the first spectrum. The history's first boundary comes at 502.
-  localparam int RECORDED_LAST = 503;
+  // Cycles from the first spectrum. The history's first boundary comes eight
+  // cycles plus the median's latency ahead of the compare of bin 0 at 520.
+  localparam int RECORDED_LAST = 520 - MEDIAN_LATENCY - 8 + 1;
   localparam int STORED = 513;
   localparam int POWER_START = STORED + 7;
   localparam int READY = POWER_START + 512;
