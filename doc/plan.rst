@@ -427,18 +427,18 @@ pins lead the register tree by 0.4 ns at the slow corner.
 Size
 ----
 
-At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 95,688
+At ``DATAPATH_WIDTH`` = 16, the widest accepted, the block's function has 96,266
 placed cells and 17 macros in release 1.4 (run r24), and had 98,792 in release 1.3
 (run r23). Synthesis gives 81,343 cells, 10,168 of them flops, of which the layout
-keeps 78,794 (release 1.3: 84,165 cells and 11,608 flops). Release 1.4 has 1,440
+keeps 78,772 (release 1.3: 84,165 cells and 11,608 flops). Release 1.4 has 1,440
 flops fewer (Area). Release 1.3's circular delay
 lines (Power) account for most of the growth from release 1.2, which had 87,672
 function cells (run r20) from 75,810 synthesized cells and 11,455 flops; release 1.1
 had 87,617 (run r17) and release 1.0 87,204 (run r15). Beside the function, the base
-carries 2,003 spare cells with 666 tie cells of their own (Spare cells) and 38,764
+carries 2,003 spare cells with 666 tie cells of their own (Spare cells) and 38,868
 decap cells (Decoupling capacitance). Placed cells are counted as sign-off's
 placement check counts them, as every instance of the routed DEF except fill, decap
-and macros, so the spare cells and the antenna diodes count: 98,357 in release 1.4
+and macros, so the spare cells and the antenna diodes count: 98,935 in release 1.4
 (r24) and 101,422 in release 1.3 (r23).
 Sign-off's size check reads the synthesized netlist instead.
 
@@ -1111,8 +1111,8 @@ multiplier. The block-length-8 rotation (``fft_twiddle8``) has no multiplier and
   not an area recovery.
 - Ties, spares and repair buffers: the starting utilization does not count them.
 
-**Release 1.4 (run r24).** The floorplan report of the first layout of the changed
-RTL, against release 1.3's:
+**Release 1.4 (run r24).** The floorplan report of the changed RTL's layout,
+against release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -1138,7 +1138,8 @@ RTL, against release 1.3's:
 
 The median's share fell from 215,367 to 155,017 um2 and the FFTs' from 1,471,872 to
 1,428,038 um2. The placed cells by class (scripts/gen_size_table.py ``--area`` on
-the routed DEF of each run; flops at their scan cell's area):
+the routed DEF of each run; flops at their scan cell's area; r24's second layout,
+attempt b, which the release builds):
 
 .. list-table::
    :header-rows: 1
@@ -1148,51 +1149,51 @@ the routed DEF of each run; flops at their scan cell's area):
      - release 1.4 (r24)
    * - flops of the function
      - 736,673 um2
-     - 645,380 um2
+     - 645,391 um2
    * - logic
      - 643,545 um2
-     - 635,684 um2
+     - 634,817 um2
    * - ties
      - 29,488 um2
      - 28,166 um2
    * - clock tree (gates, designed trunk, tree buffers)
      - 90,943 um2
-     - 85,905 um2
+     - 85,957 um2
    * - scan enable tree
      - 22,854 um2
-     - 10,054 um2
+     - 22,854 um2
    * - repair buffers
      - 56,789 um2
-     - 68,089 um2
+     - 65,440 um2
    * - port buffers and antenna diodes
      - 1,388 um2
-     - 1,285 um2
+     - 1,307 um2
    * - spare cells with their ties
      - 34,196 um2
      - 34,764 um2
    * - decap cells
      - 456,053 um2
-     - 456,784 um2
+     - 456,962 um2
    * - total
      - 2,071,929 um2
-     - 1,966,111 um2
+     - 1,975,658 um2
 
-Repair grew by 11,300 um2, 10,200 of it in the FFTs. By the repair's own names in
-the routed DEF, fanout buffers went from 1,650 to 2,490 (+6,700 um2) and gates that
-setup repair remapped from 822 to 1,556 (+6,900 um2), while hold buffers went from
-1,645 to 1,274 (-2,800 um2). Which FFT nets took them was not analysed further.
-The routed
-repair now repairs hold a second time on the routed wires (Scan and clock trees,
-Hold across branches), which took the worst fast-corner hold path from +0.015 to
-+0.097 ns. The scan enable tree shrank with the
-flops that it drives. Decap keeps its 1,200 pF (38,764 cells, Decoupling capacitance)
-and the spare grid finds room for 113 islands where it found 111.
+Repair grew by 8,700 um2, 8,700 of it in the FFTs. By the repair's own names in the
+routed DEF, fanout buffers went from 1,650 to 2,551 (+7,000 um2) and gates that
+setup repair remapped from 822 to 1,585 (+7,100 um2), while hold buffers went from
+1,645 to 1,297 and rebuffered nets from 2,217 to 1,625 (-6,000 um2 together). Which
+FFT nets took them was not traced net by net. The first layout (attempt a) had lost
+1,085 of the designed scan enable buffers to the timing repair after the clock
+tree, which buffered their loads again under its own names; the stitch stage now
+makes the tree's buffers ``dont_touch`` (Scan and clock trees), and all 2,340 stay.
+Decap keeps its 1,200 pF (38,868 cells, Decoupling capacitance) and the spare grid
+finds room for 113 islands where it found 111.
 
 Sign-off's figures of the same layout (an ``--only`` run of the timing, clock,
-power and drop checks): setup +0.611 ns, hold +0.097 ns, ``clk`` skew 0.102 ns,
-insertion delay 2.05 ns, 191.2 mW, static drop 0.29%. The median's stages keep 0.72
-(the first, from the history windows), 0.95, 1.03, 0.85 and 0.95 ns at the slow
-corner on the flow's extraction, and the twiddle multipliers' first cycle 0.62 ns.
+power and drop checks): setup +0.614 ns, hold +0.089 ns, ``clk`` skew 0.106 ns,
+insertion delay 2.08 ns, 191.1 mW, static drop 0.29%. The median's stages keep 0.67
+(the first, from the history windows), 0.98, 1.08, 0.97 and 0.96 ns at the slow
+corner on the flow's extraction, and the twiddle multipliers' first cycle 0.67 ns.
 The power by class, from sign-off's instance report with the classes of the Power
 section:
 
@@ -1210,23 +1211,23 @@ section:
      - 83.0 mW
    * - clock tree buffers and inverters
      - 22.0 mW
-     - 19.8 mW
+     - 19.9 mW
    * - combinational logic
      - 21.8 mW
      - 23.0 mW
    * - other buffers and inverters
      - 12.3 mW
-     - 13.0 mW
+     - 12.9 mW
    * - clock gates, ties, decap and fill
      - 0.4 mW
      - 0.4 mW
    * - total
      - 201.9 mW
-     - 191.2 mW
+     - 191.1 mW
 
 The 912 median flops that went loaded every cycle, and the 528 twiddle flops took a
 new product every cycle, so 1,440 fewer flops saved 10.4 mW, about 7 uW each, and
-their clock leaves 2.2 mW. The wider comparators and the product trees added 1.2 mW
+their clock leaves 2.1 mW. The wider comparators and the product trees added 1.2 mW
 of logic.
 
 Floorplan
@@ -1437,8 +1438,9 @@ adds by estimate, and a buffer that is placed and routed right beside its driver
 gives less delay than that: in release 1.3 (r23) one path into the flag-state SRAM's
 address kept 0.019 ns of the 0.05 ns that the repair asked for on the flow's
 extraction (0.015 ns at sign-off). The second round repairs hold again on the
-routed wires of the first, and release 1.4's worst hold path keeps 0.097 ns at
-sign-off (r24).
+routed wires of the first. In release 1.4 (r24, attempt b) the first round left
++0.090 ns at the fast corner on the flow's extraction, the second added 59 hold
+buffers, and the worst hold path keeps +0.089 ns at sign-off.
 
 **Trunk wires.** The trunk's nets (the outputs of the root, centre, column, mouth, feed
 and pad buffers) are routed on Metal4 and Metal5 only, above the cells' pins, where
@@ -1529,7 +1531,7 @@ The block's power is sign-off's figure: the routed layout with its own extractio
 on the testbench's workload (the sustained run of frames), at the typical corner.
 The chip carries two instances, so every milliwatt counts twice. Release 1.2 drew
 233.5 mW (run r20). Releases 1.3 and 1.4 have a goal of at most 210 mW: release 1.3
-drew 201.9 mW (run r23) and release 1.4 draws 191.2 mW (run r24, Area).
+drew 201.9 mW (run r23) and release 1.4 draws 191.1 mW (run r24, Area).
 
 **Budget of release 1.2.** Sign-off's instance report of run r20 divides the power
 so:

@@ -5,9 +5,37 @@ Release 1.3 started at 59.74% utilization in the locked outline against the
 requirements' 58% (r23). Release 1.4 registers the median network after every third
 level and the twiddle multipliers' rounded sums in place of their products (commits
 6c0630f and f0ed279, specification, Area), and repairs hold a second time on the
-routed wires (b1898f1). This run laid out commit b1898f1 in the same outline and
-floorplan, built both revisions on it, and ran sign-off's timing, clock, power and
-drop checks (``--only``) and its function checks with coverage and mutants.
+routed wires (b1898f1). The run laid the changed RTL out twice in the same outline
+and floorplan, built both revisions on each layout, and ran sign-off's timing,
+clock, power and drop checks (``--only``) and its function checks with coverage and
+mutants.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - what failed
+     - cause
+     - fix
+   * - a
+     - b1898f1
+     - Nothing failed, but the design review (A3) found the scan enable tree's area
+       down from 22,854 to 10,054 um2 and repair up by 11,300 um2.
+     - The timing repair after the clock tree found one failing endpoint, sized
+       the whole design for area, and took 1,085 of the 2,340 designed scan enable
+       buffers out, buffering their loads again under its own names (``rebuffer``,
+       473 cells). The tree still met its fanout of 8 and the shift mode's timing.
+     - Commit 047095c makes the tree's buffers ``dont_touch`` at the stitch, and
+       the routed repair reports hold after its first round (A9).
+   * - b
+     - 047095c
+     - met
+     - all 2,340 scan enable buffers stay
+     -
 
 Synthesis first
 ---------------
@@ -78,50 +106,65 @@ Results
 
    * - figure
      - r23
-     - r24
+     - r24 a
+     - r24 b
    * - setup, slow corner (sign-off)
      - +0.377 ns
      - +0.611 ns
+     - +0.614 ns
    * - hold, fast corner (sign-off)
      - +0.015 ns
      - +0.097 ns
+     - +0.089 ns
    * - ``clk`` skew (sign-off, layout check)
      - 0.131, 0.112 ns
      - 0.102, 0.105 ns
+     - 0.106, 0.109 ns
    * - insertion delay (sign-off)
      - 2.12 ns
      - 2.05 ns
+     - 2.08 ns
    * - SRAM clock lead (layout check)
      - 0.373 ns
      - 0.375 ns
+     - 0.378 ns
    * - power (sign-off)
      - 201.9 mW
      - 191.2 mW
+     - 191.1 mW
    * - static drop (sign-off)
+     - 0.29%
      - 0.29%
      - 0.29%
    * - placed cells: function, spares with ties, decap
      - 98,792, 2,630, 38,334
      - 95,688, 2,669, 38,764
-   * - routed repair's worst hold on the flow's extraction
-     - +0.020 ns
-     - +0.080 ns
+     - 96,266, 2,669, 38,868
+   * - scan enable tree, repair (um2)
+     - 22,854, 56,789
+     - 10,054, 68,089
+     - 22,854, 65,440
+   * - routed repair's worst fast hold on the flow's extraction, after round 1
+       and at the end
+     - not reported, +0.020 ns
+     - not reported, +0.080 ns
+     - +0.090, +0.090 ns (59 hold buffers in round 2)
 
-The sign-off run (``--only slack,electrical,clocks,power,ir,goals``)::
+Attempt b's sign-off run (``--only slack,electrical,clocks,power,ir,goals``)::
 
-    PASS  electrical   19 of 19 items passed, 229 s
-    PASS  slack        36 of 36 items passed, 230 s
-    PASS  power        4 of 4 items passed, 253 s
-    PASS  clocks       16 of 16 items passed, 356 s
-    PASS  ir           2 of 2 items passed, 662 s
-    figures: power_mw=191.17 period_ns=8 setup_slack_ns=0.61148 hold_slack_ns=0.097166
+    PASS  electrical   19 of 19 items passed, 197 s
+    PASS  slack        36 of 36 items passed, 197 s
+    PASS  power        4 of 4 items passed, 266 s
+    PASS  clocks       16 of 16 items passed, 330 s
+    figures: power_mw=191.11 period_ns=8 setup_slack_ns=0.61441 hold_slack_ns=0.088826
 
-Its ``goals`` check failed only on the figures that an ``--only`` run does not
-measure (the bench's latency and the die area). The median's stages keep 0.72,
-0.95, 1.03, 0.85 and 0.95 ns at the slow corner on the flow's extraction, the first
-after the long wires from the history windows, and the twiddle multipliers' first
-cycle 0.62 ns. Revision 1's patched layout keeps +0.20 ns of setup on the flow's
-extraction and both revisions pass sign-off's ``frozen`` check (10 and 12 items).
+Its ``goals`` check failed, as attempt a's did, only on the figures that an
+``--only`` run does not measure (the bench's latency and the die area). In attempt
+b the median's stages keep 0.67, 0.98, 1.08, 0.97 and 0.96 ns at the slow corner on
+the flow's extraction, the first after the long wires from the history windows, and
+the twiddle multipliers' first cycle 0.67 ns. Revision 1's flag-state write data
+keeps +0.60 ns of setup on the flow's extraction (+2.29 ns on the base), and in
+attempt a both revisions passed sign-off's ``frozen`` check (10 and 12 items).
 
 The hold fix
 ------------
@@ -132,8 +175,10 @@ In r23 the routed repair's first round inserted ``hold52580`` (a ``buf_1``) betw
 routed beside the flop, the buffer added 0.049 ns, and the extracted path kept
 0.019 ns of the 0.05 ns that the repair asked for. The second round of the routed
 repair now repairs hold again on the extracted wires of the first (70 more hold
-buffers in r24, after 585 in the first round), and the worst fast-corner path keeps
-+0.080 ns on the flow's extraction and +0.097 ns at sign-off.
+buffers in attempt a after 585 in the first round, 59 after 620 in attempt b), and
+the worst fast-corner path keeps +0.090 ns on the flow's extraction and +0.089 ns
+at sign-off (attempt b). In attempt b the first round alone already left +0.090
+ns, so this release's margin does not rest on the second round.
 
 Function checks
 ---------------

@@ -230,14 +230,15 @@ figures that later whole runs are held to.
        clk skew 0.131 ns, power 201.9 mW
      - r23_release
    * - r24
-     - release 1.4's first layout: the median in 5 stages of three levels, the
-       twiddle sums registered, hold repaired twice on the routed wires; both
-       revisions; sign-off's timing, clock, power and drop checks
-     - +0.611
+     - release 1.4's layouts: the median in 5 stages of three levels, the twiddle
+       sums registered, hold repaired twice on the routed wires, and (attempt b)
+       the scan enable tree kept from repair; both revisions; sign-off's timing,
+       clock, power and drop checks
+     - +0.614
      - 0
-     - +0.097
+     - +0.089
      - 0
      - 0
-     - 98,357 placed cells (95,688 function, 2,669 spare with ties), 38,764 decap,
-       57.58% starting utilization, clk skew 0.102 ns, power 191.2 mW
+     - 98,935 placed cells (96,266 function, 2,669 spare with ties), 38,868 decap,
+       57.58% starting utilization, clk skew 0.106 ns, power 191.1 mW (attempt b)
      - r24_area
