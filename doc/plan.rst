@@ -1310,8 +1310,9 @@ Scan and clock trees
 Every flop is a scan flop. Eight chains are stitched by location after placement,
 its repair and the spare cells (Spare cells). Chains 0 to 6 share the ``clk`` flops
 in strips of equal count, west to east, and chain 7 takes the ``hclk`` flops. With
-the 121 spare flops these are 11,341 ``clk`` flops in strips of 1,620 or 1,621, and
-235 ``hclk`` flops (r19); release 1.1 had 11,235 and 220. Each chain runs down the west half of
+the 119 spare ``clk`` flops these are 10,050 ``clk`` flops in strips of 1,435 or
+1,436, and 236 ``hclk`` flops, in release 1.4 (r24); release 1.2 had 11,341 in strips
+of 1,620 or 1,621 and 235 (r19), and release 1.1 11,235 and 220. Each chain runs down the west half of
 its strip and back up the east half, so both of its ends face the scan pins on the
 north edge. No chain crosses clocks, so none needs a lockup latch, and none ends on a
 synchronizer's first stage. ``scan_en`` reaches the scan flops and the clock gates'
@@ -1779,8 +1780,10 @@ The amount is set by the clock edge, the sharpest step of the block's current. T
 clock tree of release 1.3 draws 22.1 mW at 1.20 V and 125 MHz (sign-off's clock
 figure, r21), which is 147 pC at every rising edge. Decap alone gives that charge
 with the supply dropping by at most a tenth of its nominal 1.2 V (0.12 V) if it
-holds 147 pC / 0.12 V, so 1,200 pF are placed. Release 1.2 placed 1,500 pF for the
-27.3 mW clock tree of release 1.1. The flops' own clock pins draw a charge at each
+holds 147 pC / 0.12 V, which is 1,228 pF, and 1,200 pF were placed, 2% short of
+that. Release 1.4's tree draws 20.2 mW (r24), which is 134 pC and asks 1,120 pF, so
+the same 1,200 pF leave 7% in hand. Release 1.2 placed 1,500 pF for the 27.3 mW
+clock tree of release 1.1. The flops' own clock pins draw a charge at each
 edge too (about 4.1 uW for a flop clocked every cycle, 8,100 flops in release 1.3),
 which this budget leaves out, as it leaves out the other cells' capacitance between
 the rails (design review, P6). The tenth is a budget for the dynamic drop that the block
