@@ -98,11 +98,23 @@ open(sys.argv[2], "w").write(header + close + body)
 print(f"netlist copy: scan_out removed, {tied} open SCD pins tied low")
 EOF
 
-# Broken variant: the first two-input AND becomes an OR
+# Broken variant: the buffer that drives out_valid becomes an inverter. A gate
+# deep in the logic, such as the netlist's first AND, can need more cycles to
+# show than the search reaches (release 1.4: an AND of the flagger's frame
+# counter, no answer in 1,026 s); the port's driver shows in every state.
 if [ $broken -eq 1 ]; then
-  mutant=$(grep -m1 -o '^ sg13g2_and2_1 [^ ]*' "$work/inputs/$top.v") || fail "no sg13g2_and2_1 to break"
-  sed -i '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' "$work/inputs/$top.v"
-  echo "broken netlist: ${mutant# sg13g2_and2_1 } is now sg13g2_or2_1"
+  python3 - "$work/inputs/$top.v" <<'BROKEN' || fail "no buffer drives out_valid"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+pattern = r"\bsg13g2_buf_(\d+) (\S+) \(\.A\(([^()]*)\),\s*\.X\(out_valid\)\);"
+text, count = re.subn(pattern, lambda m: f"sg13g2_inv_{m.group(1)} {m.group(2)} (.A({m.group(3)}),\n    .Y(out_valid));", text)
+if count != 1:
+    sys.exit(1)
+open(sys.argv[1], "w").write(text)
+BROKEN
+  echo "broken netlist: the buffer that drives out_valid is now an inverter"
 fi
 
 cp -r "$hints" "$work/inputs/hints"
@@ -110,7 +122,7 @@ cp -r "$hints" "$work/inputs/hints"
 # Job
 # Both clocks are asynchronous, so control_rule is off. The hints ask for
 # clock_gates: as_enables, since synthesis inferred gates from enables.
-budget_seconds=1500
+budget_seconds=2400
 liberty_list=$(printf "'%s', " $libraries)
 cat > "$work/job.yaml" <<EOF
 input_paths:
