@@ -10,7 +10,7 @@ AHB-Lite register interface. The specification is doc/plan.rst, the ports and
 registers are in doc/interface.rst, the design review is doc/design_review.rst, and
 the notes for chip integration are doc/integration.rst.
 
-![routed layout of release 1.3's base, run r23](runs/img/r23_routed.png)
+![routed layout of release 1.4's base, run r25](runs/img/r25_routed.png)
 
 The base and its two functional revisions are delivered side by side in the same
 outline. Revision 1 (flag hysteresis, `eco1`) keeps a bin flagged while it stays
@@ -20,86 +20,76 @@ of the base's sources in eco/NAME/ and a scripted change on the base's routed
 database, and each waits for its own approval, which can come after the base's masks
 are made.
 
-Release 1.3 cuts the block's power to meet the goal of at most 210 mW an instance
-(specification, Power). The FFTs' delay lines of depth 32, 16 and 8 are circular
-buffers of words with a clock gate each (RTL frozen again at commit a188a0f), and
-the clock tree is built of smaller cells. The base was laid out again in the same
-outline and draws 201.9 mW on the workload against release 1.2's 233.5 mW, and both
-revisions were built again on it as metal-only changes (runs r21 to r23).
+Release 1.4 takes cell area back out so that the block starts at 57.58% utilization
+in the outline locked at RTL freeze, against the requirements' 58% (specification,
+Area). The median network is registered after every third of its 15 levels (5
+stages in place of 10) and the FFTs' twiddle multipliers register their rounded
+sums in place of their four products, 1,440 flops fewer in all (RTL frozen again at
+commit f0ed279). The function, the latency of 2,559 cycles and every port are
+unchanged. The base was laid out again in the same outline and draws 191.1 mW
+against release 1.3's 201.9 mW, the routed repair now repairs hold a second time on
+the routed wires, and both revisions were built again on it as metal-only changes
+(runs r24 and r25). Release 1.3 cut the block's power to meet the goal of at most
+210 mW (circular delay lines and a smaller clock tree, commit a188a0f).
 
-Release 1.3 is commit b94a82f; the later commits add its records and documents.
-From a clean checkout of it, make built the base and both revisions to GDS and ran
-the project's own checks on all three; the whole sign-off runs with `--record`
-followed, one at a time, with the command lines of `make signoff
-SIGNOFF_FLAGS=--record`, and renewed runs/signoff.csv (run r23):
-
-    SIGNOFF PASS liger_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS liger_rfi_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS liger_rfi_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
-
-The release runs (`--release`) on the same build gave:
-
-    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
-
-signoff/pending holds only the project's own rows, which sign-off does not judge:
-the starting utilization, which the floorplan and layout checks report as open
-(59.7% in the locked outline against the requirements' 58%), and the six mutants that
-survive the locked testbench. Release 1.3's base and both revisions are therefore
-**signed off** by sign-off at every target it judges, and released with the
-starting utilization open (What is closed and what is open).
-Release 1.2 is commit 4fc42c1 (run r20), release 1.1 commit ef43140 (run r17) and
-release 1.0 commit 979c41f (run r15).
+RELEASE_PARAGRAPH
 
 ## Targets and results
 
-Figures from the whole sign-off runs of release 1.3 (run r23) and release 1.2's
-base (run r20), at the slow corner for setup and the fast corner for hold, on
-sign-off's own extraction; release 1.1's base (r17) for comparison.
+Figures from the whole sign-off runs of release 1.4 (run r25) and release 1.3's base
+(run r23), at the slow corner for setup and the fast corner for hold, on sign-off's
+own extraction. Area and power by class come from scripts/gen_size_table.py and
+sign-off's instance power report.
 
-| target | specification | base, release 1.3 (r23) | revision 1 (r23) | revision 2 (r23) | base, release 1.2 (r20) | base, release 1.1 (r17) |
-| --- | --- | --- | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.377 ns | +0.073 ns | +0.377 ns | +0.530 ns | +0.581 ns |
-| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met | met |
-| hold | slow, typical and fast corners, 50 ps uncertainty | +0.015 ns | +0.015 ns | +0.015 ns | +0.105 ns | +0.094 ns |
-| modes | `func`, and `shift` at 25 MHz | met at every corner | met | met | met at every corner | met |
-| throughput | one frame per 512 cycles | 512 cycles | 512 | 512 | 512 cycles | 512 |
-| latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559 cycles, spread 0 | 2559, spread 0 |
-| outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2, the same outline; 59.7% starting utilization against 58% (open) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
-| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size; the first plan's 110,000 is more than the widest accepted datapath gives) | 98,792 function cells, 1,974 spare cells with 656 ties of their own, 38,334 decap cells; 101,422 placed cells as sign-off counts them | the base's cells, 0 added | the base's cells, 0 added | 87,672 function cells, 1,764 spare cells with 594 ties of their own, 47,314 decap cells; 90,030 placed cells as sign-off counts them (decap aside), 67.2% utilization | 87,617 placed cells, no spares or decap |
-| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held | held |
-| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.52 mV) | 0.29% | 0.29% | 0.30% (3.65 mV) | 0.31% |
-| power | at most 210 mW on the workload, typical corner (release 1.3's goal) | **201.9 mW**: flops 62.4, SRAMs 83.0, clock tree 22.0 (sign-off's clock figure 22.3), logic 22.3, other buffers 11.8 mW | 201.9 mW, clock figure 22.3 mW | 201.9 mW | 233.5 mW: flops 89.5, SRAMs 83.0, clock tree 28.2 (clock figure 28.3), logic 21.4, other buffers 11.3 mW | 231.9 mW, clock tree 27.3 mW |
-| DRC, LVS, antennas | clean | clean, decap included | clean | clean | clean, decap included (M1.b) | clean |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | not run on release 1.2 | clean (862 rules) |
-| mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
-| coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations from commit 84bf5d2, after r23's runs); the layout check holds the same on the flow's extraction | 0.131 ns (layout check 0.112 ns) | 0.127 ns, the base's tree | 0.131 ns, the base's tree | 0.091 ns (layout check 0.093 ns) | 0.128 ns |
-| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.373 ns | the base's tree, frozen | the base's tree, frozen | 0.379 ns | 0.389 ns |
-| cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | | |
+| target | specification | base, release 1.4 (r25) | revision 1 (r25) | revision 2 (r25) | base, release 1.3 (r23) |
+| --- | --- | --- | --- | --- | --- |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.614 ns | {E1_SETUP} | {E2_SETUP} | +0.377 ns |
+| fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met |
+| hold | slow, typical and fast corners, 50 ps uncertainty | +0.089 ns | {E1_HOLD} | {E2_HOLD} | +0.015 ns |
+| modes | `func`, and `shift` at 25 MHz | met at every corner | met | met | met at every corner |
+| throughput | one frame per 512 cycles | 512 cycles | 512 | 512 | 512 cycles |
+| latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559 cycles, spread 0 |
+| outline | at most 4,817,000 um2 (the locked 2,688 x 1,792 um) | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 | 4,816,143 um2 |
+| starting utilization | at most 58% (cells from synthesis, their scan increase and the macros over the core) | **57.58%**: 1,156,588 + 147,344 + 1,398,677 um2 over 4,694,041 um2 | the base's | the base's | 59.74%: 1,237,071 + 168,246 + 1,398,677 um2 (open) |
+| placed area by class | (specification, Area) | flops 645,391, logic 634,817, ties 28,166, clock tree 85,957, scan enable 22,854, repair 65,440, ports and diodes 1,307, spares 34,764, decap 456,962; 1,975,658 um2 | the base's, 0 cells added | the base's, 0 cells added | flops 736,673, logic 643,545, ties 29,488, clock tree 90,943, scan enable 22,854, repair 56,789, ports and diodes 1,388, spares 34,196, decap 456,053; 2,071,929 um2 |
+| size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size) | 96,266 function cells, 2,003 spare cells with 666 ties, 38,868 decap cells; 98,935 placed cells as sign-off counts them | the base's | the base's | 98,792 function cells, 1,974 spare cells with 656 ties, 38,334 decap cells; 101,422 placed |
+| layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.51 mV) | {E1_IR} | {E2_IR} | 0.29% (3.52 mV) |
+| power | at most 210 mW on the workload, typical corner | **191.1 mW**: flops 52.0, SRAMs 83.0, clock tree 19.9 (sign-off's clock figure 20.2), logic 23.0, other buffers 12.9, gates and ties 0.4 mW | {E1_POWER} | {E2_POWER} | 201.9 mW: flops 62.4, SRAMs 83.0, clock tree 22.0 (clock figure 22.3), logic 21.8, other buffers 12.3, gates and ties 0.4 mW |
+| DRC, LVS, antennas | clean | {DRC_BASE} | {DRC_E1} | {DRC_E2} | clean, decap included |
+| DRC with the kit's extra rules | clean | {XDRC_BASE} | {XDRC_E1} | {XDRC_E2} | clean (862 rules) |
+| mutants | 85% of 30, 70% of 20 in control | {MUT} | {MUT} | {MUT} | 90.0%, 85% |
+| coverage | 90% of lines and branches | {COV} | {COV} | {COV} | 99.9%, 99.9% |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations); the layout check holds the same on the flow's extraction | 0.106 ns (layout check 0.109 ns) | {E1_SKEW}, the base's tree | {E2_SKEW}, the base's tree | 0.131 ns (layout check 0.112 ns) |
+| SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.378 ns | the base's tree, frozen | the base's tree, frozen | 0.373 ns |
+| cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
 ## Revisions and their disturbance
 
 Sign-off's `frozen` check compares each revision's routed layout with its base's
-routed DEF (release 1.3's for r23): ports, pins, pin order, outline, clock tree and the base
-layers (every cell, fill and decap included, in the same place) are unchanged, no
-cell is added, removed, resized or moved, and the wires and vias of the layers that
-each revision holds are unchanged. Each revision's script (flow/revision_metal.tcl)
-maps its change, synthesized onto the spare kinds, onto the nearest free spares and
-routes the changed nets with every other net held (runs/r19_metal_only.rst).
+routed DEF (release 1.4's for r25): ports, pins, pin order, outline, clock tree and
+the base layers (every cell, fill and decap included, in the same place) are
+unchanged, no cell is added, removed, resized or moved, and the wires and vias of the
+layers that each revision holds are unchanged. Each revision's script
+(flow/revision_metal.tcl) maps its change, synthesized onto the spare kinds, onto the
+nearest free spares and routes the changed nets with every other net held
+(runs/r19_metal_only.rst).
 
-| figure | revision 1 (r23) | revision 2 (r23) | revision 1 (r20) | revision 2 (r20) |
+| figure | revision 1 (r25) | revision 2 (r25) | revision 1 (r23) | revision 2 (r23) |
 | --- | --- | --- | --- | --- |
-| masks that differ from the base | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 (the goal) | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 |
+| masks that differ from the base | Metal1 to Metal4, Via1 to Via3 (goal: Metal1 to Metal3, Via1 to Via2) | Metal1 to Metal3, Via1 to Via2 (the goal) | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal3, Via1 to Via2 |
 | layers held (`[frozen] layers`) | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| spare cells used | 116: 85 gates, the flop, 9 `buf_2` and 21 `buf_8` (the tap among them) | 70: 49 gates, 2 flops, 10 `buf_2`, 9 `buf_8` | 101: 85 gates, the flop, 10 `buf_2` and 5 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 12 `buf_2`, 10 `buf_8` |
-| nets rerouted | 223 (sign-off) | 146 (sign-off) | 195, of which 175 also changed on Via3 and Metal4 | 151, none above Metal3 |
-| new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_245_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_136` and `_138` | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_189_sdfrbpq_1` (its leaf and chain) | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_138` and `_135` (the register gate's leaf, chain 7) |
-| bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap) |  | the base's spare `buf_8` beside the memory (the tap), and a spare `buf_8` halfway on the wire | |
-| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +1.96, +0.09 ns; `cleaned_re` +2.68, +0.88 ns; `cleaned_im` +2.70, +0.88 ns; `flag_q` +2.91, +1.21 ns; `hrdata[0]` +7.08, +6.61 ns; sign-off's worst +0.073 ns | `hrdata[1]` +7.09, +5.96 ns; `hrdata[3]` +7.09, +6.21 ns; `irq` +8.81, +8.49 ns; `status` +8.20, +8.19 ns; `irq_enable` +8.42, +8.41 ns | `state_write_data` +1.08, +0.07 ns; `cleaned_re` +2.33, +1.40 ns; `cleaned_im` +2.03, +1.10 ns; `flag_q` +2.62, +1.69 ns; `hrdata[0]` +7.25, +6.51 ns | `status` +8.25, +8.24 ns; `irq_enable` +8.40, +8.38 ns; `hrdata[1]` +7.34, +5.70 ns; `hrdata[3]` +7.64, +5.83 ns; `irq` +8.71, +8.41 ns |
+| spare cells used | 113: 85 gates, the flop, 11 `buf_2` and 16 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 7 `buf_2`, 15 `buf_8` | 116: 85 gates, the flop, 9 `buf_2` and 21 `buf_8` | 70: 49 gates, 2 flops, 10 `buf_2`, 9 `buf_8` |
+| nets rerouted | {E1_NETS} (sign-off) | {E2_NETS} (sign-off) | 223 | 146 |
+| new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_246_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_135` and `_136` | `u_flagger.state_word[15]` on `spare_flag_compare_245_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on `spare_register_file_136` and `_138` |
+| bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap) |  | the tap | |
+| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +2.29, +0.60 ns; `cleaned_re` +2.83, +1.27 ns; `cleaned_im` +2.60, +1.03 ns; `flag_q` +2.74, +1.17 ns; `hrdata[0]` +6.97, +6.12 ns; sign-off's worst {E1_SETUP} | `hrdata[1]` +6.81, +5.59 ns; `hrdata[3]` +6.94, +6.11 ns; `irq` +8.72, +8.46 ns; `status` +8.19, +8.18 ns; `irq_enable` +8.33, +8.32 ns | `state_write_data` +1.96, +0.09 ns; sign-off's worst +0.073 ns | `hrdata[1]` +7.09, +5.96 ns |
 | ID register | 0x4C524602 | 0x4C524603 | 0x4C524602 | 0x4C524603 |
+
+A probe held revision 1 to Metal1 to Metal3 on the new base (its frozen check with
+Via3 and Metal4 added to the held layers): 197 of its nets still change on Via3 and
+Metal4, so its mask goal stays open (r25).
 
 Each revision's routed netlist is proved equal to its own patched RTL, by sign-off's
 `equiv` (against the resynthesized RTL) and `rtl` checks and by the project's
@@ -108,76 +98,75 @@ register's spare flop after the register in its copy of the netlist.
 
 ## What is closed and what is open
 
-Closed: the full RTL of every unit at full size, frozen again for release 1.3 at
-commit a188a0f (see the specification, RTL freeze), the reference model and its
-generated cases, the self-checking testbench of 11 runs (12 on each revision), a
-unit test of the circular delay line that fails on five broken copies, constraints
-by mode, synthesis, floorplan, macro and pin placement, power grid, spare cells,
-scan stitching, the designed `clk` trunk and the clock trees below it, routing with
-decap placed ahead of detailed routing, routed repair, the GDS merge, both revisions
-as metal-only changes on the base's spares, every hand-off view with its checks, and
-the proof that revision 1's `state_ready` term is dead logic (`make
-prove-eco1-held`, shown failing on a bad copy with `make test-prove-eco1-held`).
-The project's layout check counts the spares by kind and group and checks their
-tied inputs, `dont_touch`, clock leaves, chains and reach (scripts/check_spares.tcl),
-and fails on a broken copy of the layout (tests/cases/spares_bad). CI's test command
-took 17.3 minutes in the last trial on a clean clone with an empty HOME (commit
-6a9e0e1, beside a release run), and 14.2 minutes on commit 1a99221 beside a run of
-the extra DRC rules, against the aim of 30.
+Closed: the full RTL of every unit at full size, frozen again for release 1.4 at
+commit f0ed279 (see the specification, RTL freeze), the reference model and its
+generated cases, the self-checking testbench of 11 runs (12 on each revision), unit
+tests of the circular delay line and of the median network that fail on their broken
+copies, constraints by mode, synthesis, floorplan, macro and pin placement, power
+grid, spare cells, scan stitching with a scan enable tree that repair keeps, the
+designed `clk` trunk and the clock trees below it, routing with decap placed ahead of
+detailed routing, routed repair with a second hold round on the routed wires, the GDS
+merge, both revisions as metal-only changes on the base's spares, every hand-off view
+with its checks, and the proof that revision 1's `state_ready` term is dead logic
+(`make prove-eco1-held`, shown failing on a bad copy with `make
+test-prove-eco1-held`). The starting utilization, open in release 1.3 at 59.7%, is
+57.58% (r25). Hold at the fast corner, +0.015 ns in release 1.3 on one path into the
+flag-state SRAM, is +0.089 ns (r25). The project's layout check counts the spares by
+kind and group and checks their tied inputs, `dont_touch`, clock leaves, chains and
+reach (scripts/check_spares.tcl), and fails on a broken copy of the layout
+(tests/cases/spares_bad). Each of the project's checks runs once per build, and again
+only when its inputs change. CI's test command took {CI_TIME} in the last trial on a
+clean clone with an empty HOME ({CI_NOTE}), against the aim of 30.
 
 Open, and written down:
 
-- Release 1.3's base starts at 59.7% utilization in the outline fixed at RTL freeze,
-  against the requirements' 58%, since its circular delay lines add 78,000 um2 of
-  cells (specification, Floorplan; design review, P1). The locked outline and the
-  58% cannot both hold for this RTL; the floorplan and layout checks list the miss
-  as open (signoff/pending).
-- Six mutants survive the locked testbench (three of 30, and three of 20 in
-  control), above the bars; signoff/pending lists each, since the testbench can't
-  change in release 1.3.
-- Hold at the fast corner is met by +0.015 ns on sign-off's extraction (r23),
-  against +0.105 ns in release 1.2, on one path: `u_flagger.state_write_addr[6]`
-  into the flag-state SRAM's `A_ADDR[6]`; the next is +0.061 ns. The routed repair
-  asks for 0.05 ns of margin on the flow's extraction and left that path at +0.019
-  ns there; why it stopped short was not found.
-- Revision 1 meets setup on release 1.3's base only because the base's setup repair
-  holds its flag registers to 1.6 ns more uncertainty than the constraints give
-  (specification, Revisions); it still needs Metal4 and Via3, and an attempt from
-  the base's side at the Metal1 to Metal3 goal failed in its held route (r22).
-- The word gates of the delay lines have branches of 0.6 to 0.9 ns, so the tree's
-  insertion delay rose from 1.81 to 2.12 ns and its skew from 0.091 to 0.131 ns
-  (sign-off, r23). No designed bound holds the skew of stacked trees below 0.15 ns
-  (design review, P3): the layout check and the release build measure it.
-- Revision 1 needs the masks of Metal1 to Metal4 and Via1 to Via3, against the goal
-  of Metal1 to Metal3 and Via1 to Via2. Held to Metal2 and Metal3, its nets took
-  detours through the full rows at the flag compare and missed setup by 1.22 ns
-  (run r19, attempt 4), so it also routes on Metal4, and its configuration holds
-  Via4 to TopMetal1 only. Revision 2 meets the goal.
+- Six mutants survive the locked testbench (three of 30, and three of 20 in control),
+  above the bars; signoff/pending lists each. Mutant 3 (a comparator bit of the
+  median stuck) is new with the median's new stages: the median's unit test fails on
+  it (`make test-unit-median`), but the locked testbench can't change in release
+  1.4. The other five rest on their reasons in the design review (Reading of the
+  landed design).
+- Revision 1 meets setup on release 1.4's base with +0.60 ns at its flag-state write
+  data on the flow's extraction, because the base's setup repair holds its flag
+  registers to 1.6 ns more uncertainty than the constraints give (specification,
+  Revisions). It still needs the masks of Metal1 to Metal4 and Via1 to Via3, against
+  the goal of Metal1 to Metal3 and Via1 to Via2: held to Metal2 and Metal3 its nets
+  took detours through the full rows at the flag compare (r19), a probe on release
+  1.4's base still finds 197 of its nets on Via3 and Metal4 (r25), and an attempt
+  from the base's side failed in its held route (r22). Revision 2 meets the goal.
 - A later change meets the mask goal only where the base nets that it rewires run on
   Metal2 and Metal3: the base keeps the spares' tie nets, the spare flops' scan
   outputs and the two revisions' nets there, and the router draws a changed net
   again whole (design review, E5). No remedy exists for an antenna fault on a
   metal-only change (E6).
+- The word gates of the delay lines have branches of 0.6 to 0.9 ns, so the tree's
+  insertion delay is 2.08 ns against release 1.2's 1.81 ns, and its skew 0.106 ns
+  (sign-off, r25). No designed bound holds the skew of stacked trees below 0.15 ns
+  (design review, P3): the layout check and the release build measure it.
 - The decap amount rests on the block's own budget for the dynamic drop, a tenth of
   the supply at the clock edge, and leaves out the flops' own clock pins; no check
   measures the dynamic drop (design review, E13 and P6).
-- The kit's extra DRC rules ran clean on all three layouts of release 1.3 (r23,
-  862 rules, `make drc-extra`'s runs started by hand on the release build, about an
-  hour each on 3 or 4 cores); they are left out of the whole and release runs, as a
-  release leaves them out above 10,000 cells. The density rules and metal fill were
-  not run; they are the chip's (integration notes).
+- {XDRC_OPEN}
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.29%, a tenth of the budget (specification, Power grid).
-- The flow's extraction reads the `clk` skew 0.019 ns kinder than sign-off's (0.112
-  against 0.131 ns, r23), and the layout check that reads it holds 0.15 ns; its worst
-  hold path at the fast corner reads up to 0.005 ns better than sign-off (specification,
-  Scan and clock trees). The hand-off parasitics and timing models come from it, and
-  time the worst internal setup path about 0.1 ns worse than sign-off's.
-- Five surviving mutants stay, with their reasons in the design review (Reading of
-  the landed design): four rest on an argument and identical port traces, and one
-  (a synchronizer stage without reset) changes a message's arrival by one `hclk`
-  cycle, which the specification does not bound from below.
+- The flow's extraction and sign-off's read the `clk` skew within 0.003 ns of each
+  other in release 1.4 (0.109 and 0.106 ns, r25; 0.112 and 0.131 ns in r23), and the
+  layout check that reads the flow's holds 0.15 ns; the flow's worst hold path at the
+  fast corner reads up to 0.005 ns better than sign-off (specification, Scan and clock
+  trees). The hand-off parasitics and timing models come from it.
+- The equivalence check of the routed netlist takes 18 to 22 minutes since release
+  1.4's RTL change (1,055 s in the release build, 1,340 s in a CI trial beside the
+  release runs, 165 s in r23), within a budget now raised to 40 minutes. Synthesis's
+  hints leave about 4,800 compare points open in both releases, and the check's own
+  search proves them; which of the two changes makes that search slower was not
+  traced. The check's broken netlist now inverts the driver of `out_valid`, since
+  the old broken gate (the netlist's first AND) went without an answer on release
+  1.4's netlist.
+- A HIST_CLEAR that meets `rst_n` gives a first flaggable frame of 10 or 11, by when
+  the snapshot arrives; the interface specification now says so, but no test covers
+  it (design review, A7). The specification gives the register file's gate branch as
+  0.53 ns in one place and 0.87 ns in another (A9's note), which was not settled.
 
 ## Building and testing
 
