@@ -12,12 +12,17 @@ the interface specification, and the function in the specification.
 Coordinates below are in um, with the origin at the south-west corner of the block,
 as in its LEF and DEF, and a pin's coordinate is the centre of its shape along the
 edge. Figures marked r12 come from the base layout of run r12, which is the layout of
-r11 rebuilt from a clean checkout, and from the sign-off run on it; release 1.1 (run
+r11 rebuilt from a clean checkout, and from the sign-off run on it. Release 1.1 (run
 r17) changed only the clock tree and what its repair touched, and release 1.2 (run
-r20) added spare cells and decap in the rows' free space, and release 1.3 (run r23)
-laid the base out again in the same outline with its new delay lines, so the
-floorplan, pins and grid of r12 stand, and figures that moved are marked r17, r20 or
-r23.
+r20) added spare cells and decap in the rows' free space. Release 1.3 (run r23) laid
+the base out again in the same outline with its new delay lines, and release 1.4 did
+the same with its shorter median pipeline and twiddle multipliers. Release 1.4's
+figures come from run r25, a build from a clean checkout whose layout is that of run
+r24 (attempt b), and from the sign-off run on its base. The outline, the order of the
+macros and the power grid of r12 stand, except that the middle macro row's position
+follows the cell area and takes its bus-gap strap along. The pins are placed again in
+each layout. The pin positions and that strap are therefore r25's, and other figures
+that moved are marked r17, r20, r23 or r25.
 
 Hand-off views
 --------------
@@ -63,9 +68,10 @@ Two instances
 
 The first instance is placed upright (R0). The second is mirrored about the x axis
 (MX, which LEF and DEF call FS) and placed directly south of the first, so that the
-two south edges meet. Nothing of the block lies closer to its south edge than a
-Metal5 signal wire at y = 4.62 (routed DEF, r12), so the two instances can abut with
-no gap and keep 9.24 um between their nearest shapes.
+two south edges meet. Nothing of the block lies closer to its south edge than the
+TopMetal1 VSS straps in the bottom row's channels, which start at y = 10.71, and no
+signal wire comes below y = 100.38 (routed DEF, r25). The two instances can therefore
+abut with no gap and keep 21.42 um between their nearest shapes.
 
 Mirroring keeps the x coordinates and turns a block coordinate y into 1,791.72 - y,
 counted from the lower edge of the mirrored footprint. A point of either instance is
@@ -92,11 +98,12 @@ therefore as far from the shared edge as its counterpart in the other.
 
 The west and east pins keep their edge and their layer, and their order along the
 edge reverses when it is read from the chip's south to its north. In the upright
-instance the west edge carries, from south to north, ``clk`` (922.32), then the stream
-band from ``in_i[7]`` (1,057.14) to ``rst_n`` (1,074.78). In the mirrored instance the
-same pins lie at 869.40, and from 734.58 down to 716.94, so from south to north it
-reads ``rst_n`` first and ``clk`` last. The north pins of the mirrored instance face
-the south of the chip, keep their layers, and keep their order from west to east.
+instance the west edge carries, from south to north, ``clk`` (903.42), then the stream
+band from ``in_i[14]`` (1,057.98) to ``rst_n`` (1,074.78) (r25). In the mirrored
+instance the same pins lie at 888.30, and from 733.74 down to 716.94, so from south
+to north it reads ``rst_n`` first and ``clk`` last. The north pins of the mirrored
+instance face the south of the chip, keep their layers, and keep their order from
+west to east.
 
 Signal pins
 -----------
@@ -110,8 +117,8 @@ touching the die edge, 0.20 um wide and 0.72 um deep.
 
 The pins were placed for short wires, not in bus order, so the bits of a bus are
 interleaved with each other and with other groups. For example, the west band reads
-``in_i[7]``, ``in_i[1]``, ``in_i[8]``, ``in_i[12]`` from its south end. The table
-gives the extent of each group, taken from the routed DEF of r12. The abstract holds
+``in_i[14]``, ``in_q[10]``, ``in_q[11]``, ``in_q[15]`` from its south end. The table
+gives the extent of each group, taken from the routed DEF of r25. The abstract holds
 the position of each bit, and the abstract check finds the pins as in the routed
 layout.
 
@@ -128,25 +135,25 @@ layout.
      - west
      - Metal3
      - 1
-     - y 922.32
+     - y 903.42
      -
    * - ``in_i[15:0]``
      - west
      - Metal3
      - 16
-     - y 1,057.14 (``in_i[7]``)
-     - y 1,074.36 (``in_i[15]``)
+     - y 1,057.98 (``in_i[14]``)
+     - y 1,074.36 (``in_i[8]``)
    * - ``in_q[15:0]``
      - west
      - Metal3
      - 16
-     - y 1,060.92 (``in_q[13]``)
-     - y 1,071.84 (``in_q[11]``)
+     - y 1,058.40 (``in_q[10]``)
+     - y 1,071.84 (``in_q[13]``)
    * - ``in_valid``
      - west
      - Metal3
      - 1
-     - y 1,071.00
+     - y 1,064.70
      -
    * - ``rst_n``
      - west
@@ -154,126 +161,126 @@ layout.
      - 1
      - y 1,074.78
      -
-   * - ``out_valid``
-     - east
-     - Metal3
-     - 1
-     - y 1,044.12
-     -
    * - ``out_q[15:0]``
      - east
      - Metal3
      - 16
-     - y 1,053.78 (``out_q[10]``)
-     - y 1,074.36 (``out_q[7]``)
+     - y 1,055.04 (``out_q[13]``)
+     - y 1,074.36 (``out_q[0]``)
+   * - ``out_valid``
+     - east
+     - Metal3
+     - 1
+     - y 1,055.46
+     -
    * - ``out_i[15:0]``
      - east
      - Metal3
      - 16
-     - y 1,055.46 (``out_i[14]``)
-     - y 1,074.78 (``out_i[7]``)
-   * - ``hwdata[31:0]``
-     - north
-     - Metal2 (18), Metal4 (14)
-     - 32
-     - x 1,682.88 (``hwdata[10]``)
-     - x 1,724.16 (``hwdata[16]``)
-   * - ``test_mode``
-     - north
-     - Metal4
-     - 1
-     - x 1,685.76
-     -
-   * - ``hresetn``
-     - north
-     - Metal4
-     - 1
-     - x 1,686.72
-     -
-   * - ``scan_en``
-     - north
-     - Metal2
-     - 1
-     - x 1,687.20
-     -
-   * - ``hwrite``
-     - north
-     - Metal4
-     - 1
-     - x 1,694.40
-     -
-   * - ``irq``
-     - north
-     - Metal2
-     - 1
-     - x 1,694.40
-     -
-   * - ``haddr[7:0]``
-     - north
-     - Metal2 (5), Metal4 (3)
-     - 8
-     - x 1,696.32 (``haddr[3]``)
-     - x 1,698.72 (``haddr[6]``)
-   * - ``hsize[2:0]``
-     - north
-     - Metal4
-     - 3
-     - x 1,698.24 (``hsize[0]``)
-     - x 1,699.20 (``hsize[2]``)
-   * - ``hready``
-     - north
-     - Metal2
-     - 1
-     - x 1,699.20
-     -
-   * - ``htrans[1:0]``
-     - north
-     - Metal2
-     - 2
-     - x 1,699.68 (``htrans[1]``)
-     - x 1,724.16 (``htrans[0]``)
-   * - ``hsel``
-     - north
-     - Metal2
-     - 1
-     - x 1,700.64
-     -
-   * - ``hrdata[31:0]``
-     - north
-     - Metal2 (18), Metal4 (14)
-     - 32
-     - x 1,703.52 (``hrdata[5]``)
-     - x 1,728.00 (``hrdata[16]``, ``hrdata[17]``)
-   * - ``hclk``
-     - north
-     - Metal2
-     - 1
-     - x 1,705.92
-     -
+     - y 1,055.88 (``out_i[7]``)
+     - y 1,074.78 (``out_i[1]``)
    * - ``scan_out[7:0]``
      - north
      - Metal2 (5), Metal4 (3)
      - 8
-     - x 1,710.24 (``scan_out[5]``)
-     - x 1,719.36 (``scan_out[3]``)
+     - x 1,682.88 (``scan_out[0]``, ``scan_out[1]``)
+     - x 1,689.60 (``scan_out[5]``)
+   * - ``scan_en``
+     - north
+     - Metal4
+     - 1
+     - x 1,683.36
+     -
+   * - ``test_mode``
+     - north
+     - Metal2
+     - 1
+     - x 1,683.36
+     -
    * - ``scan_in[7:0]``
      - north
      - Metal2 (3), Metal4 (5)
      - 8
-     - x 1,714.08 (``scan_in[6]``)
-     - x 1,716.48 (``scan_in[1]``)
-   * - ``hresp``
+     - x 1,683.84 (``scan_in[7]``)
+     - x 1,685.76 (``scan_in[0]``, ``scan_in[1]``)
+   * - ``hwdata[31:0]``
+     - north
+     - Metal2 (16), Metal4 (16)
+     - 32
+     - x 1,686.24 (``hwdata[31]``)
+     - x 1,720.32 (``hwdata[0]``, ``hwdata[10]``)
+   * - ``htrans[1:0]``
+     - north
+     - Metal2 (1), Metal4 (1)
+     - 2
+     - x 1,694.40 (``htrans[1]``)
+     - x 1,716.00 (``htrans[0]``)
+   * - ``hsel``
      - north
      - Metal2
      - 1
-     - x 1,714.56
+     - x 1,694.88
      -
+   * - ``hready``
+     - north
+     - Metal2
+     - 1
+     - x 1,697.76
+     -
+   * - ``haddr[7:0]``
+     - north
+     - Metal2 (6), Metal4 (2)
+     - 8
+     - x 1,698.24 (``haddr[7]``)
+     - x 1,705.44 (``haddr[4]``)
+   * - ``hresetn``
+     - north
+     - Metal2
+     - 1
+     - x 1,698.72
+     -
+   * - ``hsize[2:0]``
+     - north
+     - Metal2 (2), Metal4 (1)
+     - 3
+     - x 1,698.72 (``hsize[0]``)
+     - x 1,699.68 (``hsize[1]``)
    * - ``hreadyout``
      - north
      - Metal2
      - 1
+     - x 1,709.76
+     -
+   * - ``hclk``
+     - north
+     - Metal2
+     - 1
+     - x 1,713.60
+     -
+   * - ``irq``
+     - north
+     - Metal4
+     - 1
      - x 1,716.00
      -
+   * - ``hwrite``
+     - north
+     - Metal2
+     - 1
+     - x 1,716.48
+     -
+   * - ``hresp``
+     - north
+     - Metal4
+     - 1
+     - x 1,717.44
+     -
+   * - ``hrdata[31:0]``
+     - north
+     - Metal2 (16), Metal4 (16)
+     - 32
+     - x 1,720.80 (``hrdata[8]``, ``hrdata[9]``)
+     - x 1,728.00 (``hrdata[0]``, ``hrdata[10]``)
 
 The west edge carries 35 pins, the east edge 33 and the north edge 103, which makes
 171 signal pins. With the two supplies the abstract has 173.
@@ -294,7 +301,7 @@ whole core, macros included. The chip meets them from TopMetal2.
      - 45, centred at x = 27.28 + 60k (k = 0 to 44, last at 2,667.28)
      - 5 in the channels between the bottom-row macros (x = 466.58, 943.10,
        1,811.20, 2,115.02 and 2,406.86, from y = 10.71 to about 227), and 1 in the
-       middle row's bus gap (x = 760.70, y = 358.47 to 548.73)
+       middle row's bus gap (x = 760.70, y = 320.67 to 503.37, r25)
    * - VDD
      - 44, centred at x = 57.28 + 60k (k = 0 to 43, last at 2,637.28)
      - 6 in the channels between the bottom-row macros (x = 459.74, 936.26,
@@ -335,36 +342,45 @@ grid and the block's, whose drops add. The block uses 0.29% and leaves the chip
    :header-rows: 1
 
    * - rail
-     - block's drop (sign-off, r23)
+     - block's drop (sign-off)
      - worst point in the block
      - left to the chip
    * - VSS
-     - 0.29% (3.52 mV)
-     - (19.6, 223.2), beside the reorder banks at the west edge
+     - 0.29% (3.51 mV, r24)
+     - (40.3, 223.3), beside the reorder banks at the west edge
      - 2.71%
    * - VDD
-     - 0.07% (0.79 mV)
-     - (1,878.0, 1,104.3)
-     - 2.93%
+     - 0.08% (0.98 mV, r25)
+     - (2,411.2, 1,526.8)
+     - 2.92%
 
-The block draws 201.9 mW at the typical corner on the testbench's sustained workload
-(sign-off, release 1.3's base, r23), which is 168 mA from 1.2 V for each instance and
-404 mW for the chip's two. The clock tree takes 22.3 mW of it and the SRAMs 83.0 mW.
-Release 1.2 drew 233.5 mW (r20), with 28.3 mW in the clock tree. Both revisions draw
-the same as the base, to 0.1 mW.
+The sign-off run of r25 stopped in its VSS analysis, so the VSS figures come from the
+sign-off run of r24 (attempt b), whose routed DEF is the same file as r25's. That run
+gave the same VDD figures as r25's.
+
+The block draws 191.1 mW at the typical corner on the testbench's sustained workload
+(sign-off, release 1.4's base, r25), which is 159 mA from 1.2 V for each instance and
+382 mW for the chip's two. The clock tree takes 20.2 mW of it, the SRAMs 83.0 mW and
+the flops 52.0 mW. Release 1.3 drew 201.9 mW (r23), with 62.4 mW in the flops and
+22.3 mW in the clock tree. Most of the difference is in the flops, because release 1.4
+took 1,440 registers out of the median network and the twiddle multipliers. Release 1.2
+drew 233.5 mW (r20), with 28.3 mW in the clock tree. In release 1.3 both revisions
+drew the same as the base, to 0.1 mW (r23). Release 1.4's revisions have not been
+through sign-off's power analysis.
 
 Decap and spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's block holds 1,200 pF of decap between VDD and VSS at the slow corner,
-in 32,672 ``decap_8`` and 5,662 ``decap_4`` cells that fill 15.4% of its rows, most
-of it in the upper band between y = 800 and 1,600 um west of x = 1,000 um
-(specification, Decoupling capacitance; release 1.2 held 1,500 pF). It leaks about
-28 uW at the typical corner. The chip's own decap and its package need not allow for the block's
-clock edge beyond that.
+Release 1.4's block holds 1,200 pF of decap between VDD and VSS at the slow corner,
+as release 1.3's did (release 1.2 held 1,500 pF), in 32,127 ``decap_8`` and 6,741
+``decap_4`` cells that fill 15.4% of its rows (r25). By cell area, 46% of it lies in
+the band between y = 1,200 and 1,600 um and 24% between y = 600 and 800 um, spread
+across the width of the block (specification, Decoupling capacitance). It leaks about
+28 uW at the typical corner (sign-off, r25). The chip's own decap and its package need
+not allow for the block's clock edge beyond that.
 
-The block also holds 1,974 spare cells and 656 tie cells for them (r23), which do
-not switch. The 132 spare flops are sinks of the clock trees and sit in the scan
+The block also holds 2,003 spare cells and 666 tie cells for them (r25), which do
+not switch. The 135 spare flops are sinks of the clock trees and sit in the scan
 chains, so the clock power and the chains' lengths below include them.
 
 TopMetal2, fill and density
@@ -408,33 +424,36 @@ registers by this delay.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.122 ns
-     - 1.407 ns
-     - 0.999 ns
+     - 2.084 ns
+     - 1.371 ns
+     - 0.963 ns
    * - ``hclk``
-     - 0.767 ns
-     - 0.499 ns
-     - 0.347 ns
+     - 0.791 ns
+     - 0.509 ns
+     - 0.349 ns
 
-The figures are sign-off's ``clock_arrival`` figures of release 1.3's base (run r23),
+The figures are sign-off's ``clock_arrival`` figures of release 1.4's base (run r25),
 whose word gates' group taps set the ``clk`` tree's insertion (release 1.1 had
-1.837 ns and 0.959 ns at the slow corner, r17), and the
-``func`` and ``shift`` modes give the same, since they share the tree. Release 1.0 had
-1.783 ns and 0.661 ns at the slow corner: the designed ``clk`` trunk waits for its
-longest branch, the median network's gate, and ``hclk`` now leads its register file's
-gate by that gate's branch (specification, Scan and clock trees). The hand-off SDC
-holds the arrivals measured on the hand-off parasitics, which read the ``clk``
-insertion about 0.02 ns later than sign-off at the slow corner.
+1.837 ns and 0.959 ns at the slow corner, r17), and the ``func`` and ``shift`` modes
+give the same, since they share the tree. Release 1.0 had 1.783 ns and 0.661 ns at
+the slow corner: the designed ``clk`` trunk waits for its longest branch, the median
+network's gate, and ``hclk`` now leads its register file's gate by that gate's branch
+(specification, Scan and clock trees). Release 1.4 kept the tree's design and built
+it again on the smaller placement, and at the slow corner it reaches the ``clk``
+registers 0.038 ns sooner and the ``hclk`` registers 0.024 ns later than release
+1.3's tree did (2.122 ns and 0.767 ns, r23). The hand-off SDC holds the arrivals
+measured on the hand-off parasitics, which read the ``clk`` insertion about 0.02 ns
+later than sign-off at the slow corner.
 
 Each clock pin drives one buffer beside it: ``clk`` the trunk's root
-(``sg13g2_buf_16``), 0.021 pF at the slow corner and 0.022 pF at the fast one in the
-timing models, and ``hclk`` its tree's root, 0.083 and 0.073 pF (release 1.3's
-models, r23). The block was timed
-with a clock slew of that driver's into these loads; the largest slew at a register
-clock pin is 52 ps at the typical corner (r23) (sign-off, limit 150 ps). The SRAMs' fast
-timing views are at -55 C, against -40 C for the cells; the kit has no SRAM view at
--40 C. The extraction's resistance is nominal at every corner, and its capacitance is
-scaled by 1.12 at the slow corner and 0.88 at the fast one.
+(``sg13g2_buf_16``), 0.020 pF at the slow corner and 0.021 pF at the fast one in the
+timing models, and ``hclk`` its tree's root, 0.100 and 0.089 pF (release 1.4's models,
+r25). The block was timed with a clock slew of that driver's into these loads. The
+largest slew at a register clock pin is 57 ps at the typical corner (sign-off, r25,
+limit 150 ps). The SRAMs' fast timing views are at -55 C, against -40 C for the cells;
+the kit has no SRAM view at -40 C. The extraction's resistance is nominal at every
+corner, and its capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
+one.
 
 .. list-table::
    :header-rows: 1
@@ -443,27 +462,30 @@ scaled by 1.12 at the slow corner and 0.88 at the fast one.
      - value
      - source
    * - ``clk`` skew over its registers, slow corner
-     - 0.131 ns, against the plan's 0.15 ns
-     - sign-off ``clock_skew_ns``, r23
+     - 0.106 ns, against the plan's 0.15 ns
+     - sign-off ``clock_skew_ns``, r25
    * - ``clk`` registers' clock arrival in sign-off's timing report, slow and fast
        corner
-     - 2.071 to 2.187 ns (0.115 ns) and 0.954 to 1.070 ns (0.116 ns)
-     - sign-off timing report, r23
+     - 2.033 to 2.139 ns (0.106 ns) and 0.918 to 1.010 ns (0.092 ns)
+     - sign-off timing report, r25
+   * - ``hclk`` registers' clock arrival in sign-off's timing report, slow corner
+     - 0.774 to 0.831 ns (0.057 ns)
+     - sign-off timing report, r25
    * - ``clk`` registers with the flow's extraction, slow corner
-     - 0.112 ns (2.093 to 2.205 ns)
-     - layout clock check, r23
+     - 0.109 ns (2.047 to 2.156 ns)
+     - layout clock check, r25
    * - ``hclk`` registers with the flow's extraction, slow corner
-     - 0.132 ns
-     - layout clock check, r23
+     - 0.057 ns
+     - layout clock check, r25
    * - ``clk`` port registers (79) around the mean, slow, typical and fast
-     - 0.032, 0.042 and 0.038 ns (limit 0.5 ns)
-     - sign-off, r23
-   * - ``hclk`` port registers (114) around the mean, slow, typical and fast
-     - 0.084, 0.064 and 0.044 ns (limit 0.6 ns)
-     - sign-off, r23
+     - 0.055, 0.041 and 0.031 ns (limit 0.5 ns)
+     - sign-off, r25
+   * - ``hclk`` port registers (115) around the mean, slow, typical and fast
+     - 0.040, 0.022 and 0.026 ns (limit 0.6 ns)
+     - sign-off, r25
    * - SRAM clock pins ahead of the ``clk`` register mean
-     - 0.373 ns at the slow corner (planned 0.4 ns within 0.075 ns)
-     - layout clock check, r23
+     - 0.378 ns at the slow corner (planned 0.4 ns within 0.075 ns)
+     - layout clock check, r25
 
 Release 1.0's ``clk`` tree spread over 0.356 ns at the slow corner, nearly all of it
 one branch routed round the middle macro row; release 1.1's designed trunk crosses
@@ -483,7 +505,7 @@ reference pin with the mean arrival as a number for its corner (``clk_arrival`` 
 ``hclk_arrival``), added to each port delay, and propagates the clocks.
 
 For example, at the slow corner the ``clk`` edge reaches the block's registers
-2.122 ns after it reaches the ``clk`` pin (r23). ``in_i`` must then be stable at its pin
+2.084 ns after it reaches the ``clk`` pin (r25). ``in_i`` must then be stable at its pin
 3.6 ns after that mean arrival, and may change from the mean arrival on (minimum
 delay 0). For an output, the chip has 3.2 ns from the pin to its capturing register,
 setup included, when that register's clock is aligned with the mean arrival.
@@ -616,26 +638,29 @@ lockup latch.
      - flops, base
      - revision 1
      - revision 2
-   * - 0 to 5
+   * - 0 and 1
      - ``clk``
-     - 1,641 each
-     - 1,641 each
-     - 1,641 each
-   * - 6
+     - 1,435 each
+     - 1,435 each
+     - 1,435 each
+   * - 2 to 6
      - ``clk``
-     - 1,642
-     - 1,642
-     - 1,642
+     - 1,436 each
+     - 1,436 each
+     - 1,436 each
    * - 7
      - ``hclk``
-     - 235
-     - 235
-     - 235
+     - 236
+     - 236
+     - 236
 
-The chains include the 132 spare flops (117 on ``clk``, 15 on ``hclk``), and a
-revision's new registers are spare flops already in them, so the chains have the
-same order and length in all three layouts (release 1.3, run r23; release 1.2 had
-1,620 flops in each ``clk`` chain and release 1.1 1,605 and 220 in chain 7). The scan shift simulation of
+The chains include the 135 spare flops (119 on ``clk`` and 16 on ``hclk``, 4 of
+them behind the register file's clock gate), and a revision's new registers are
+spare flops already in them, so the chains have the same order and length in all
+three layouts (release 1.4, run r25). Release 1.4's ``clk`` chains are about 200
+flops shorter than release 1.3's 1,641 and 1,642, for the registers that it took out
+of the median network and the twiddle multipliers. Release 1.2 had 1,620 flops in each
+``clk`` chain, and release 1.1 1,605 and 220 in chain 7. The scan shift simulation of
 each routed netlist passes through all eight chains. Each build writes its chain
 order, counted from ``scan_in``, next to its routed layout (``chains.txt``).
 
@@ -674,16 +699,16 @@ and 3.
        threshold is zero where THRESHOLD is 1,021 or less.
      - only ID changes
      - ``u_flagger.state_word[15]`` on the spare flop
-       ``spare_flag_compare_245_sdfrbpq_1``, chain 3, position 1,318 (r23)
+       ``spare_flag_compare_246_sdfrbpq_1``, chain 5, position 440 (r25)
    * - revision 2, flag-count alarm (``eco2``)
      - 0x4C524603
      - A sticky status bit is set when one frame flags more than 64 bins, and is ORed
        into ``irq``.
      - STATUS bit 3 FLAG_ALARM (write 1 to clear), IRQ_ENABLE bit 3
-     - ``u_regs.status[3]`` on ``spare_register_file_136_sdfrbpq_1`` (chain 7,
-       position 25) and ``u_regs.irq_enable[3]`` on
-       ``spare_register_file_138_sdfrbpq_1`` (chain 7, position 39), on the register
-       gate's ``hclk`` leaf (r23)
+     - ``u_regs.status[3]`` on ``spare_register_file_135_sdfrbpq_1`` (chain 7,
+       position 21) and ``u_regs.irq_enable[3]`` on
+       ``spare_register_file_136_sdfrbpq_1`` (chain 7, position 23), on the register
+       gate's ``hclk`` leaf (r25)
 
 Neither revision changes a port, a pin, the outline, the power grid or the clock
 tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
@@ -703,8 +728,16 @@ under Hand-off views in ``build/views/eco1/`` and ``build/views/eco2/``. The out
 the pins and the supply straps in its LEF are those of the base, so one chip
 floorplan, grid and routing serve all three. Revision 1 needs the trigger group's
 approval on field data, and revision 2 the approval of the station controller's
-owner; both can come after the base's masks are made. The figures below are
-sign-off's, from the runs of release 1.3 (run r23), with the flow's where marked.
+owner; both can come after the base's masks are made.
+
+The figures below are release 1.4's (run r25). Sign-off was not run on r25's
+revisions, so we measured them another way. The masks and the counts of cells and
+nets come from comparing each revision's routed DEF with the base's, a comparison
+that gives exactly the counts of sign-off's frozen check on r23's layouts (223 and
+146 nets). The slacks were read with OpenSTA from each revision's hand-off netlist,
+SPEF and ``func`` SDC at the slow and the fast corner. Read the same way, the base
+has +0.615 ns of setup and +0.087 ns of hold slack, against sign-off's +0.614 ns and
++0.089 ns.
 
 .. list-table::
    :header-rows: 1
@@ -719,14 +752,14 @@ sign-off's, from the runs of release 1.3 (run r23), with the flow's where marked
      - 0
      - 0
    * - spare cells used
-     - 116: 85 gates, the flop, 9 ``buf_2`` and 21 ``buf_8`` (the tap among them)
-     - 70: 49 gates, 2 flops, 10 ``buf_2``, 9 ``buf_8``
+     - 113: 85 gates, the flop, 11 ``buf_2`` and 16 ``buf_8`` (the tap among them)
+     - 73: 49 gates, 2 flops, 7 ``buf_2``, 15 ``buf_8``
    * - nets rerouted
-     - 223
-     - 146
-   * - setup and hold slack
-     - +0.073 ns, +0.015 ns
-     - +0.377 ns, +0.015 ns
+     - 218
+     - 147
+   * - setup slack (slow corner) and hold slack (fast corner)
+     - +0.600 ns, +0.087 ns
+     - +0.615 ns, +0.087 ns
 
 Revision 1 misses the block's goal of Metal1 to Metal3: Metal2 and Metal3 are full at
 the flag compare, so its nets also run on Metal4 (specification, Revisions).
