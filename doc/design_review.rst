@@ -616,8 +616,10 @@ requirements. The reading came after the RTL change had been written and laid ou
      - Stacked trees (tap to gates, gate to registers) at 0.05 ns each and the pad
        step of 0.125 ns allow a spread of up to 0.18 ns by the balance rules.
      - medium
-     - Open as a bound: the measured spread is 0.121 ns (sign-off, r21) and 0.131
-       ns in the release build (r23). The first release build reached 0.153 ns,
+     - Open as a bound: the measured spread is 0.121 ns (sign-off, r21), 0.131
+       ns in the release build (r23, sign-off's ``clock_skew_ns``, which there
+       was the ``hclk`` spread; ``clk``'s was 0.115 ns in its timing report) and
+       0.106 ns in release 1.4 (r25). The first release build reached 0.153 ns,
        over the target, when the branch balance swung a pad between two sizes
        (r23, attempt a); the balance now tunes each branch one way only. The
        layout check fails a layout over 0.15 ns on the flow's extraction, and the

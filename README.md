@@ -60,7 +60,7 @@ sign-off's instance power report.
 | DRC with the kit's extra rules | clean | {XDRC_BASE} | {XDRC_E1} | {XDRC_E2} | clean (862 rules) |
 | mutants | 85% of 30, 70% of 20 in control | {MUT} | {MUT} | {MUT} | 90.0%, 85% |
 | coverage | 90% of lines and branches | {COV} | {COV} | {COV} | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations); the layout check holds the same on the flow's extraction | 0.106 ns (layout check 0.109 ns) | {E1_SKEW}, the base's tree | {E2_SKEW}, the base's tree | 0.131 ns (layout check 0.112 ns) |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations); the layout check holds the same on the flow's extraction | 0.106 ns (layout check 0.109 ns) | {E1_SKEW}, the base's tree | {E2_SKEW}, the base's tree | 0.131 ns, which was the `hclk` spread (`clk` 0.115 ns in sign-off's timing report, layout check 0.112 ns) |
 | SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.378 ns | the base's tree, frozen | the base's tree, frozen | 0.373 ns |
 | cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
@@ -151,7 +151,9 @@ Open, and written down:
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.29%, a tenth of the budget (specification, Power grid).
 - The flow's extraction and sign-off's read the `clk` skew within 0.003 ns of each
-  other in release 1.4 (0.109 and 0.106 ns, r25; 0.112 and 0.131 ns in r23), and the
+  other in release 1.4 (0.109 and 0.106 ns, r25). In r23 sign-off's `clock_skew_ns`
+  of 0.131 ns was the `hclk` spread, and `clk`'s was 0.115 ns; the layout check read
+  0.112 ns. The
   layout check that reads the flow's holds 0.15 ns; the flow's worst hold path at the
   fast corner reads up to 0.005 ns better than sign-off (specification, Scan and clock
   trees). The hand-off parasitics and timing models come from it.
