@@ -242,3 +242,15 @@ figures that later whole runs are held to.
      - 98,935 placed cells (96,266 function, 2,669 spare with ties), 38,868 decap,
        57.58% starting utilization, clk skew 0.106 ns, power 191.1 mW (attempt b)
      - r24_area
+   * - r25
+     - release 1.4 from a clean checkout of 1837827 with make's own commands: the
+       base and both revisions, their checks once, whole sign-off of all three
+       with ``--record``, then ``make release`` and the extra DRC rules on all three
+     - +0.614 (revisions +0.614)
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 98,935 placed cells (96,266 function, 2,669 spare with ties), 38,868 decap,
+       57.58% starting utilization, clk skew 0.106 ns, power 191.1 mW
+     - r25_release

@@ -32,7 +32,31 @@ the routed wires, and both revisions were built again on it as metal-only change
 (runs r24 and r25). Release 1.3 cut the block's power to meet the goal of at most
 210 mW (circular delay lines and a smaller clock tree, commit a188a0f).
 
-RELEASE_PARAGRAPH
+Release 1.4 is commit 1837827; the later commits add its records and documents,
+and one of them changes the equivalence check's broken case and budget (tools/,
+commit b147083), which CI runs and `make signoff` does not. From a clean checkout
+of 1837827, `make -j 3 signoff SIGNOFF_FLAGS=--record` built the base and both
+revisions to GDS, ran the project's checks on all three once (layout, clock and
+spare checks, scan shift through 8 chains, reset from X, equivalence with their own
+RTL, hand-off views, revision 1's proof, each with its bad case), and then the three
+whole sign-off runs with `--record`, one at a time, which renewed runs/signoff.csv
+(run r25):
+
+    SIGNOFF PASS liger_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS liger_rfi_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS liger_rfi_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+`make release` on the same build then ran the three release runs alone, since the
+checks had passed on that build:
+
+RELEASE_LINES
+
+signoff/pending holds only the six mutants that survive the locked testbench, which
+sign-off passes above its bars and the project lists with their reasons. Release
+1.4's base and both revisions are therefore **signed off** by sign-off at every
+target it judges, and the starting utilization that release 1.3 left open is met.
+Release 1.3 is commit b94a82f (run r23), release 1.2 commit 4fc42c1 (run r20),
+release 1.1 commit ef43140 (run r17) and release 1.0 commit 979c41f (run r15).
 
 ## Targets and results
 
@@ -43,9 +67,9 @@ sign-off's instance power report.
 
 | target | specification | base, release 1.4 (r25) | revision 1 (r25) | revision 2 (r25) | base, release 1.3 (r23) |
 | --- | --- | --- | --- | --- | --- |
-| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.614 ns | {E1_SETUP} | {E2_SETUP} | +0.377 ns |
+| sample clock `clk` | 8.0 ns at the slow corner, 5% derates, 240 ps setup uncertainty | setup slack +0.614 ns | +0.614 ns | +0.614 ns | +0.377 ns |
 | fabric clock `hclk` | 20.0 ns, 600 ps setup uncertainty | met | met | met | met |
-| hold | slow, typical and fast corners, 50 ps uncertainty | +0.089 ns | {E1_HOLD} | {E2_HOLD} | +0.015 ns |
+| hold | slow, typical and fast corners, 50 ps uncertainty | +0.089 ns | +0.089 ns | +0.089 ns | +0.015 ns |
 | modes | `func`, and `shift` at 25 MHz | met at every corner | met | met | met at every corner |
 | throughput | one frame per 512 cycles | 512 cycles | 512 | 512 | 512 cycles |
 | latency | constant, at most 4,096 cycles | 2559 cycles, spread 0 | 2559, spread 0 | 2559, spread 0 | 2559 cycles, spread 0 |
@@ -54,13 +78,13 @@ sign-off's instance power report.
 | placed area by class | (specification, Area) | flops 645,391, logic 634,817, ties 28,166, clock tree 85,957, scan enable 22,854, repair 65,440, ports and diodes 1,307, spares 34,764, decap 456,962; 1,975,658 um2 | the base's, 0 cells added | the base's, 0 cells added | flops 736,673, logic 643,545, ties 29,488, clock tree 90,943, scan enable 22,854, repair 56,789, ports and diodes 1,388, spares 34,196, decap 456,053; 2,071,929 um2 |
 | size | about 87,000 placed cells of the function at `DATAPATH_WIDTH` 16, the design's own count (specification, Size) | 96,266 function cells, 2,003 spare cells with 666 ties, 38,868 decap cells; 98,935 placed cells as sign-off counts them | the base's | the base's | 98,792 function cells, 1,974 spare cells with 656 ties, 38,334 decap cells; 101,422 placed |
 | layers | signals on Metal1 to Metal5, nothing on TopMetal2 | held | held | held | held |
-| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.51 mV) | {E1_IR} | {E2_IR} | 0.29% (3.52 mV) |
-| power | at most 210 mW on the workload, typical corner | **191.1 mW**: flops 52.0, SRAMs 83.0, clock tree 19.9 (sign-off's clock figure 20.2), logic 23.0, other buffers 12.9, gates and ties 0.4 mW | {E1_POWER} | {E2_POWER} | 201.9 mW: flops 62.4, SRAMs 83.0, clock tree 22.0 (clock figure 22.3), logic 21.8, other buffers 12.3, gates and ties 0.4 mW |
-| DRC, LVS, antennas | clean | {DRC_BASE} | {DRC_E1} | {DRC_E2} | clean, decap included |
-| DRC with the kit's extra rules | clean | {XDRC_BASE} | {XDRC_E1} | {XDRC_E2} | clean (862 rules) |
-| mutants | 85% of 30, 70% of 20 in control | {MUT} | {MUT} | {MUT} | 90.0%, 85% |
-| coverage | 90% of lines and branches | {COV} | {COV} | {COV} | 99.9%, 99.9% |
-| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations); the layout check holds the same on the flow's extraction | 0.106 ns (layout check 0.109 ns) | {E1_SKEW}, the base's tree | {E2_SKEW}, the base's tree | 0.131 ns, which was the `hclk` spread (`clk` 0.115 ns in sign-off's timing report, layout check 0.112 ns) |
+| static IR drop | 3% per rail, fed where the chip's straps cross every 200 um | 0.29% (3.51 mV) | 0.29% | 0.29% | 0.29% (3.52 mV) |
+| power | at most 210 mW on the workload, typical corner | **191.1 mW**: flops 52.0, SRAMs 83.0, clock tree 19.9 (sign-off's clock figure 20.2), logic 23.0, other buffers 12.9, gates and ties 0.4 mW | 191.2 mW, clock figure 20.2 mW | 191.1 mW, clock figure 20.2 mW | 201.9 mW: flops 62.4, SRAMs 83.0, clock tree 22.0 (clock figure 22.3), logic 21.8, other buffers 12.3, gates and ties 0.4 mW |
+| DRC, LVS, antennas | clean | clean, decap included | clean | clean | clean, decap included |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) |
+| mutants | 85% of 30, 70% of 20 in control | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% | 90.0%, 85% |
+| coverage | 90% of lines and branches | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% | 99.9%, 99.9% |
+| clock skew | 0.15 ns over the `clk` registers at the slow corner (sign-off's `clock_skew_ns`, a goal of the configurations); the layout check holds the same on the flow's extraction | 0.106 ns (layout check 0.109 ns) | 0.106 ns, the base's tree | 0.106 ns, the base's tree | 0.131 ns, which was the `hclk` spread (`clk` 0.115 ns in sign-off's timing report, layout check 0.112 ns) |
 | SRAM clock lead | 0.4 ns within 0.075 ns ahead of the register mean, slow corner | 0.378 ns | the base's tree, frozen | the base's tree, frozen | 0.373 ns |
 | cells added, removed, resized, moved | 0 for a metal-only revision | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
 
@@ -81,10 +105,10 @@ nearest free spares and routes the changed nets with every other net held
 | layers held (`[frozen] layers`) | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 | Via4, Metal5, TopVia1, TopMetal1 | Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 |
 | spare cells used | 113: 85 gates, the flop, 11 `buf_2` and 16 `buf_8` (the tap among them) | 73: 49 gates, 2 flops, 7 `buf_2`, 15 `buf_8` | 116: 85 gates, the flop, 9 `buf_2` and 21 `buf_8` | 70: 49 gates, 2 flops, 10 `buf_2`, 9 `buf_8` |
-| nets rerouted | {E1_NETS} (sign-off) | {E2_NETS} (sign-off) | 223 | 146 |
+| nets rerouted | 218 (sign-off) | 147 (sign-off) | 223 | 146 |
 | new registers | `u_flagger.state_word[15]` on spare flop `spare_flag_compare_246_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on spare flops `spare_register_file_135` and `_136` | `u_flagger.state_word[15]` on `spare_flag_compare_245_sdfrbpq_1` | `u_regs.status[3]`, `u_regs.irq_enable[3]` on `spare_register_file_136` and `_138` |
 | bit 15 of the flag-state memory | the base's spare `buf_8` beside the memory (the tap) |  | the tap | |
-| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +2.29, +0.60 ns; `cleaned_re` +2.83, +1.27 ns; `cleaned_im` +2.60, +1.03 ns; `flag_q` +2.74, +1.17 ns; `hrdata[0]` +6.97, +6.12 ns; sign-off's worst {E1_SETUP} | `hrdata[1]` +6.81, +5.59 ns; `hrdata[3]` +6.94, +6.11 ns; `irq` +8.72, +8.46 ns; `status` +8.19, +8.18 ns; `irq_enable` +8.33, +8.32 ns | `state_write_data` +1.96, +0.09 ns; sign-off's worst +0.073 ns | `hrdata[1]` +7.09, +5.96 ns |
+| setup slack at the endpoints it touches, base and after (flow, slow corner) | `state_write_data` +2.29, +0.60 ns; `cleaned_re` +2.83, +1.27 ns; `cleaned_im` +2.60, +1.03 ns; `flag_q` +2.74, +1.17 ns; `hrdata[0]` +6.97, +6.12 ns; sign-off's worst +0.614 ns | `hrdata[1]` +6.81, +5.59 ns; `hrdata[3]` +6.94, +6.11 ns; `irq` +8.72, +8.46 ns; `status` +8.19, +8.18 ns; `irq_enable` +8.33, +8.32 ns | `state_write_data` +1.96, +0.09 ns; sign-off's worst +0.073 ns | `hrdata[1]` +7.09, +5.96 ns |
 | ID register | 0x4C524602 | 0x4C524603 | 0x4C524602 | 0x4C524603 |
 
 A probe held revision 1 to Metal1 to Metal3 on the new base (its frozen check with
@@ -115,8 +139,8 @@ flag-state SRAM, is +0.089 ns (r25). The project's layout check counts the spare
 kind and group and checks their tied inputs, `dont_touch`, clock leaves, chains and
 reach (scripts/check_spares.tcl), and fails on a broken copy of the layout
 (tests/cases/spares_bad). Each of the project's checks runs once per build, and again
-only when its inputs change. CI's test command took {CI_TIME} in the last trial on a
-clean clone with an empty HOME ({CI_NOTE}), against the aim of 30.
+only when its inputs change. CI's test command took 39.4 minutes in the last trial on a
+clean clone with an empty HOME (commit 825eb14, beside a whole sign-off run and a run of the extra DRC rules; the equivalence check took 1,802 s of it), against the aim of 30.
 
 Open, and written down:
 
@@ -146,7 +170,11 @@ Open, and written down:
 - The decap amount rests on the block's own budget for the dynamic drop, a tenth of
   the supply at the clock edge, and leaves out the flops' own clock pins; no check
   measures the dynamic drop (design review, E13 and P6).
-- {XDRC_OPEN}
+- The kit's extra DRC rules ran clean on all three layouts of release 1.4 (r25, 862
+  rules, `make drc-extra-base`, `drc-extra-eco1` and `drc-extra-eco2` on the release
+  build, 54 to 67 minutes each); they are left out of the whole and release runs, as
+  a release leaves them out above 10,000 cells. The density rules and metal fill
+  were not run; they are the chip's (integration notes).
 - The grid has Metal5 straps over the upright macros only, not across the whole core
   as the floorplan plan first drew them, because they blocked the rails' via stacks
   to TopMetal1. The drop is 0.29%, a tenth of the budget (specification, Power grid).
@@ -157,9 +185,10 @@ Open, and written down:
   layout check that reads the flow's holds 0.15 ns; the flow's worst hold path at the
   fast corner reads up to 0.005 ns better than sign-off (specification, Scan and clock
   trees). The hand-off parasitics and timing models come from it.
-- The equivalence check of the routed netlist takes 18 to 22 minutes since release
-  1.4's RTL change (1,055 s in the release build, 1,340 s in a CI trial beside the
-  release runs, 165 s in r23), within a budget now raised to 40 minutes. Synthesis's
+- The equivalence check of the routed netlist takes 18 to 30 minutes since release
+  1.4's RTL change (1,055 s in the release build, 1,340 and 1,802 s in CI trials
+  beside the release runs, 165 s in r23), within a budget now raised to 40 minutes,
+  and it sets CI's time, which is over the aim of 30 minutes in a loaded trial. Synthesis's
   hints leave about 4,800 compare points open in both releases, and the check's own
   search proves them; which of the two changes makes that search slower was not
   traced. The check's broken netlist now inverts the driver of `out_valid`, since
@@ -200,7 +229,8 @@ that build; `make signoff-checks` runs the checks alone, without the sign-off ru
 `make drc-extra` runs sign-off's `drc` check alone with the kit's extra DRC
 rules on the base and each revision, each in a run of its own (about an hour each
 on 3 or 4 cores and up to 10 GB in r23, or 54 minutes and about 15 GB with every
-core). `make views`
+core; 67, 54 and 53 minutes for the base and the two revisions beside the whole runs
+in r25). `make views`
 builds the hand-off views of all three under build/views/NAME: GDS, LEF abstract,
 Liberty models and SPEF at the slow, typical and fast corners, the routed netlist and
 the stand-alone SDC of both modes. `make signoff` and `make release` build every one
