@@ -84,7 +84,9 @@ The record runs::
 
 ``make release`` on the same build ran only the three release runs::
 
-RELEASE_LINES
+    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Figures
 -------

@@ -40,7 +40,8 @@ revisions to GDS, ran the project's checks on all three once (layout, clock and
 spare checks, scan shift through 8 chains, reset from X, equivalence with their own
 RTL, hand-off views, revision 1's proof, each with its bad case), and then the three
 whole sign-off runs with `--record`, one at a time, which renewed runs/signoff.csv
-(run r25):
+(run r25; the first base run stopped on a full disk, and the same command on the same
+build ran the three runs again without running a check twice):
 
     SIGNOFF PASS liger_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS liger_rfi_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -49,7 +50,9 @@ whole sign-off runs with `--record`, one at a time, which renewed runs/signoff.c
 `make release` on the same build then ran the three release runs alone, since the
 checks had passed on that build:
 
-RELEASE_LINES
+    SIGNOFF PASS liger_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS liger_rfi_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 signoff/pending holds only the six mutants that survive the locked testbench, which
 sign-off passes above its bars and the project lists with their reasons. Release
