@@ -122,7 +122,7 @@ cp -r "$hints" "$work/inputs/hints"
 # Job
 # Both clocks are asynchronous, so control_rule is off. The hints ask for
 # clock_gates: as_enables, since synthesis inferred gates from enables.
-budget_seconds=2400
+budget_seconds=3600
 liberty_list=$(printf "'%s', " $libraries)
 cat > "$work/job.yaml" <<EOF
 input_paths:
