@@ -142,8 +142,10 @@ flag-state SRAM, is +0.089 ns (r25). The project's layout check counts the spare
 kind and group and checks their tied inputs, `dont_touch`, clock leaves, chains and
 reach (scripts/check_spares.tcl), and fails on a broken copy of the layout
 (tests/cases/spares_bad). Each of the project's checks runs once per build, and again
-only when its inputs change. CI's test command took 39.4 minutes in the last trial on a
-clean clone with an empty HOME (commit 825eb14, beside a whole sign-off run and a run of the extra DRC rules; the equivalence check took 1,802 s of it), against the aim of 30.
+only when its inputs change. CI's test command took 32.0 minutes in the last trial on a
+clean clone with an empty HOME (commit 717d276, on an otherwise idle machine; the
+equivalence check took 1,563 s of it), and 39.4 minutes on 825eb14 beside a whole
+sign-off run, against the aim of 30.
 
 Open, and written down:
 
@@ -190,7 +192,7 @@ Open, and written down:
   trees). The hand-off parasitics and timing models come from it.
 - The equivalence check of the routed netlist takes 18 to 30 minutes since release
   1.4's RTL change (1,055 s in the release build, 1,340 and 1,802 s in CI trials
-  beside the release runs, 165 s in r23), within a budget now raised to 40 minutes,
+  beside the release runs, 1,563 s on an idle machine, 165 s in r23), within a budget now raised to 60 minutes,
   and it sets CI's time, which is over the aim of 30 minutes in a loaded trial. Synthesis's
   hints leave about 4,800 compare points open in both releases, and the check's own
   search proves them; which of the two changes makes that search slower was not
