@@ -33,8 +33,9 @@ the routed wires, and both revisions were built again on it as metal-only change
 210 mW (circular delay lines and a smaller clock tree, commit a188a0f).
 
 Release 1.4 is commit 1837827; the later commits add its records and documents,
-and one of them changes the equivalence check's broken case and budget (tools/,
-commit b147083), which CI runs and `make signoff` does not. From a clean checkout
+and two of them change the equivalence check's broken case and budget (tools/,
+commits b147083 and 79d096f); `make signoff` runs the check, and CI its broken case
+too. From a clean checkout
 of 1837827, `make -j 3 signoff SIGNOFF_FLAGS=--record` built the base and both
 revisions to GDS, ran the project's checks on all three once (layout, clock and
 spare checks, scan shift through 8 chains, reset from X, equivalence with their own
