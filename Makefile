@@ -123,9 +123,9 @@ clean-flow:
 
 # Checks that CI runs: the README's test command
 SIGNOFF_CONFIG := signoff/liger_rfi.toml
-UNIT_TESTS := unit-fft unit-median unit-delay unit-south unit-ends unit-control
+UNIT_TESTS := unit-fft unit-median unit-delay unit-south unit-ends unit-control unit-probe
 
-.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay test-unit-median signoff-function signoff-early signoff-layout check-power-sources signoff-checks signoff release
+.PHONY: check check-rtl check-routed model-test unit-tests $(UNIT_TESTS) test-unit-delay test-unit-median test-unit-probe signoff-function signoff-early signoff-layout check-power-sources signoff-checks signoff release
 
 LAYOUT_CHECKS := check-layout test-check-layout check-clocks test-check-clocks
 GATE_TESTS := scan-shift test-scan-shift xprop test-xprop
@@ -136,7 +136,7 @@ check:
 	$(MAKE) -j 4 check-rtl check-routed
 	@echo "check: every step passed"
 
-check-rtl: model-test unit-tests test-unit-delay test-unit-median signoff-function revision-benches
+check-rtl: model-test unit-tests test-unit-delay test-unit-median test-unit-probe signoff-function revision-benches
 
 check-routed: check-floorplan test-floorplan signoff-early gds signoff-layout check-power-sources \
     $(LAYOUT_CHECKS) $(GATE_TESTS) equivalence test-equivalence check-views-base test-check-views
@@ -171,6 +171,13 @@ unit-ends:
 
 unit-control:
 	$(MAKE) -f tests/unit/control/Makefile
+
+unit-probe:
+	$(MAKE) -C tests/unit/probe
+
+# The probe test must fail where a result is accepted on its bin alone.
+test-unit-probe:
+	$(MAKE) -C tests/unit/probe bad
 
 # The testbench on the RTL, its coverage and its mutants, by the sign-off command
 signoff-function:

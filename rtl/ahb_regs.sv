@@ -30,6 +30,7 @@ module ahb_regs
   output logic                      clear,
   output logic                      probe_valid,
   output logic [FRAME_BITS-1:0]     probe_bin,
+  output logic [PROBE_TAG_BITS-1:0] probe_send_tag,
   output logic                      config_changed,
   input  logic                      config_taken,
 
@@ -42,6 +43,7 @@ module ahb_regs
   input  logic                      msg_configured,
   input  logic                      msg_probe_valid,
   input  logic [FRAME_BITS-1:0]     msg_probe_bin,
+  input  logic [PROBE_TAG_BITS-1:0] msg_probe_tag,
   input  logic [15:0]               msg_probe_word,
   input  logic                      msg_cadence_error,
   input  logic                      msg_schedule_restart
@@ -86,8 +88,8 @@ module ahb_regs
 
   // Set by the first hclk edge after hresetn rises. Until then the address-phase flops may
   // still hold their power-up state, so hreadyout stays high from the moment hresetn is
-  // asserted. AHB-Lite releases hresetn synchronously to hclk, which gives this flop the same
-  // recovery margin as the first stage of the reset synchronizer.
+  // asserted. Unlike the reset synchronizer, this flop must never go metastable, so the release
+  // of hresetn is timed at it against hclk like an AHB-Lite input.
   logic bus_awake;
 
   always_ff @(posedge hclk or negedge bus_rst_n) begin
@@ -212,8 +214,38 @@ module ahb_regs
   logic [FRAME_BITS-1:0] result_bin;
   logic [15:0]           result_word;
 
-  // A result that meets a PROBE write is dropped, since it answers the request being replaced.
-  assign probe_accept = msg_valid & msg_probe_valid & probe_valid & (msg_probe_bin == probe_bin) & ~write_probe;
+  logic [PROBE_TAG_BITS-1:0] probe_tag;
+  logic                      probe_new;
+  logic                      probe_sent;
+
+  // Every PROBE write starts a new request, which takes the next tag when the snapshot that
+  // carries it is loaded. A result is accepted only with the tag of the latest request sent
+  // since hresetn, so a word captured for an earlier request of the same bin, or before the
+  // reset, is dropped once the new request is on its way.
+  assign probe_send_tag = (probe_valid & probe_new) ? probe_tag + 1'b1 : probe_tag;
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_tag  <= '0;
+      probe_new  <= 1'b0;
+      probe_sent <= 1'b0;
+    end else begin
+      if (config_taken) begin
+        probe_tag <= probe_send_tag;
+      end
+      if (write_probe) begin
+        probe_new <= 1'b1;
+      end else if (config_taken) begin
+        probe_new <= 1'b0;
+      end
+      if (config_taken && probe_valid) begin
+        probe_sent <= 1'b1;
+      end
+    end
+  end
+
+  assign probe_accept = msg_valid & msg_probe_valid & probe_valid & probe_sent & ~write_probe
+                      & (msg_probe_tag == probe_tag) & (msg_probe_bin == probe_bin);
 
   always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin

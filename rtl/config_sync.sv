@@ -16,6 +16,7 @@ module config_sync
   input  logic                      clear,
   input  logic                      probe_valid,
   input  logic [FRAME_BITS-1:0]     probe_bin,
+  input  logic [PROBE_TAG_BITS-1:0] probe_tag,
   input  logic                      config_changed,
   output logic                      config_taken,
 
@@ -28,6 +29,7 @@ module config_sync
   output logic                      snap_clear,
   output logic                      snap_probe_valid,
   output logic [FRAME_BITS-1:0]     snap_probe_bin,
+  output logic [PROBE_TAG_BITS-1:0] snap_probe_tag,
   output logic                      configured
 );
 
@@ -83,6 +85,7 @@ module config_sync
   logic                      payload_clear;
   logic                      payload_probe_valid;
   logic [FRAME_BITS-1:0]     payload_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] payload_probe_tag;
 
   always_ff @(posedge hclk) begin
     if (config_taken) begin
@@ -92,6 +95,7 @@ module config_sync
       payload_clear       <= clear;
       payload_probe_valid <= probe_valid;
       payload_probe_bin   <= probe_bin;
+      payload_probe_tag   <= probe_tag;
     end
   end
 
@@ -132,6 +136,7 @@ module config_sync
       snap_clear       <= 1'b0;
       snap_probe_valid <= 1'b0;
       snap_probe_bin   <= '0;
+      snap_probe_tag   <= '0;
     end else if (capture) begin
       snap_flag_en     <= payload_flag_en;
       snap_threshold   <= payload_threshold;
@@ -139,6 +144,7 @@ module config_sync
       snap_clear       <= payload_clear;
       snap_probe_valid <= payload_probe_valid;
       snap_probe_bin   <= payload_probe_bin;
+      snap_probe_tag   <= payload_probe_tag;
     end
   end
 

@@ -24,6 +24,7 @@ module flagger
   input  logic                  snap_valid,
   input  logic                  snap_probe_valid,
   input  logic [FRAME_BITS-1:0] snap_probe_bin,
+  input  logic [PROBE_TAG_BITS-1:0] snap_probe_tag,
 
   output logic                  cleaned_start,
   output logic [W-1:0]          cleaned_re,
@@ -37,7 +38,9 @@ module flagger
   output logic                  stat_active,
   output logic                  stat_probe_valid,
   output logic [FRAME_BITS-1:0] stat_probe_bin,
-  output logic [15:0]           stat_probe_word
+  output logic [PROBE_TAG_BITS-1:0] stat_probe_tag,
+  output logic [15:0]           stat_probe_word,
+  output logic                  probe_drop
 );
 
   // The history schedule must deliver the median of bin 0 with the log power of bin 0.
@@ -201,28 +204,41 @@ module flagger
     end
   end
 
-  // probe: armed by each snapshot, captured from the written-back word
-  logic                  probe_armed;
-  logic [FRAME_BITS-1:0] probe_bin;
-  logic                  capture;
-  logic                  result_pending;
-  logic [FRAME_BITS-1:0] result_bin;
-  logic [15:0]           result_word;
+  // probe: armed by a snapshot with a new request, captured from the written-back word
+  logic                      probe_active;
+  logic                      probe_armed;
+  logic [FRAME_BITS-1:0]     probe_bin;
+  logic [PROBE_TAG_BITS-1:0] probe_tag;
+  logic                      probe_same;
+  logic                      capture;
+  logic                      result_pending;
+  logic [FRAME_BITS-1:0]     result_bin;
+  logic [15:0]               result_word;
 
+  // A snapshot that still carries the active request leaves it alone. Any other snapshot drops
+  // every result not yet sent, here and in the message buffer, so that each result sent carries
+  // the tag of the request it was captured for.
+  assign probe_same = snap_probe_valid && probe_active && snap_probe_tag == probe_tag
+                   && snap_probe_bin == probe_bin;
+  assign probe_drop = snap_valid && !probe_same;
   assign capture = probe_armed && state_write && state_write_addr == probe_bin;
 
   // A restart keeps the armed probe, because the registers send no new request for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      probe_active <= 1'b0;
       probe_armed <= 1'b0;
       probe_bin <= '0;
+      probe_tag <= '0;
       result_pending <= 1'b0;
       result_bin <= '0;
       result_word <= '0;
     end else begin
-      if (snap_valid) begin
+      if (probe_drop) begin
+        probe_active <= snap_probe_valid;
         probe_armed <= snap_probe_valid;
         probe_bin <= snap_probe_bin;
+        probe_tag <= snap_probe_tag;
       end else if (capture) begin
         probe_armed <= 1'b0;
       end
@@ -230,10 +246,10 @@ module flagger
         result_bin <= state_write_addr;
         result_word <= state_write_data;
       end
-      if (capture && !last_q) begin
-        result_pending <= 1'b1;
-      end else if (last_q) begin
+      if (probe_drop || last_q) begin
         result_pending <= 1'b0;
+      end else if (capture) begin
+        result_pending <= 1'b1;
       end
     end
   end
@@ -248,6 +264,7 @@ module flagger
       stat_active <= 1'b0;
       stat_probe_valid <= 1'b0;
       stat_probe_bin <= '0;
+      stat_probe_tag <= '0;
       stat_probe_word <= '0;
     end else if (clear) begin
       stat_send <= 1'b0;
@@ -257,6 +274,7 @@ module flagger
       stat_active <= 1'b0;
       stat_probe_valid <= 1'b0;
       stat_probe_bin <= '0;
+      stat_probe_tag <= '0;
       stat_probe_word <= '0;
     end else begin
       stat_send <= last_q;
@@ -265,8 +283,9 @@ module flagger
         stat_flag_count <= frame_count_next;
         stat_joined <= frame_joined;
         stat_active <= frame_active;
-        stat_probe_valid <= result_pending || capture;
+        stat_probe_valid <= (result_pending || capture) && !probe_drop;
         stat_probe_bin <= capture ? state_write_addr : result_bin;
+        stat_probe_tag <= probe_tag;
         stat_probe_word <= capture ? state_write_data : result_word;
       end
     end

@@ -61,6 +61,7 @@ module liger_rfi
   logic                      reg_clear;
   logic                      reg_probe_valid;
   logic [FRAME_BITS-1:0]     reg_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] reg_probe_tag;
   logic                      reg_config_changed;
   logic                      config_taken;
 
@@ -71,6 +72,7 @@ module liger_rfi
   logic                      snap_clear;
   logic                      snap_probe_valid;
   logic [FRAME_BITS-1:0]     snap_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] snap_probe_tag;
   logic                      configured;
 
   logic                      stat_send;
@@ -81,6 +83,8 @@ module liger_rfi
   logic                      stat_active;
   logic                      stat_probe_valid;
   logic [FRAME_BITS-1:0]     stat_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] stat_probe_tag;
+  logic                      probe_drop;
   logic [15:0]               stat_probe_word;
   logic                      cadence_error;
   logic                      schedule_restart;
@@ -94,6 +98,7 @@ module liger_rfi
   logic                      msg_configured;
   logic                      msg_probe_valid;
   logic [FRAME_BITS-1:0]     msg_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] msg_probe_tag;
   logic [15:0]               msg_probe_word;
   logic                      msg_cadence_error;
   logic                      msg_schedule_restart;
@@ -120,6 +125,7 @@ module liger_rfi
     .clear                (reg_clear),
     .probe_valid          (reg_probe_valid),
     .probe_bin            (reg_probe_bin),
+    .probe_send_tag       (reg_probe_tag),
     .config_changed       (reg_config_changed),
     .config_taken         (config_taken),
     .msg_valid            (msg_valid),
@@ -131,6 +137,7 @@ module liger_rfi
     .msg_configured       (msg_configured),
     .msg_probe_valid      (msg_probe_valid),
     .msg_probe_bin        (msg_probe_bin),
+    .msg_probe_tag        (msg_probe_tag),
     .msg_probe_word       (msg_probe_word),
     .msg_cadence_error    (msg_cadence_error),
     .msg_schedule_restart (msg_schedule_restart)
@@ -145,6 +152,7 @@ module liger_rfi
     .clear            (reg_clear),
     .probe_valid      (reg_probe_valid),
     .probe_bin        (reg_probe_bin),
+    .probe_tag        (reg_probe_tag),
     .config_changed   (reg_config_changed),
     .config_taken     (config_taken),
     .clk              (clk),
@@ -156,6 +164,7 @@ module liger_rfi
     .snap_clear       (snap_clear),
     .snap_probe_valid (snap_probe_valid),
     .snap_probe_bin   (snap_probe_bin),
+    .snap_probe_tag   (snap_probe_tag),
     .configured       (configured)
   );
 
@@ -171,7 +180,9 @@ module liger_rfi
     .configured           (configured),
     .probe_valid          (stat_probe_valid),
     .probe_bin            (stat_probe_bin),
+    .probe_tag            (stat_probe_tag),
     .probe_word           (stat_probe_word),
+    .probe_drop           (probe_drop),
     .cadence_error        (cadence_error),
     .schedule_restart     (schedule_restart),
     .hclk                 (hclk),
@@ -185,6 +196,7 @@ module liger_rfi
     .msg_configured       (msg_configured),
     .msg_probe_valid      (msg_probe_valid),
     .msg_probe_bin        (msg_probe_bin),
+    .msg_probe_tag        (msg_probe_tag),
     .msg_probe_word       (msg_probe_word),
     .msg_cadence_error    (msg_cadence_error),
     .msg_schedule_restart (msg_schedule_restart)
@@ -324,6 +336,7 @@ module liger_rfi
     .snap_valid        (snap_valid),
     .snap_probe_valid  (snap_probe_valid),
     .snap_probe_bin    (snap_probe_bin),
+    .snap_probe_tag    (snap_probe_tag),
     .cleaned_start     (cleaned_start),
     .cleaned_re        (cleaned_re),
     .cleaned_im        (cleaned_im),
@@ -335,7 +348,9 @@ module liger_rfi
     .stat_active       (stat_active),
     .stat_probe_valid  (stat_probe_valid),
     .stat_probe_bin    (stat_probe_bin),
-    .stat_probe_word   (stat_probe_word)
+    .stat_probe_tag    (stat_probe_tag),
+    .stat_probe_word   (stat_probe_word),
+    .probe_drop        (probe_drop)
   );
   // SOUTH BAND END
 

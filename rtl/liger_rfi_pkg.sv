@@ -9,6 +9,9 @@ package liger_rfi_pkg;
   parameter int INTERVAL_WIDTH = 6;
   parameter int COUNT_WIDTH = 15;
 
+  // tag of a probe request, counted on each snapshot that carries a new request
+  parameter int PROBE_TAG_BITS = 2;
+
   // clock cycles from the 25 values to their median
   parameter int MEDIAN_LATENCY = 5;
 

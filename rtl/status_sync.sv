@@ -4,7 +4,8 @@
 // from the value last sent, and both request and synchronized acknowledge are low, it loads the
 // payload flops from the buffer, clears the pending state and raises the request. The hclk side
 // copies the payload into the msg registers when it sees the request, pulses msg_valid and
-// acknowledges until the request falls.
+// acknowledges until the request falls. A probe result still in the buffer is dropped when the
+// flagger takes a snapshot that no longer carries its request.
 module status_sync
   import liger_rfi_pkg::*;
 (
@@ -19,7 +20,9 @@ module status_sync
   input  logic                  configured,
   input  logic                  probe_valid,
   input  logic [FRAME_BITS-1:0] probe_bin,
+  input  logic [PROBE_TAG_BITS-1:0] probe_tag,
   input  logic [15:0]           probe_word,
+  input  logic                  probe_drop,
   input  logic                  cadence_error,
   input  logic                  schedule_restart,
 
@@ -34,6 +37,7 @@ module status_sync
   output logic                  msg_configured,
   output logic                  msg_probe_valid,
   output logic [FRAME_BITS-1:0] msg_probe_bin,
+  output logic [PROBE_TAG_BITS-1:0] msg_probe_tag,
   output logic [15:0]           msg_probe_word,
   output logic                  msg_cadence_error,
   output logic                  msg_schedule_restart
@@ -50,6 +54,7 @@ module status_sync
   logic                  buffer_active;
   logic                  probe_pending;
   logic [FRAME_BITS-1:0] buffer_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] buffer_probe_tag;
   logic [15:0]           buffer_probe_word;
   logic                  cadence_pending;
   logic                  restart_pending;
@@ -68,6 +73,7 @@ module status_sync
       buffer_joined       <= '0;
       buffer_active       <= 1'b0;
       buffer_probe_bin    <= '0;
+      buffer_probe_tag    <= '0;
       buffer_probe_word   <= '0;
     end else begin
       if (store_frame) begin
@@ -78,6 +84,7 @@ module status_sync
       end
       if (store_probe) begin
         buffer_probe_bin  <= probe_bin;
+        buffer_probe_tag  <= probe_tag;
         buffer_probe_word <= probe_word;
       end
     end
@@ -113,7 +120,7 @@ module status_sync
       request         <= 1'b0;
     end else begin
       frame_pending   <= store_frame | (frame_pending & ~load);
-      probe_pending   <= store_probe | (probe_pending & ~load);
+      probe_pending   <= (store_probe | (probe_pending & ~load)) & ~probe_drop;
       cadence_pending <= cadence_error | (cadence_pending & ~load);
       restart_pending <= schedule_restart | (restart_pending & ~load);
       if (load) begin
@@ -134,6 +141,7 @@ module status_sync
   logic                  payload_configured;
   logic                  payload_probe_valid;
   logic [FRAME_BITS-1:0] payload_probe_bin;
+  logic [PROBE_TAG_BITS-1:0] payload_probe_tag;
   logic [15:0]           payload_probe_word;
   logic                  payload_cadence_error;
   logic                  payload_schedule_restart;
@@ -148,6 +156,7 @@ module status_sync
       payload_configured       <= configured;
       payload_probe_valid      <= probe_pending;
       payload_probe_bin        <= buffer_probe_bin;
+      payload_probe_tag        <= buffer_probe_tag;
       payload_probe_word       <= buffer_probe_word;
       payload_cadence_error    <= cadence_pending;
       payload_schedule_restart <= restart_pending;
@@ -187,6 +196,7 @@ module status_sync
       msg_configured       <= 1'b0;
       msg_probe_valid      <= 1'b0;
       msg_probe_bin        <= '0;
+      msg_probe_tag        <= '0;
       msg_probe_word       <= '0;
       msg_cadence_error    <= 1'b0;
       msg_schedule_restart <= 1'b0;
@@ -199,6 +209,7 @@ module status_sync
       msg_configured       <= payload_configured;
       msg_probe_valid      <= payload_probe_valid;
       msg_probe_bin        <= payload_probe_bin;
+      msg_probe_tag        <= payload_probe_tag;
       msg_probe_word       <= payload_probe_word;
       msg_cadence_error    <= payload_cadence_error;
       msg_schedule_restart <= payload_schedule_restart;
