@@ -223,7 +223,8 @@ module flagger
   assign probe_drop = snap_valid && !probe_same;
   assign capture = probe_armed && state_write && state_write_addr == probe_bin;
 
-  // A restart keeps the armed probe, because the registers send no new request for it.
+  // A restart keeps the armed probe and a captured result, because the registers send no new
+  // request for it and a snapshot with the same request does not arm it again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_active <= 1'b0;
@@ -246,7 +247,7 @@ module flagger
         result_bin <= state_write_addr;
         result_word <= state_write_data;
       end
-      if (probe_drop || last_q) begin
+      if (probe_drop || (last_q && !clear)) begin
         result_pending <= 1'b0;
       end else if (capture) begin
         result_pending <= 1'b1;
