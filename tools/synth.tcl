@@ -29,6 +29,12 @@ set_clock_gating -cells $clock_gate_cell
 read_rtl -top $design {*}$sources
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# gatesyn cuts case analysis at the pins of test_mode alone, so the reset
+# bypass would carry hresetn's input delay on to every hclk flop and to the
+# AHB-Lite outputs. The release reaches three flops in func, which the
+# layout's repair and sign-off time, so synthesis leaves hresetn untimed.
+set_false_path -from [get_ports hresetn]
+
 # Stages and hints guide the equivalence check and leave the netlist as it is.
 synthesize -effort high -stages $out_dir/stages
 report_results
