@@ -58,6 +58,10 @@ define test_check_views
 	  SDC=build/views/checks/$(1)/bad/$(DESIGN).shift.slow_1p08V_125C.unclocked.sdc VIEWS_DIR=build/views/$(1) \
 	    VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=shift $(STA) -no_init -exit scripts/check_view_constraints.tcl, \
 	  'slow_1p08V_125C shift objects' 'slow_1p08V_125C shift endpoints')
+	$(call expect_failures,build/views/checks/$(1)/constraints_old_reset.log, \
+	  SDC=build/views/checks/$(1)/bad/$(DESIGN).func.slow_1p08V_125C.old_reset.sdc VIEWS_DIR=build/views/$(1) \
+	    VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=func $(STA) -no_init -exit scripts/check_view_constraints.tcl, \
+	  'slow_1p08V_125C func hresetn release')
 	$(call expect_failures,build/views/checks/$(1)/constraints_missing.log, \
 	  SDC=build/views/checks/$(1)/missing.sdc VIEWS_DIR=build/views/$(1) VIEWS_CORNER=slow_1p08V_125C VIEWS_MODE=shift \
 	    $(STA) -no_init -exit scripts/check_view_constraints.tcl,)

@@ -63,6 +63,94 @@ if {[llength $unconstrained]} {
 }
 verdict "$corner $mode endpoints" [expr {$endpoints > 0 && ![llength $unconstrained]}] $detail
 
+# Reset release in the functional mode. Every flop that hresetn clears
+# must see the release by the next hclk edge, so each needs recovery and
+# removal checks against hclk, and the reset synchronizer's stages stay
+# within 8.0 ns of the pin. rst_n is asynchronous and reaches only its
+# synchronizer, whose stages keep the 8.0 ns delay bound.
+# The timer frees its path ends at the next search, so only their figures are kept.
+proc reset_ends {port side} {
+  set ends {}
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay $side -unconstrained \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set constrained [expr {![$end is_unconstrained]}]
+    set clock [expr {$constrained ? [$end target_clk] : "NULL"}]
+    dict set ends [get_full_name [$end pin]] [list $constrained [$end is_path_delay] \
+      [expr {$constrained ? [$end check_role] : ""}] [expr {$clock eq "NULL" ? "" : [get_name $clock]}] \
+      [expr {$constrained ? [$end slack] * 1e9 : 0}] [expr {[$end data_arrival_time] * 1e9}]]
+  }
+  return $ends
+}
+
+if {$mode eq "func"} {
+  foreach {port synchronizer} {rst_n u_clk_reset hresetn u_hclk_reset} {
+    set passed {}
+    set problems {}
+    set late_ends [reset_ends $port max]
+    set early_ends [reset_ends $port min]
+    foreach name [lsort [dict keys $late_ends]] {
+      lassign [dict get $late_ends $name] constrained bounded role clock slack
+      set in_synchronizer [string match "$synchronizer.*" $name]
+      if {$port eq "rst_n"} {
+        if {$constrained && $bounded && $clock eq ""} {
+          # a gate input that test_mode holds closed, no flop
+          continue
+        } elseif {!$in_synchronizer} {
+          lappend problems "$name is outside the synchronizer"
+        } elseif {!$constrained || !$bounded || $slack < 0} {
+          lappend problems "$name has no met delay bound"
+        } else {
+          lappend passed [format "%s bound met by %.3f ns" $name $slack]
+        }
+        continue
+      }
+      set checks {}
+      foreach {ends wanted} [list $late_ends recovery $early_ends removal] {
+        set figures [expr {[dict exists $ends $name] ? [dict get $ends $name] : {0 0 {} {} 0 0}}]
+        lassign $figures constrained bounded role clock slack
+        if {!$constrained || $bounded || $role ne $wanted || $clock ne "hclk"} {
+          lappend problems "$name has no $wanted check against hclk"
+        } elseif {$slack < 0} {
+          lappend problems [format "%s misses %s by %.3f ns" $name $wanted [expr {-$slack}]]
+        } else {
+          lappend checks [format "%s %.3f ns" $wanted $slack]
+        }
+      }
+      if {[llength $checks] == 2} {
+        lappend passed "$name ([join $checks {, }])"
+      }
+    }
+
+    # The pin-to-flop delay is the arrival with no input delay.
+    if {$port eq "hresetn"} {
+      set_input_delay 0 -clock hclk [get_ports $port]
+      set pin_ends [reset_ends $port max]
+      foreach name [dict keys $pin_ends] {
+        if {[string match "$synchronizer.*" $name]} {
+          set pin_delay [lindex [dict get $pin_ends $name] 5]
+          if {$pin_delay > 8.0} {
+            lappend problems [format "%s is %.3f ns from the pin" $name $pin_delay]
+          } else {
+            lappend passed [format "%s %.3f ns from the pin" $name $pin_delay]
+          }
+        }
+      }
+    }
+
+    set timed_outside [llength [lsearch -all -not $passed "$synchronizer.*"]]
+    set good [expr {![llength $problems] && [llength $passed] > 0}]
+    if {$port eq "hresetn" && !$timed_outside} {
+      set good 0
+      lappend problems "no flop outside the synchronizer is timed"
+    }
+    set detail "[llength $passed] met: [join $passed {; }]"
+    if {[llength $problems]} {
+      append detail "; [join [lrange $problems 0 9] {; }]"
+    }
+    verdict "$corner func $port release" $good $detail
+  }
+}
+
 if {$failures} {
   puts "check_view_constraints: $failures failed"
   exit 1

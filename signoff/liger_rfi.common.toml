@@ -57,7 +57,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs.bus_awake"]
 modes = ["func"]
-reason = "clears the flag that keeps hreadyout high before the first hclk edge of a reset; AHB-Lite releases hresetn synchronously to hclk, and the flag's recovery is timed like the synchronizer's first stage"
+reason = "clears the flag that keeps hreadyout high before the first hclk edge of a reset; AHB-Lite releases hresetn from an hclk register, so the release is an AHB-Lite input of 10 ns, with recovery and removal timed against hclk at this flop and at the synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -35,8 +35,9 @@ set_false_path -hold -from $status_send -to [get_clocks hclk]
 set_max_delay 8.0 -ignore_clock_latency -from $status_return -to [get_clocks clk]
 set_false_path -hold -from $status_return -to [get_clocks clk]
 
-# Both resets are asserted asynchronously and released through a reset
-# synchronizer in their own domain, so the pin-to-flop delay is bounded
-# and hold is not checked.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports $reset_inputs]
-set_false_path -hold -from [get_ports $reset_inputs]
+# rst_n is asserted and released asynchronously to clk, through a reset
+# synchronizer whose first stage may go metastable, so its pin-to-flop delay
+# is bounded and removal is not checked. hresetn, which AHB-Lite releases
+# from an hclk register, is an AHB-Lite input of the functional mode instead.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -40,6 +40,14 @@ set_input_delay {*}$hclk_outside -min 0.0 [get_ports $ahb_inputs]
 set_output_delay {*}$hclk_outside -max 9.0 [get_ports $ahb_outputs]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports $ahb_outputs]
 
+# AHB-Lite releases hresetn from an hclk register, and the register file's
+# bus_awake flop must see the release by the next edge without going
+# metastable, so the release has the budget of the other AHB-Lite inputs at
+# every flop that it clears. A delay bound from the pin would count this
+# input delay too, so the reset synchronizer is held to the same budget.
+set_input_delay {*}$hclk_outside -max 10.0 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
+
 # Scan ports, 40% of the period of the chain's clock
 set_input_delay {*}$clk_outside -max 3.2 [get_ports $clk_scan_inputs]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports $clk_scan_inputs]

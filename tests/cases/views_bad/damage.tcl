@@ -64,4 +64,12 @@ set unmatched [damage $unmatched {(crossing_registers clk) u_status_sync\]} {\1 
 write_text $out_dir/liger_rfi.shift.$corner.unmatched.sdc $unmatched
 set unclocked [damage $sdc {create_clock -name hclk [^\n]*\n} {} "the hclk clock"]
 write_text $out_dir/liger_rfi.shift.$corner.unclocked.sdc $unclocked
+# Functional constraints as release 1.4 had them: no input delay on hresetn,
+# and both resets under the delay bound with no hold check
+set sdc [read_text $views_dir/liger_rfi.func.$corner.sdc]
+set old_reset [damage $sdc {set_input_delay -clock hclk -max [^\n]*\[get_ports hresetn\]\n} {} "the late hresetn input delay"]
+set old_reset [damage $old_reset {set_input_delay -clock hclk -min [^\n]*\[get_ports hresetn\]\n} {} "the early hresetn input delay"]
+set old_reset [damage $old_reset {(set_max_delay 8.0 -ignore_clock_latency -from \[get_ports) rst_n\]} "\\1 {rst_n hresetn}\]" "the rst_n bound"]
+set old_reset [damage $old_reset {(set_false_path -hold -from \[get_ports) rst_n\]} "\\1 {rst_n hresetn}\]" "the rst_n hold exception"]
+write_text $out_dir/liger_rfi.func.$corner.old_reset.sdc $old_reset
 puts "damaged views in $out_dir"
