@@ -538,6 +538,12 @@ setup included, when that register's clock is aligned with the mean arrival.
      - 0, 10.0 ns
      -
      - ``sg13g2_buf_4``
+   * - ``hresetn``, its release
+     - ``func``
+     - ``hclk``
+     - 0, 10.0 ns
+     -
+     - ``sg13g2_buf_8``
    * - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
      - ``func``
      - ``hclk``
@@ -577,8 +583,11 @@ setup included, when that register's clock is aligned with the mean arrival.
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``, and both
 resets are held at 1 in ``shift``, so these pins are not timed against a clock. In
-``func`` the delay from each reset pin to its flops is bounded to 8.0 ns, with no
-hold check. The block was timed with 240 ps of setup uncertainty on ``clk``, 600 ps
+``func`` the delay from ``rst_n`` to its synchronizer is bounded to 8.0 ns, with no
+hold check, and the release of ``hresetn`` has the AHB-Lite input budget above, with
+recovery and removal checked against ``hclk`` at each of the three flops that it
+clears (the synchronizer's two stages and the flag that keeps ``hreadyout`` high in
+reset). The block was timed with 240 ps of setup uncertainty on ``clk``, 600 ps
 on ``hclk``, 50 ps of hold uncertainty on both, and a 5% derate on cells and wires.
 
 Resets
@@ -619,9 +628,11 @@ between the two domains.
        held with ``hreadyout`` low until the internal reset ends, then performed.
 
 The chip must hold ``hready`` high and drive ``htrans`` IDLE while ``hresetn`` is
-asserted, and release ``hresetn`` synchronously to ``hclk``, as AHB-Lite requires
-(interface specification, AHB-Lite slave, and specification, Clocks, resets and
-modes). ``rst_n`` needs no relation to ``clk``.
+asserted, and release ``hresetn`` from an ``hclk`` register, as AHB-Lite requires,
+so that the release reaches the pin within 10.0 ns of the mean arrival of the
+``hclk`` edge that launches it, and not before that arrival (Port budgets; interface specification,
+AHB-Lite slave, and specification, Clocks, resets and modes). ``rst_n`` needs no
+relation to ``clk``.
 
 Scan
 ----

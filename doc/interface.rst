@@ -215,7 +215,8 @@ THRESHOLD, RECORD_INTERVAL
 STATUS
   Sticky bits, set by the event and cleared by writing 1. CADENCE_ERROR is set by a
   misplaced or missing input valid, SCHEDULE_RESTART by a schedule restart, and
-  PROBE_DONE when a probe result is accepted.
+  PROBE_DONE when a probe result is accepted. An event reaches STATUS within 17
+  ``hclk`` cycles of the ``clk`` edge at which it occurs.
 
 IRQ_ENABLE
   ``irq`` is high while any STATUS bit is set whose enable bit is set.
@@ -223,12 +224,16 @@ IRQ_ENABLE
 FRAME_STATS
   Updated by each statistics message from the ``clk`` domain: FRAME_NUMBER is the low
   16 bits of the number of the last judged frame (0 for the first frame after the
-  datapath starts) and FLAG_COUNT the number of its flagged bins (0 to 512).
+  datapath starts) and FLAG_COUNT the number of its flagged bins (0 to 512). Frame
+  *m*'s statistics reach FRAME_STATS and HISTORY between *c0* + 512 *m* + 1,578 and
+  *c0* + 512 *m* + 1,611 ``clk`` cycles (specification, Stream and frames).
 
 PROBE
-  A write starts a probe of bin BIN and sets BUSY. When the result for that bin
-  arrives, PROBE_RESULT is loaded, BUSY falls and STATUS.PROBE_DONE is set. Reading
-  PROBE returns the requested bin and BUSY.
+  Every write starts a new probe of bin BIN, also for the bin already requested, and
+  sets BUSY. A result is accepted when its bin is BIN and it was captured for the
+  latest request sent to the ``clk`` side since ``hresetn`` (specification, Probe).
+  PROBE_RESULT is then loaded, BUSY falls and STATUS.PROBE_DONE is set. Reading PROBE
+  returns the requested bin and BUSY.
 
 PROBE_RESULT
   WORD is the bin's flag-state word (bit 15 the flag of the frame in which it was
@@ -236,9 +241,10 @@ PROBE_RESULT
   the first accepted result.
 
 HISTORY
-  From the latest statistics message: JOINED is the join count (0 to 5), ACTIVE is 1
-  when flagging was active in that frame, and CONFIGURED is 1 when the ``clk`` side
-  holds a configuration snapshot. After ``hresetn`` alone the register reads 0 until the next
+  JOINED and ACTIVE come from the latest message that carries a frame, as FRAME_STATS
+  does, and CONFIGURED from the latest message of any kind. JOINED is the join count
+  (0 to 5), ACTIVE is 1 when flagging was active in that frame, and CONFIGURED is 1
+  when the ``clk`` side holds a configuration snapshot. After ``hresetn`` alone the register reads 0 until the next
   statistics message.
 
 Requests that meet
@@ -266,7 +272,13 @@ Requests that meet
    * - write of 1 to a STATUS bit in the cycle in which its event sets it
      - the bit stays set
    * - PROBE written while a probe is outstanding
-     - the new bin replaces the old one; a result for the old bin is dropped
+     - a new request replaces the old one, also for the same bin, and a result
+       captured for the old one is dropped once the snapshot that carries the new
+       request is loaded
+   * - probe result arriving after a PROBE write but before the snapshot that carries
+       it is loaded (at most 13 ``hclk`` cycles after the write)
+     - a result of the replaced request answers the new one if its bin is BIN, and is
+       dropped otherwise
    * - probe request arriving during a history bank rotation
      - no effect on either; the probe reads the flag state, not the history
    * - probe request arriving while its bin is being judged
@@ -276,7 +288,8 @@ Requests that meet
    * - transfer in the first ``hclk`` cycle after ``hresetn`` rises
      - held with ``hreadyout`` low until the internal reset ends, then performed
    * - ``hresetn`` while a probe is outstanding
-     - the probe is forgotten; its late result is dropped since no request matches
+     - the probe is forgotten, and its late result is dropped, since no result is
+       accepted after ``hresetn`` until a new request has been sent
    * - ``rst_n`` while a probe is outstanding
      - the ``clk`` side forgets it; the snapshot sent after ``rst_n`` re-arms it
    * - probe result arriving in the cycle of a PROBE write

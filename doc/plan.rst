@@ -28,9 +28,11 @@ ever after. We call *x[t]* the sample of slot *t*:
 * a slot without a valid gives *x[t]* = 0 and sets the sticky cadence error;
 * a valid outside a slot is dropped and sets the sticky cadence error;
 * after four valids in a row outside their slots (with no valid in a slot between
-  them), the next valid is taken as slot 0 of a new schedule. The datapath restarts
-  exactly as after ``rst_n`` (frames, history, flag state and output all start
-  again), the configuration is kept, and the sticky schedule-restart event is set.
+  them), the datapath restarts at the fourth of them, as after ``rst_n`` (frames,
+  history, flag state and output all start again), and the configuration is kept.
+  Two cycles after the ``clk`` edge that samples the fourth, ``out_valid`` falls,
+  ``out_i`` and ``out_q`` go to zero and the sticky schedule-restart event is raised.
+  The next valid is slot 0 of the new schedule.
 
 Frame *m* (m = 0, 1, 2, ...) holds the 512 samples *x[256(m-1) + n]*, n = 0..511,
 where samples before slot 0 count as zero. So frame 0 is half zeros, and every
@@ -194,11 +196,14 @@ Configuration in the clk domain
 The ``hclk`` side sends a configuration snapshot (flag enable, threshold, interval,
 history clear and the outstanding probe) over a four-phase handshake whenever one of
 them changes, after either reset, and when it sees the ``clk`` side come out of
-reset. The ``clk`` side keeps the newest snapshot that has arrived and takes it at
-the start of the next judged frame *j*; it applies from frame *j+1*. A history clear
-in a snapshot taken at *j* empties the history at the start of *j+1*. After
-``rst_n`` the ``clk`` side has no configuration, and flagging stays off until a
-snapshot has arrived and applied.
+reset. A write reaches the ``clk`` side within 13 ``hclk`` cycles, with a snapshot
+already in flight. The ``clk`` side keeps the newest snapshot that has arrived, and
+any history clear that arrived since the last boundary, and takes them at the start
+of the next judged frame *j*; they apply from frame *j+1*. A history clear taken at
+*j* empties the history at the start of *j+1*. After ``rst_n`` the ``clk`` side has no
+configuration, and flagging stays off until a snapshot has arrived and applied.
+Until then it records and judges with the reset values of THRESHOLD (0x0D4A) and
+RECORD_INTERVAL (8).
 
 For the testbench: a register write that completes within 300 ``clk`` cycles after
 FRAME_STATS first shows frame *k* is taken at the start of frame *k+2* and applies
@@ -212,12 +217,29 @@ no bin is judged against a stale pipeline stage.
 Probe
 ~~~~~
 
-A probe request names a bin. The ``clk`` side arms it when the snapshot that carries
-it arrives, captures the bin's flag-state word as written back in the next frame that
-judges the bin, and returns the word with the bin number in the next statistics
-message. The ``hclk`` side accepts a result only if its bin equals the outstanding
-request, so a stale result after either reset is dropped. The request stays in every
-snapshot until its result is accepted, so a ``clk``-side reset re-arms it.
+Every PROBE write starts a new request for a bin, even for the bin of the request
+that it replaces. The request takes the next 2-bit tag when the first snapshot that
+carries it is loaded, and every later snapshot carries the same tag until its result
+is accepted. When the ``clk`` side takes a snapshot with another tag or bin, or with
+no request, it drops every result that it has captured and not yet sent and arms the
+new request, if any. It captures the bin's flag-state word as written back in the
+next frame that judges the bin, and returns the word with its bin and tag in the next
+statistics message. A snapshot that carries the armed request again leaves it alone,
+so a request is captured once. The ``hclk`` side accepts a result only if its tag is
+that of the latest request sent since ``hresetn`` and its bin that of the outstanding
+request, and never in the cycle of a PROBE write.
+
+A result captured for an earlier request can then answer a new one only in the few
+cycles between the PROBE write and the load of its snapshot (interface
+specification, Requests that meet). When that snapshot arrives, the ``clk`` side has
+dropped what it held, and a message already in flight reaches the ``hclk`` side within
+one synchronizer delay, before another snapshot can be loaded, which takes two
+crossings each way. So the 2-bit tag never comes round to the tag of a result still
+in flight. After ``hresetn`` the first snapshot carries no request (a
+PROBE write in the first cycle is performed as that snapshot is loaded), so the
+``clk`` side drops every result of the old requests before any new one is sent, and
+no result is accepted until one has been sent. The request stays in every snapshot
+until its result is accepted, so a ``clk``-side reset re-arms it.
 
 Units and pipeline
 ------------------
@@ -371,9 +393,13 @@ and is then performed, so an access in the first cycle after ``hresetn`` rises i
 neither lost nor accepted during reset. Before the first ``hclk`` edge those flops
 still hold their power-up state, so a flop cleared by ``hresetn`` itself and set by
 the first edge after it rises keeps ``hreadyout`` high from the moment ``hresetn`` is
-asserted, as AHB-Lite asks of every slave in reset. AHB-Lite releases ``hresetn``
-synchronously to ``hclk``, which gives that flop the same recovery margin as the
-first stage of the reset synchronizer.
+asserted, as AHB-Lite asks of every slave in reset. That flop must see the release
+of ``hresetn`` by the next ``hclk`` edge and must never go metastable, where a stage
+of the reset synchronizer may. AHB-Lite releases ``hresetn`` from an ``hclk``
+register, so the release is timed as an AHB-Lite input with the budget of 10 ns, and
+recovery and removal are checked against ``hclk`` at every flop that ``hresetn``
+clears, at every corner. ``rst_n`` needs no relation to ``clk`` and keeps an 8.0 ns
+bound from the pin to its synchronizer.
 
 Clock gates sit behind the ``clock_gate`` wrapper on ``sg13g2_slgcp_1``, with the
 test enable on ``scan_en``. They gate the input and output data registers (active
@@ -2054,7 +2080,14 @@ own frozen settings, and the README and the pending list give the reason.
 RTL freeze
 ----------
 
-The RTL of release 1.4 is frozen at commit f0ed279. Release 1.4 changed the frozen
+The RTL of release 1.5 is frozen at commit 5727555. Release 1.5 changed the frozen
+RTL for a failing case: a probe was answered with a word captured for an earlier
+request of the same bin, across ``hresetn``, across a rewrite of PROBE and after a
+snapshot had armed an answered request again. Commits 53f0fbd and 5727555 give each
+request a tag (Probe), with 19 flops more. The latency of 2,559 cycles and every port
+are unchanged.
+
+The RTL of release 1.4 was frozen at commit f0ed279. Release 1.4 changed the frozen
 RTL for area: the floorplan report of release 1.3 (run r23) gives a starting
 utilization of 59.74% against the requirements' 58%, and the outline is locked.
 Commit 6c0630f registers the median network after every third level and commit

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 23:31:42.873045177 +0000
-+++ b/design.json	2026-12-24 23:31:42.991809562 +0000
-@@ -83,7 +83,8 @@
+--- a/design.json
++++ b/design.json
+@@ -84,7 +84,8 @@
        "+test=reset_hclk",
        "+test=reset_min",
        "+test=ahb",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-24 23:31:42.887315896 +0000
-+++ b/doc/interface.rst	2026-12-24 23:31:42.996315119 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -153,8 +153,8 @@
     * - 0x00
       - ID
@@ -46,17 +46,21 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  STATUS
    Sticky bits, set by the event and cleared by writing 1. CADENCE_ERROR is set by a
-@@ -223,7 +228,8 @@
+@@ -224,9 +229,10 @@
  FRAME_STATS
    Updated by each statistics message from the ``clk`` domain: FRAME_NUMBER is the low
    16 bits of the number of the last judged frame (0 for the first frame after the
--  datapath starts) and FLAG_COUNT the number of its flagged bins (0 to 512).
+-  datapath starts) and FLAG_COUNT the number of its flagged bins (0 to 512). Frame
+-  *m*'s statistics reach FRAME_STATS and HISTORY between *c0* + 512 *m* + 1,578 and
+-  *c0* + 512 *m* + 1,611 ``clk`` cycles (specification, Stream and frames).
 +  datapath starts) and FLAG_COUNT the number of its flagged bins (0 to 512), held
-+  bins included.
++  bins included. Frame *m*'s statistics reach FRAME_STATS and HISTORY between *c0* +
++  512 *m* + 1,578 and *c0* + 512 *m* + 1,611 ``clk`` cycles (specification, Stream and
++  frames).
  
  PROBE
-   A write starts a probe of bin BIN and sets BUSY. When the result for that bin
-@@ -232,8 +238,8 @@
+   Every write starts a new probe of bin BIN, also for the bin already requested, and
+@@ -237,8 +243,8 @@
  
  PROBE_RESULT
    WORD is the bin's flag-state word (bit 15 the flag of the frame in which it was
@@ -66,9 +70,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  VALID is set with the first accepted result.
  
  HISTORY
-   From the latest statistics message: JOINED is the join count (0 to 5), ACTIVE is 1
-@@ -272,5 +278,9 @@
-      - the probe is forgotten; its late result is dropped since no request matches
+   JOINED and ACTIVE come from the latest message that carries a frame, as FRAME_STATS
+@@ -292,5 +298,9 @@
+        accepted after ``hresetn`` until a new request has been sent
     * - ``rst_n`` while a probe is outstanding
       - the ``clk`` side forgets it; the snapshot sent after ``rst_n`` re-arms it
 +   * - FLAG_EN written again soon after ``hresetn``, while bins are held
@@ -78,9 +82,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - probe result arriving in the cycle of a PROBE write
       - the result is dropped, even for the same bin; the new request is served
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-25 04:40:16.164053256 +0000
-+++ b/doc/plan.rst	2026-12-25 05:13:21.054155320 +0000
-@@ -139,7 +139,8 @@
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -141,7 +141,8 @@
  * The background ``B_f[b]`` is the median (13th smallest) of the 25 values
    ``R_s[b+d]``, d = -2..2, over the five spectra *s* of the read set.
  * Bin *b* is flagged when flagging is active in frame *f* and
@@ -90,7 +94,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  * A flagged bin is replaced by zero (I and Q) on its way to the inverse FFT.
  
  Recording and the read set
-@@ -881,3 +882,208 @@
+@@ -2106,3 +2107,208 @@
  ``hresetn`` is asserted, the one change that the reports of the first full pass
  called for (sign-off's gate-level runs). A later RTL change needs a reason from a
  report, a review or a failing test, and its commit gives that reason.
@@ -300,8 +304,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +routed repair buffers the memory's bit 15, whose long wire would otherwise load the
 +pin beyond its 64 fF limit, and resizes cells on these paths (7 cells in all).
 diff -ruN a/model/liger_model.py b/model/liger_model.py
---- a/model/liger_model.py	2026-12-24 23:31:42.913314055 +0000
-+++ b/model/liger_model.py	2026-12-24 23:31:43.013619484 +0000
+--- a/model/liger_model.py
++++ b/model/liger_model.py
 @@ -18,10 +18,15 @@
  COUNT_LIMIT = 0x7FFF
  FLAG_BIT = 0x8000
@@ -370,8 +374,8 @@ diff -ruN a/model/liger_model.py b/model/liger_model.py
          # Recording counter
          recorded = counter == 0
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-24 23:31:42.924315116 +0000
-+++ b/model/make_cases.py	2026-12-24 23:31:43.020315120 +0000
+--- a/model/make_cases.py
++++ b/model/make_cases.py
 @@ -2,10 +2,11 @@
  """Write the top-level test cases into tests/cases/, or expected results for a hand-made case."""
  
@@ -765,8 +769,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          joins = [entry.join_count for entry in result.stats]
          changes = [f"{frame}: {count}" for frame, count in enumerate(joins)
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 23:31:42.937077613 +0000
-+++ b/model/test_model.py	2026-12-24 23:31:43.029102799 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -221,6 +221,45 @@
      assert list(model.update_state(words, np.zeros(5, dtype=bool), False)) == [0x7FFE, 0x7FFF, 0x7FFF, 0x0005, 0x0003]
  
@@ -814,9 +818,9 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  @test
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-24 23:31:42.946687329 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-24 23:31:43.036315120 +0000
-@@ -59,7 +59,7 @@
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
+@@ -61,7 +61,7 @@
    localparam logic [7:0] PROBE_RESULT_ADDRESS    = 8'h20;
    localparam logic [7:0] HISTORY_ADDRESS         = 8'h24;
  
@@ -826,8 +830,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    localparam logic [INTERVAL_WIDTH-1:0] INTERVAL_RESET  = 6'd8;
    localparam logic [2:0]                HSIZE_WORD      = 3'd2;
 diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
---- a/rtl/flagger.sv	2026-12-25 04:13:19.494961037 +0000
-+++ b/rtl/flagger.sv	2026-12-25 05:13:04.858923799 +0000
+--- a/rtl/flagger.sv
++++ b/rtl/flagger.sv
 @@ -1,5 +1,6 @@
  // Compare, zeroing and flag state of every bin. Bin b is flagged when flagging is
 -// active in its frame and LP[b] > B[b] + THRESHOLD, and a flagged bin leaves as zero.
@@ -836,7 +840,7 @@ diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
  // Its flag-state word (the flag and a saturating count of flagged frames) is read two
  // cycles ahead and written back one cycle after the compare. The flags of each frame
  // are counted and sent with the frame's statistics, together with a captured probe.
-@@ -98,13 +99,24 @@
+@@ -101,13 +102,24 @@
      state_word <= state_read_data;
    end
  
@@ -866,8 +870,8 @@ diff -ruN a/rtl/flagger.sv b/rtl/flagger.sv
  
    // The memory holds no valid word until its first full frame has been written.
 diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
---- a/tb/liger_rfi_tb.sv	2026-12-24 23:31:42.966982480 +0000
-+++ b/tb/liger_rfi_tb.sv	2026-12-24 23:31:43.053113730 +0000
+--- a/tb/liger_rfi_tb.sv
++++ b/tb/liger_rfi_tb.sv
 @@ -37,7 +37,9 @@
    localparam logic [7:0] ADDR_PROBE        = 8'h1C;
    localparam logic [7:0] ADDR_PROBE_RESULT = 8'h20;
@@ -951,8 +955,8 @@ diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
      endcase
      wait_clk(8);
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-24 23:31:42.977203232 +0000
-+++ b/tb/run.sh	2026-12-24 23:31:43.060315121 +0000
+--- a/tb/run.sh
++++ b/tb/run.sh
 @@ -8,7 +8,7 @@
  build=${BENCH_BUILD:-build/bench}
  mkdir -p "$build"

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 22:59:01.290203141 +0000
-+++ b/design.json	2026-12-24 22:59:01.384229973 +0000
-@@ -83,7 +83,8 @@
+--- a/design.json
++++ b/design.json
+@@ -84,7 +84,8 @@
        "+test=reset_hclk",
        "+test=reset_min",
        "+test=ahb",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/plan.rst",
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-24 22:59:01.300575378 +0000
-+++ b/doc/interface.rst	2026-12-24 22:59:01.391887346 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -153,8 +153,8 @@
     * - 0x00
       - ID
@@ -51,20 +51,23 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  CTRL
    FLAG_EN enables flagging. HIST_CLEAR empties the history: the join count returns to
    0, a pending join is cancelled and recording starts again with the next frame.
-@@ -215,7 +219,10 @@
+@@ -215,8 +219,12 @@
  STATUS
    Sticky bits, set by the event and cleared by writing 1. CADENCE_ERROR is set by a
    misplaced or missing input valid, SCHEDULE_RESTART by a schedule restart, and
--  PROBE_DONE when a probe result is accepted.
+-  PROBE_DONE when a probe result is accepted. An event reaches STATUS within 17
+-  ``hclk`` cycles of the ``clk`` edge at which it occurs.
 +  PROBE_DONE when a probe result is accepted. FLAG_ALARM is set by a statistics
 +  message whose frame has more than 64 flagged bins, in the ``hclk`` cycle in which
 +  FRAME_STATS takes that FLAG_COUNT. A count of 65 sets it and 64 does not. A message
-+  that carries no frame (an event or a change of CONFIGURED alone) never sets it.
++  that carries no frame (an event or a change of CONFIGURED alone) never sets it. An
++  event reaches STATUS within 17 ``hclk`` cycles of the ``clk`` edge at which it
++  occurs.
  
  IRQ_ENABLE
    ``irq`` is high while any STATUS bit is set whose enable bit is set.
-@@ -272,5 +279,12 @@
-      - the probe is forgotten; its late result is dropped since no request matches
+@@ -292,5 +300,12 @@
+        accepted after ``hresetn`` until a new request has been sent
     * - ``rst_n`` while a probe is outstanding
       - the ``clk`` side forgets it; the snapshot sent after ``rst_n`` re-arms it
 +   * - ``rst_n`` with FLAG_ALARM set
@@ -77,9 +80,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - probe result arriving in the cycle of a PROBE write
       - the result is dropped, even for the same bin; the new request is served
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-24 22:59:01.311015843 +0000
-+++ b/doc/plan.rst	2026-12-24 22:59:01.580029224 +0000
-@@ -591,3 +591,131 @@
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -2106,3 +2106,131 @@
  ``hresetn`` is asserted, the one change that the reports of the first full pass
  called for (sign-off's gate-level runs). A later RTL change needs a reason from a
  report, a review or a failing test, and its commit gives that reason.
@@ -212,8 +215,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +     - 0.34
 +
 diff -ruN a/model/liger_model.py b/model/liger_model.py
---- a/model/liger_model.py	2026-12-24 22:59:01.321939304 +0000
-+++ b/model/liger_model.py	2026-12-24 22:59:01.400229974 +0000
+--- a/model/liger_model.py
++++ b/model/liger_model.py
 @@ -17,6 +17,7 @@
  MEDIAN_RANK = 12
  COUNT_LIMIT = 0x7FFF
@@ -235,8 +238,8 @@ diff -ruN a/model/liger_model.py b/model/liger_model.py
  @dataclass
  class Result:
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-24 22:59:01.336414166 +0000
-+++ b/model/make_cases.py	2026-12-24 22:59:01.407995002 +0000
+--- a/model/make_cases.py
++++ b/model/make_cases.py
 @@ -27,6 +27,14 @@
  
  
@@ -339,8 +342,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-24 22:59:01.346175608 +0000
-+++ b/model/test_model.py	2026-12-24 22:59:01.413390594 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -392,6 +392,21 @@
      assert 0.001 < rate < 0.01
  
@@ -364,9 +367,9 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  @test
 diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
---- a/rtl/ahb_regs.sv	2026-12-24 22:59:01.355497915 +0000
-+++ b/rtl/ahb_regs.sv	2026-12-24 22:59:01.416229975 +0000
-@@ -59,10 +59,11 @@
+--- a/rtl/ahb_regs.sv
++++ b/rtl/ahb_regs.sv
+@@ -61,10 +61,11 @@
    localparam logic [7:0] PROBE_RESULT_ADDRESS    = 8'h20;
    localparam logic [7:0] HISTORY_ADDRESS         = 8'h24;
  
@@ -379,7 +382,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
  
    // address phase
    logic       phase_transfer;
-@@ -182,14 +183,14 @@
+@@ -184,14 +185,14 @@
    );
  
    // configuration
@@ -396,7 +399,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      end else begin
        if (write_ctrl) begin
          flag_en <= hwdata[0];
-@@ -201,7 +202,7 @@
+@@ -203,7 +204,7 @@
          interval <= hwdata[INTERVAL_WIDTH-1:0];
        end
        if (write_irq_enable) begin
@@ -405,20 +408,21 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
        end
      end
    end
-@@ -240,16 +241,20 @@
+@@ -272,16 +273,20 @@
    end
  
    // sticky status
 -  logic [2:0] status;
 -  logic [2:0] status_set;
 -  logic [2:0] status_clear;
+-
+-  assign status_set   = {probe_accept, msg_valid & msg_schedule_restart, msg_valid & msg_cadence_error};
+-  assign status_clear = write_status ? hwdata[2:0] : 3'b000;
 +  logic       flag_alarm;
 +  logic [3:0] status;
 +  logic [3:0] status_set;
 +  logic [3:0] status_clear;
- 
--  assign status_set   = {probe_accept, msg_valid & msg_schedule_restart, msg_valid & msg_cadence_error};
--  assign status_clear = write_status ? hwdata[2:0] : 3'b000;
++
 +  // Only a message that carries a frame may set the alarm, because a status-only message still
 +  // holds the flag count of the frame before.
 +  assign flag_alarm   = msg_valid & msg_frame_valid & (msg_flag_count > ALARM_COUNT);
@@ -432,7 +436,7 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
      end else begin
        status <= (status & ~status_clear) | status_set;
      end
-@@ -296,8 +301,8 @@
+@@ -328,8 +333,8 @@
        CTRL_ADDRESS:            read_value[0] = flag_en;
        THRESHOLD_ADDRESS:       read_value[LOG_WIDTH-1:0] = threshold;
        RECORD_INTERVAL_ADDRESS: read_value[INTERVAL_WIDTH-1:0] = interval;
@@ -444,8 +448,8 @@ diff -ruN a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
        PROBE_ADDRESS:           read_value = {15'd0, probe_valid, 7'd0, probe_bin};
        PROBE_RESULT_ADDRESS:    read_value = {result_valid, 6'd0, result_bin, result_word};
 diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
---- a/tb/liger_rfi_tb.sv	2026-12-24 22:59:01.365422713 +0000
-+++ b/tb/liger_rfi_tb.sv	2026-12-24 22:59:01.424229975 +0000
+--- a/tb/liger_rfi_tb.sv
++++ b/tb/liger_rfi_tb.sv
 @@ -14,6 +14,7 @@
    localparam int RESET_MIN_HCLK = 10;
    localparam int RESET_FIRST_EDGE = 3;
@@ -888,8 +892,8 @@ diff -ruN a/tb/liger_rfi_tb.sv b/tb/liger_rfi_tb.sv
      endcase
      wait_clk(8);
 diff -ruN a/tb/run.sh b/tb/run.sh
---- a/tb/run.sh	2026-12-24 22:59:01.374523835 +0000
-+++ b/tb/run.sh	2026-12-24 22:59:01.430965942 +0000
+--- a/tb/run.sh
++++ b/tb/run.sh
 @@ -8,7 +8,7 @@
  build=${BENCH_BUILD:-build/bench}
  mkdir -p "$build"
