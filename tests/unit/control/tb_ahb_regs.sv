@@ -43,6 +43,7 @@ module tb_ahb_regs;
   logic                      clear;
   logic                      probe_valid;
   logic [FRAME_BITS-1:0]     probe_bin;
+  logic [PROBE_TAG_BITS-1:0] probe_send_tag;
   logic                      config_changed;
   logic                      config_taken = 1'b0;
 
@@ -55,6 +56,7 @@ module tb_ahb_regs;
   logic                  msg_configured = 1'b0;
   logic                  msg_probe_valid = 1'b0;
   logic [FRAME_BITS-1:0] msg_probe_bin = '0;
+  logic [PROBE_TAG_BITS-1:0] msg_probe_tag = '0;
   logic [15:0]           msg_probe_word = '0;
   logic                  msg_cadence_error = 1'b0;
   logic                  msg_schedule_restart = 1'b0;
@@ -120,6 +122,7 @@ module tb_ahb_regs;
     .clear                (clear),
     .probe_valid          (probe_valid),
     .probe_bin            (probe_bin),
+    .probe_send_tag       (probe_send_tag),
     .config_changed       (config_changed),
     .config_taken         (config_taken),
     .msg_valid            (msg_valid),
@@ -131,6 +134,7 @@ module tb_ahb_regs;
     .msg_configured       (msg_configured),
     .msg_probe_valid      (msg_probe_valid),
     .msg_probe_bin        (msg_probe_bin),
+    .msg_probe_tag        (msg_probe_tag),
     .msg_probe_word       (msg_probe_word),
     .msg_cadence_error    (msg_cadence_error),
     .msg_schedule_restart (msg_schedule_restart)
@@ -162,7 +166,7 @@ module tb_ahb_regs;
       check(config_changed == 1'b0, "config_changed during reset");
     end else if (rst_n === 1'b1) begin
       check(!$isunknown({hreadyout, hresp, irq, hrdata, config_changed, flag_en, threshold, interval,
-                         clear, probe_valid, probe_bin}), "unknown output after reset");
+                         clear, probe_valid, probe_bin, probe_send_tag}), "unknown output after reset");
     end
   end
 
@@ -185,7 +189,8 @@ module tb_ahb_regs;
   // One statistics message, driven in the cycle that starts 1 ns after the next hclk edge.
   task automatic message(input logic frame_valid, input logic [15:0] frame_number, input logic [9:0] flag_count,
                          input logic [2:0] joined, input logic active, input logic configured,
-                         input logic probe_result, input logic [FRAME_BITS-1:0] bin, input logic [15:0] word,
+                         input logic probe_result, input logic [FRAME_BITS-1:0] bin,
+                         input logic [PROBE_TAG_BITS-1:0] tag, input logic [15:0] word,
                          input logic cadence_error, input logic schedule_restart);
     @(posedge hclk);
     #1;
@@ -198,6 +203,7 @@ module tb_ahb_regs;
     msg_configured       = configured;
     msg_probe_valid      = probe_result;
     msg_probe_bin        = bin;
+    msg_probe_tag        = tag;
     msg_probe_word       = word;
     msg_cadence_error    = cadence_error;
     msg_schedule_restart = schedule_restart;
@@ -209,12 +215,35 @@ module tb_ahb_regs;
     msg_flag_count       = 10'($urandom);
     msg_probe_valid      = $urandom_range(0, 1);
     msg_probe_bin        = 9'($urandom);
+    msg_probe_tag        = PROBE_TAG_BITS'($urandom);
     msg_cadence_error    = $urandom_range(0, 1);
     msg_schedule_restart = $urandom_range(0, 1);
   endtask
 
-  task automatic probe_result(input logic [FRAME_BITS-1:0] bin, input logic [15:0] word);
-    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b1, 1'b1, bin, word, 1'b0, 1'b0);
+  task automatic probe_result(input logic [FRAME_BITS-1:0] bin, input logic [PROBE_TAG_BITS-1:0] tag,
+                              input logic [15:0] word);
+    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b1, 1'b1, bin, tag, word, 1'b0, 1'b0);
+  endtask
+
+  // Tag of the last snapshot loaded. A new request takes the next tag, and a snapshot without one
+  // keeps it. After hresetn the tag is unknown until the first load.
+  logic [PROBE_TAG_BITS-1:0] sent_tag = '0;
+  bit                        tag_known = 1'b0;
+
+  // one config_taken pulse, as the snapshot crossing gives it when it loads the payload
+  task automatic load_snapshot(input bit new_request);
+    @(posedge hclk);
+    #1;
+    config_taken = 1'b1;
+    if (tag_known) begin
+      check(probe_send_tag == (new_request ? PROBE_TAG_BITS'(sent_tag + 1'b1) : sent_tag),
+            $sformatf("snapshot carries tag %0d after tag %0d (new request %0d)", probe_send_tag, sent_tag, new_request));
+    end
+    sent_tag  = probe_send_tag;
+    tag_known = 1'b1;
+    @(posedge hclk);
+    #1;
+    config_taken = 1'b0;
   endtask
 
   // hresetn low for exactly the minimum of 10 hclk periods, asserted and released away from an edge
@@ -222,6 +251,7 @@ module tb_ahb_regs;
     @(posedge hclk);
     #($urandom_range(2000, 18000) / 1000.0);
     hresetn = 1'b0;
+    tag_known = 1'b0;
     #(10 * HCLK_PERIOD);
     hresetn = 1'b1;
   endtask
@@ -370,12 +400,12 @@ module tb_ahb_regs;
     u_master.write_word(IRQ_ENABLE_ADDRESS, 32'h0);
     u_master.write_word(STATUS_ADDRESS, 32'h7);
 
-    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, 1'b1, 1'b0);
+    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, 1'b1, 1'b0);
     read_expect(STATUS_ADDRESS, 32'h1, "STATUS after a cadence error");
     check(irq == 1'b0, "irq while disabled");
     u_master.write_word(IRQ_ENABLE_ADDRESS, 32'h1);
     check(irq == 1'b1, "irq from CADENCE_ERROR");
-    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, 1'b0, 1'b1);
+    message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, 1'b0, 1'b1);
     read_expect(STATUS_ADDRESS, 32'h3, "STATUS after a schedule restart");
     u_master.write_word(STATUS_ADDRESS, 32'h1);
     read_expect(STATUS_ADDRESS, 32'h2, "STATUS after W1C of bit 0");
@@ -389,16 +419,16 @@ module tb_ahb_regs;
     // event in the cycle before, the same cycle as, and the cycle after the W1C write
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
       for (int shift = -1; shift <= 1; shift++) begin
-        message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, bit_index == 0, bit_index == 1);
+        message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, bit_index == 0, bit_index == 1);
         @(posedge hclk);
         #2;
         // the write's data phase is the cycle after the next edge
         u_master.issue(1'b1, 1'b1, STATUS_ADDRESS, 3'd2, 2'b10, 32'(1 << bit_index), 4'd0, tag);
         if (shift >= 0) begin
           repeat (shift) @(posedge hclk);
-          message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, bit_index == 0, bit_index == 1);
+          message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, bit_index == 0, bit_index == 1);
         end else begin
-          message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, 1'b0, 1'b0);
+          message(1'b0, 16'd0, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, 1'b0, 1'b0);
         end
         u_master.wait_result(tag, result);
         if (shift == -1) begin
@@ -412,10 +442,11 @@ module tb_ahb_regs;
 
     // PROBE_DONE set in the cycle of its W1C
     u_master.write_word(PROBE_ADDRESS, 32'h33);
+    load_snapshot(1'b1);
     @(posedge hclk);
     #2;
     u_master.issue(1'b1, 1'b1, STATUS_ADDRESS, 3'd2, 2'b10, 32'h4, 4'd0, tag);
-    probe_result(9'h33, 16'h8001);
+    probe_result(9'h33, sent_tag, 16'h8001);
     u_master.wait_result(tag, result);
     read_expect(STATUS_ADDRESS, 32'h4, "PROBE_DONE set in the cycle of its W1C stays set");
     u_master.write_word(IRQ_ENABLE_ADDRESS, 32'h4);
@@ -426,76 +457,146 @@ module tb_ahb_regs;
 
   task automatic test_messages();
     $display("test: statistics messages");
-    message(1'b1, 16'hBEEF, 10'd512, 3'd5, 1'b1, 1'b1, 1'b0, 9'd0, 16'd0, 1'b0, 1'b0);
+    message(1'b1, 16'hBEEF, 10'd512, 3'd5, 1'b1, 1'b1, 1'b0, 9'd0, 2'd0, 16'd0, 1'b0, 1'b0);
     read_expect(FRAME_STATS_ADDRESS, {16'hBEEF, 6'd0, 10'd512}, "FRAME_STATS");
     read_expect(HISTORY_ADDRESS, 32'h0000_0115, "HISTORY");
-    message(1'b0, 16'h1234, 10'd7, 3'd2, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, 1'b0, 1'b0);
+    message(1'b0, 16'h1234, 10'd7, 3'd2, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, 1'b0, 1'b0);
     read_expect(FRAME_STATS_ADDRESS, {16'hBEEF, 6'd0, 10'd512}, "FRAME_STATS after a message without a frame");
     read_expect(HISTORY_ADDRESS, 32'h0000_0015, "HISTORY.CONFIGURED follows every message");
-    message(1'b1, 16'h0000, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 16'd0, 1'b0, 1'b0);
+    message(1'b1, 16'h0000, 10'd0, 3'd0, 1'b0, 1'b0, 1'b0, 9'd0, 2'd0, 16'd0, 1'b0, 1'b0);
     read_expect(FRAME_STATS_ADDRESS, 32'd0, "FRAME_STATS of frame 0");
     read_expect(HISTORY_ADDRESS, 32'd0, "HISTORY of frame 0");
     read_expect(STATUS_ADDRESS, 32'd0, "STATUS after messages without events");
   endtask
 
   task automatic test_probe();
-    result_t result;
-    logic [31:0]         tag;
-    logic [31:0]         previous;
+    result_t                   result;
+    logic [31:0]               tag;
+    logic [31:0]               previous;
+    logic [PROBE_TAG_BITS-1:0] old_tag;
     $display("test: probe matching and stale results");
     u_master.write_word(STATUS_ADDRESS, 32'h7);
     u_master.read_word(PROBE_RESULT_ADDRESS, previous);
     check(previous == 32'h8033_8001, "PROBE_RESULT from the status test");
 
     // a result while no probe is outstanding is dropped
-    probe_result(9'd0, 16'h1111);
+    probe_result(9'd0, sent_tag, 16'h1111);
     read_expect(PROBE_RESULT_ADDRESS, previous, "PROBE_RESULT after a result without a request");
 
+    // only the request's bin and tag answer it
     u_master.write_word(PROBE_ADDRESS, 32'h0000_0105);
     read_expect(PROBE_ADDRESS, 32'h0001_0105, "PROBE while busy");
-    probe_result(9'h104, 16'h2222);
+    load_snapshot(1'b1);
+    probe_result(9'h104, sent_tag, 16'h2222);
     read_expect(PROBE_ADDRESS, 32'h0001_0105, "PROBE after a result for another bin");
-    read_expect(PROBE_RESULT_ADDRESS, previous, "PROBE_RESULT after a result for another bin");
-    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after a result for another bin");
-    probe_result(9'h105, 16'h8003);
+    for (int offset = 1; offset < 4; offset++) begin
+      probe_result(9'h105, PROBE_TAG_BITS'(sent_tag + offset), 16'h2223);
+      read_expect(PROBE_ADDRESS, 32'h0001_0105, $sformatf("PROBE after a result with tag %0d for tag %0d",
+                                                          PROBE_TAG_BITS'(sent_tag + offset), sent_tag));
+    end
+    read_expect(PROBE_RESULT_ADDRESS, previous, "PROBE_RESULT after a result for another bin or tag");
+    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after a result for another bin or tag");
+    probe_result(9'h105, sent_tag, 16'h8003);
     read_expect(PROBE_ADDRESS, 32'h0000_0105, "PROBE after its result");
     read_expect(PROBE_RESULT_ADDRESS, 32'h8105_8003, "PROBE_RESULT");
     read_expect(STATUS_ADDRESS, 32'h4, "PROBE_DONE");
     check(!probe_valid, "probe_valid after the result");
-    probe_result(9'h105, 16'h0004);
+    probe_result(9'h105, sent_tag, 16'h0004);
     read_expect(PROBE_RESULT_ADDRESS, 32'h8105_8003, "PROBE_RESULT after a second result");
     u_master.write_word(STATUS_ADDRESS, 32'h4);
 
     // a new request replaces the outstanding one
     u_master.write_word(PROBE_ADDRESS, 32'h0000_0010);
+    load_snapshot(1'b1);
+    old_tag = sent_tag;
     u_master.write_word(PROBE_ADDRESS, 32'h0000_0020);
-    probe_result(9'h010, 16'h0005);
+    probe_result(9'h010, old_tag, 16'h0005);
     read_expect(PROBE_ADDRESS, 32'h0001_0020, "PROBE after the replaced request's result");
-    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after the replaced request's result");
-    probe_result(9'h020, 16'h0006);
+    load_snapshot(1'b1);
+    probe_result(9'h010, sent_tag, 16'h0015);
+    probe_result(9'h020, old_tag, 16'h0025);
+    read_expect(PROBE_ADDRESS, 32'h0001_0020, "PROBE after results of the old bin or the old tag");
+    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after the replaced request's results");
+    probe_result(9'h020, sent_tag, 16'h0006);
     read_expect(PROBE_RESULT_ADDRESS, 32'h8020_0006, "PROBE_RESULT of the new request");
     u_master.write_word(STATUS_ADDRESS, 32'h4);
 
-    // a result in the cycle of a PROBE write is dropped, even for the same bin
+    // a result in the cycle of a PROBE write is dropped, even for the same bin and tag
     u_master.write_word(PROBE_ADDRESS, 32'h0000_0030);
+    load_snapshot(1'b1);
     @(posedge hclk);
     #2;
     u_master.issue(1'b1, 1'b1, PROBE_ADDRESS, 3'd2, 2'b10, 32'h0000_0030, 4'd0, tag);
-    probe_result(9'h030, 16'h0007);
+    probe_result(9'h030, sent_tag, 16'h0007);
     u_master.wait_result(tag, result);
     read_expect(PROBE_ADDRESS, 32'h0001_0030, "PROBE after a result in the cycle of a write");
     read_expect(PROBE_RESULT_ADDRESS, 32'h8020_0006, "PROBE_RESULT after a result in the cycle of a write");
-    probe_result(9'h030, 16'h0008);
-    read_expect(PROBE_RESULT_ADDRESS, 32'h8030_0008, "PROBE_RESULT after the rewritten request");
+
+    // until the rewrite's snapshot is loaded, a result of the request it replaces answers it
+    probe_result(9'h030, sent_tag, 16'h0008);
+    read_expect(PROBE_ADDRESS, 32'h0000_0030, "PROBE after a result between the write and the load");
+    read_expect(PROBE_RESULT_ADDRESS, 32'h8030_0008, "PROBE_RESULT between the write and the load");
+    load_snapshot(1'b0);
+    u_master.write_word(STATUS_ADDRESS, 32'h4);
+
+    // once the rewrite's snapshot is loaded, such a result is dropped
+    u_master.write_word(PROBE_ADDRESS, 32'h0000_0031);
+    load_snapshot(1'b1);
+    old_tag = sent_tag;
+    u_master.write_word(PROBE_ADDRESS, 32'h0000_0031);
+    load_snapshot(1'b1);
+    probe_result(9'h031, old_tag, 16'h0009);
+    read_expect(PROBE_ADDRESS, 32'h0001_0031, "PROBE after a result with the replaced request's tag");
+    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after a result with the replaced request's tag");
+    probe_result(9'h031, sent_tag, 16'h000A);
+    read_expect(PROBE_RESULT_ADDRESS, 32'h8031_000A, "PROBE_RESULT of the rewritten request");
+
+    // snapshots without a new request keep the tag, also while the request is outstanding
+    load_snapshot(1'b0);
+    u_master.write_word(STATUS_ADDRESS, 32'h4);
+    u_master.write_word(PROBE_ADDRESS, 32'h0000_0032);
+    load_snapshot(1'b1);
+    u_master.write_word(THRESHOLD_ADDRESS, 32'h0D4A);
+    load_snapshot(1'b0);
+    load_snapshot(1'b0);
+    probe_result(9'h032, sent_tag, 16'h000B);
+    read_expect(PROBE_RESULT_ADDRESS, 32'h8032_000B, "PROBE_RESULT after snapshots that kept the tag");
+    u_master.write_word(STATUS_ADDRESS, 32'h4);
 
     // hresetn forgets an outstanding probe and drops its late result
     u_master.write_word(PROBE_ADDRESS, 32'h0000_0040);
+    load_snapshot(1'b1);
+    old_tag = sent_tag;
     pulse_hresetn();
     repeat (4) @(posedge hclk);
-    probe_result(9'h040, 16'h0009);
+    probe_result(9'h040, old_tag, 16'h0009);
     read_expect(PROBE_ADDRESS, 32'd0, "PROBE after hresetn");
     read_expect(PROBE_RESULT_ADDRESS, 32'd0, "PROBE_RESULT after a late result");
     read_expect(STATUS_ADDRESS, 32'd0, "STATUS after a late result");
+
+    // after hresetn no result is taken until a snapshot with a request has been loaded
+    u_master.write_word(PROBE_ADDRESS, 32'h0000_0040);
+    for (int value = 0; value < 4; value++) begin
+      probe_result(9'h040, PROBE_TAG_BITS'(value), 16'h0100 + 16'(value));
+    end
+    read_expect(PROBE_ADDRESS, 32'h0001_0040, "PROBE after results before any load");
+    pulse_hresetn();
+    repeat (4) @(posedge hclk);
+    load_snapshot(1'b0);
+    u_master.write_word(PROBE_ADDRESS, 32'h0000_0040);
+    for (int value = 0; value < 4; value++) begin
+      probe_result(9'h040, PROBE_TAG_BITS'(value), 16'h0200 + 16'(value));
+    end
+    read_expect(PROBE_ADDRESS, 32'h0001_0040, "PROBE after results before the request was sent");
+    read_expect(PROBE_RESULT_ADDRESS, 32'd0, "PROBE_RESULT after results before the request was sent");
+    read_expect(STATUS_ADDRESS, 32'd0, "STATUS after results before the request was sent");
+    load_snapshot(1'b1);
+    probe_result(9'h040, PROBE_TAG_BITS'(sent_tag + 1'b1), 16'h0300);
+    read_expect(PROBE_ADDRESS, 32'h0001_0040, "PROBE after a result with another tag");
+    probe_result(9'h040, sent_tag, 16'h0301);
+    read_expect(PROBE_RESULT_ADDRESS, 32'h8040_0301, "PROBE_RESULT of the first request after hresetn");
+    pulse_hresetn();
+    repeat (4) @(posedge hclk);
   endtask
 
   task automatic test_clear();
@@ -547,7 +648,7 @@ module tb_ahb_regs;
     $display("test: transfers right after hresetn rises");
     for (int round = 0; round < 12; round++) begin
       u_master.write_word(IRQ_ENABLE_ADDRESS, 32'h7);
-      message(1'b1, 16'h4321, 10'd3, 3'd5, 1'b1, 1'b1, 1'b0, 9'd0, 16'd0, 1'b1, 1'b1);
+      message(1'b1, 16'h4321, 10'd3, 3'd5, 1'b1, 1'b1, 1'b0, 9'd0, 2'd0, 16'd0, 1'b1, 1'b1);
       u_master.write_word(PROBE_ADDRESS, 32'h0000_0077);
       u_master.write_word(CTRL_ADDRESS, 32'h3);
       // a transfer in flight when hresetn falls
