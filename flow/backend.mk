@@ -14,7 +14,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 $(eval $(call layout_stage,stitch,$(BUILD)/spares/$(DESIGN).odb flow/split_groups.tcl))
 $(eval $(call layout_stage,cts,$(BUILD)/stitch/$(DESIGN).odb flow/lower_nets.tcl))
 $(eval $(call layout_stage,route,$(BUILD)/cts/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
-$(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl))
+$(eval $(call layout_stage,eco,$(BUILD)/route/$(DESIGN).odb flow/decap.tcl flow/lower_nets.tcl flow/clock_trim.tcl))
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(DESIGN).odb))
 
 # The final stage writes the DEF beside its database.

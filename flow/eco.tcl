@@ -99,6 +99,60 @@ if {[balance_round [branch_figures] $step $target 1]} {
 extract_agreed [stage_dir eco] routed $scenes
 set figures [branch_figures]
 print_branches balanced $figures
+
+# The words of the gated groups, trimmed on the routed wires: the tree
+# builder balances a group's gates on branch delays measured before the
+# gates took their places, which in r26 left 0.18 ns of skew
+source flow/clock_trim.tcl
+set trim_count 0
+
+# The nets of the moves drawn again, with any new or removed cell's
+proc reroute_nets {names label} {
+  global block scenes
+  set before [cell_places]
+  remove_fill
+  trunk_routing_rules
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  reroute_changed $before $label
+  extract_agreed [stage_dir eco] $label $scenes
+}
+proc move_nets {moves} {
+  set names {}
+  foreach move $moves {
+    lappend names {*}[lrange $move 1 2]
+  }
+  return $names
+}
+
+# A round that does not narrow the spread is taken back, and the trim ends.
+# Buffers that the moves left with no load go last.
+set spread [clock_spread]
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+  set moves [trim_round $clock_trim_goal]
+  if {![llength $moves]} break
+  reroute_nets [move_nets $moves] trim_$round
+  set after [clock_spread]
+  puts [format "clock trim: round %d, spread %.3f to %.3f ns" $round $spread $after]
+  if {$after > $spread - 0.002} {
+    set names [move_nets $moves]
+    undo_moves $moves
+    reroute_nets $names trim_back
+    break
+  }
+  set spread $after
+}
+set fed [prune_clock_buffers]
+if {[llength $fed]} {
+  reroute_nets $fed trim_pruned
+}
 slack_figures eco $summary routed $scenes {clk hclk all}
 
 # Repair with the routed parasitics, then legalize. Cells already placed

@@ -264,6 +264,13 @@ set clock_tree_skew 0.05
 # The layout check holds the registers of each clock to the plan's 0.15 ns
 # of skew, on the flow's extraction.
 set clock_skew_limit $clock_max_skew
+# Gated words are trimmed on the routed wires until the registers' spread
+# is within the goal, the layout check's limit less 0.03 ns, a word moving
+# where it holds a register within the reach of either end
+set clock_trim_goal 0.12
+set clock_trim_rounds 6
+set clock_trim_reach 0.015
+set clock_trim_cell sg13g2_buf_2
 set fast_corner fast_1p32V_m40C
 set fast_macro_corner fast_1p32V_m55C
 set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
