@@ -311,10 +311,11 @@ foreach item $spares {
     lappend unchained "$name scan input not from $previous"
   }
   set next [expr {[dict exists $chain_order $chain,[expr {$position + 1}]] ? [dict get $chain_order $chain,[expr {$position + 1}]] : "scan_out_buffer_$chain"}]
-  # Hold repair may put buffers or delay cells on the shift path.
+  # Hold repair may put buffers or delay cells on the shift path, up to six
+  # as on the input side.
   set found_next 0
   set nets [list [[$inst findITerm Q] getNet]]
-  for {set step 0} {$step < 4 && [llength $nets]} {incr step} {
+  for {set step 0} {$step < 7 && [llength $nets]} {incr step} {
     set following {}
     foreach out_net $nets {
       if {$out_net eq "NULL"} continue
