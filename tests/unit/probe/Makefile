@@ -1,4 +1,4 @@
-# Probe test on the full RTL; `bad` must fail with broken/ahb_regs.sv, or with OLD_RTL=DIR
+# Probe test on the full RTL; `bad` must fail where ahb_regs accepts a result on its bin alone, or on OLD_RTL=DIR
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD ?= $(ROOT)/build/probe
@@ -24,7 +24,7 @@ BAD_NAME        := old
 BAD_RTL_SOURCES := $(addprefix $(abspath $(OLD_RTL))/,$(notdir $(DESIGN_FILES)))
 else
 BAD_NAME        := broken
-BAD_RTL_SOURCES := $(foreach file,$(DESIGN_FILES),$(if $(filter rtl/ahb_regs.sv,$(file)),$(TEST_DIR)/broken/ahb_regs.sv,$(ROOT)/$(file)))
+BAD_RTL_SOURCES := $(foreach file,$(DESIGN_FILES),$(if $(filter rtl/ahb_regs.sv,$(file)),$(BUILD)/broken/ahb_regs.sv,$(ROOT)/$(file)))
 endif
 
 # the kit's memory models and the clock gate cell, as in tb/run.sh
@@ -36,6 +36,13 @@ BENCH_SOURCES := $(CONTROL_DIR)/ahb_test_pkg.sv $(CONTROL_DIR)/ahb_master.sv $(T
 
 .PHONY: all probe bad clean
 all: probe
+
+# The broken copy accepts a result on its bin alone, as before the tag.
+$(BUILD)/broken/ahb_regs.sv: $(ROOT)/rtl/ahb_regs.sv
+	mkdir -p $(@D)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  broken, count = re.subn(r"assign probe_accept = [^;]*;", "assign probe_accept = msg_valid & msg_probe_valid & probe_valid & (msg_probe_bin == probe_bin) & ~write_probe;", text); \
+	  sys.exit("cannot break probe_accept") if count != 1 else open(sys.argv[2], "w").write(broken)' $< $@
 
 $(BUILD)/tb_probe/Vtb_probe: $(RTL_SOURCES) $(MODELS) $(BENCH_SOURCES)
 	mkdir -p $(BUILD)
