@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# The release of hresetn is an AHB-Lite input of the functional mode, with the
+# budget of the other AHB-Lite inputs (specification, Clocks, resets and modes)
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
 # Clock-domain crossings, as the specification's Crossings table gives them
 [[crossing]]
 scheme = "synchroniser"
