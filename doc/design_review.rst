@@ -274,7 +274,7 @@ The seven survivors of r11, by the number that sign-off's mutants list gives the
        loads 510, and until then it reaches only the banks' address pins in idle
        cycles. Traces identical.
 
-Mutants 5, 95, 105 and 112 rest on the reasons above and on identical port traces
+Mutants 5, 95, 105 and 112 (drawn as 111 since release 1.5's RTL) rest on the reasons above and on identical port traces
 in every run, not on a proof. The kill of 11 depends on the median network and on
 the recorded values that ``model/make_cases.py`` writes into the case, so a change
 of either needs the case checked again.
