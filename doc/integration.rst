@@ -9,20 +9,21 @@ slave, interrupt, scan ports and ``hclk`` on its north edge. Its south edge has 
 pins, because it abuts the other instance. The ports and registers are specified in
 the interface specification, and the function in the specification.
 
-Coordinates below are in um, with the origin at the south-west corner of the block,
-as in its LEF and DEF, and a pin's coordinate is the centre of its shape along the
-edge. Figures marked r12 come from the base layout of run r12, which is the layout of
-r11 rebuilt from a clean checkout, and from the sign-off run on it. Release 1.1 (run
-r17) changed only the clock tree and what its repair touched, and release 1.2 (run
-r20) added spare cells and decap in the rows' free space. Release 1.3 (run r23) laid
-the base out again in the same outline with its new delay lines, and release 1.4 did
-the same with its shorter median pipeline and twiddle multipliers. Release 1.4's
-figures come from run r25, a build from a clean checkout whose layout is that of run
-r24 (attempt b), and from the sign-off run on its base. The outline, the order of the
+Coordinates below are in um, with the origin at the south-west corner of the block, as
+in its LEF and DEF, and a pin's coordinate is the centre of its shape along the edge.
+Figures marked r12 come from the base layout of run r12, which is the layout of r11
+rebuilt from a clean checkout, and from the sign-off run on it. Release 1.1 (run r17)
+changed only the clock tree and what its repair touched, and release 1.2 (run r20)
+added spare cells and decap in the rows' free space. Release 1.3 (run r23) laid the
+base out again in the same outline with its new delay lines, and release 1.4 (run r25)
+did the same with its shorter median pipeline and twiddle multipliers. Release 1.5 did
+the same with the probe's 2-bit tag (19 more flops) and a routed repair that trims the
+gated words of the clock gate groups on the routed wires. Release 1.5's figures come
+from run r26 and from the sign-off run on its base. The outline, the order of the
 macros and the power grid of r12 stand, except that the middle macro row's position
 follows the cell area and takes its bus-gap strap along. The pins are placed again in
-each layout. The pin positions and that strap are therefore r25's, and other figures
-that moved are marked r17, r20, r23 or r25.
+each layout. The pin positions and that strap are therefore r26's, and other figures
+are marked with the run that gave them.
 
 Hand-off views
 --------------
@@ -68,10 +69,13 @@ Two instances
 
 The first instance is placed upright (R0). The second is mirrored about the x axis
 (MX, which LEF and DEF call FS) and placed directly south of the first, so that the
-two south edges meet. Nothing of the block lies closer to its south edge than the
-TopMetal1 VSS straps in the bottom row's channels, which start at y = 10.71, and no
-signal wire comes below y = 100.38 (routed DEF, r25). The two instances can therefore
-abut with no gap and keep 21.42 um between their nearest shapes.
+two south edges meet. Nothing of the block lies closer to its south edge than one
+scan wire between two spare flops, which runs on Metal3 at y = 8.40 from x = 1,238.40
+to 1,517.76, under the bottom row's macros, and lands on Metal2 down to y = 8.26. The
+TopMetal1 VSS straps in the bottom row's channels start at y = 10.71, and no other
+signal wire comes below y = 89.46 (routed DEF, r26). The two instances can therefore
+abut with no gap and keep 16.51 um between their nearest shapes, the two copies of
+that scan wire.
 
 Mirroring keeps the x coordinates and turns a block coordinate y into 1,791.72 - y,
 counted from the lower edge of the mirrored footprint. A point of either instance is
@@ -98,12 +102,12 @@ therefore as far from the shared edge as its counterpart in the other.
 
 The west and east pins keep their edge and their layer, and their order along the
 edge reverses when it is read from the chip's south to its north. In the upright
-instance the west edge carries, from south to north, ``clk`` (903.42), then the stream
-band from ``in_i[14]`` (1,057.98) to ``rst_n`` (1,074.78) (r25). In the mirrored
-instance the same pins lie at 888.30, and from 733.74 down to 716.94, so from south
-to north it reads ``rst_n`` first and ``clk`` last. The north pins of the mirrored
-instance face the south of the chip, keep their layers, and keep their order from
-west to east.
+instance the west edge carries, from south to north, ``clk`` (880.32), ``rst_n``
+(1,019.76), then the stream band from ``in_q[15]`` (1,058.40) to ``in_i[12]``
+(1,074.78) (r26). In the mirrored instance the same pins lie at 911.40, 771.96, and
+from 733.32 down to 716.94, so from south to north it reads ``in_i[12]`` first and
+``clk`` last. The north pins of the mirrored instance face the south of the chip,
+keep their layers, and keep their order from west to east.
 
 Signal pins
 -----------
@@ -117,8 +121,8 @@ touching the die edge, 0.20 um wide and 0.72 um deep.
 
 The pins were placed for short wires, not in bus order, so the bits of a bus are
 interleaved with each other and with other groups. For example, the west band reads
-``in_i[14]``, ``in_q[10]``, ``in_q[11]``, ``in_q[15]`` from its south end. The table
-gives the extent of each group, taken from the routed DEF of r25. The abstract holds
+``in_q[15]``, ``in_i[4]``, ``in_i[8]``, ``in_q[12]`` from its south end. The table
+gives the extent of each group, taken from the routed DEF of r26. The abstract holds
 the position of each bit, and the abstract check finds the pins as in the routed
 layout.
 
@@ -135,152 +139,152 @@ layout.
      - west
      - Metal3
      - 1
-     - y 903.42
-     -
-   * - ``in_i[15:0]``
-     - west
-     - Metal3
-     - 16
-     - y 1,057.98 (``in_i[14]``)
-     - y 1,074.36 (``in_i[8]``)
-   * - ``in_q[15:0]``
-     - west
-     - Metal3
-     - 16
-     - y 1,058.40 (``in_q[10]``)
-     - y 1,071.84 (``in_q[13]``)
-   * - ``in_valid``
-     - west
-     - Metal3
-     - 1
-     - y 1,064.70
+     - y 880.32
      -
    * - ``rst_n``
      - west
      - Metal3
      - 1
-     - y 1,074.78
+     - y 1,019.76
+     -
+   * - ``in_q[15:0]``
+     - west
+     - Metal3
+     - 16
+     - y 1,058.40 (``in_q[15]``)
+     - y 1,071.84 (``in_q[7]``)
+   * - ``in_i[15:0]``
+     - west
+     - Metal3
+     - 16
+     - y 1,058.82 (``in_i[4]``)
+     - y 1,074.78 (``in_i[12]``)
+   * - ``in_valid``
+     - west
+     - Metal3
+     - 1
+     - y 1,071.42
      -
    * - ``out_q[15:0]``
      - east
      - Metal3
      - 16
-     - y 1,055.04 (``out_q[13]``)
-     - y 1,074.36 (``out_q[0]``)
-   * - ``out_valid``
-     - east
-     - Metal3
-     - 1
-     - y 1,055.46
-     -
+     - y 1,048.74 (``out_q[12]``)
+     - y 1,074.78 (``out_q[4]``)
    * - ``out_i[15:0]``
      - east
      - Metal3
      - 16
-     - y 1,055.88 (``out_i[7]``)
-     - y 1,074.78 (``out_i[1]``)
-   * - ``scan_out[7:0]``
-     - north
-     - Metal2 (5), Metal4 (3)
-     - 8
-     - x 1,682.88 (``scan_out[0]``, ``scan_out[1]``)
-     - x 1,689.60 (``scan_out[5]``)
-   * - ``scan_en``
-     - north
-     - Metal4
+     - y 1,050.42 (``out_i[14]``)
+     - y 1,071.84 (``out_i[6]``)
+   * - ``out_valid``
+     - east
+     - Metal3
      - 1
-     - x 1,683.36
+     - y 1,073.10
+     -
+   * - ``hwdata[31:0]``
+     - north
+     - Metal2 (16), Metal4 (16)
+     - 32
+     - x 1,682.88 (``hwdata[10]``, ``hwdata[11]``)
+     - x 1,724.16 (``hwdata[16]``, ``hwdata[17]``)
+   * - ``hresetn``
+     - north
+     - Metal2
+     - 1
+     - x 1,683.84
      -
    * - ``test_mode``
      - north
      - Metal2
      - 1
-     - x 1,683.36
+     - x 1,684.80
      -
-   * - ``scan_in[7:0]``
-     - north
-     - Metal2 (3), Metal4 (5)
-     - 8
-     - x 1,683.84 (``scan_in[7]``)
-     - x 1,685.76 (``scan_in[0]``, ``scan_in[1]``)
-   * - ``hwdata[31:0]``
-     - north
-     - Metal2 (16), Metal4 (16)
-     - 32
-     - x 1,686.24 (``hwdata[31]``)
-     - x 1,720.32 (``hwdata[0]``, ``hwdata[10]``)
-   * - ``htrans[1:0]``
-     - north
-     - Metal2 (1), Metal4 (1)
-     - 2
-     - x 1,694.40 (``htrans[1]``)
-     - x 1,716.00 (``htrans[0]``)
-   * - ``hsel``
+   * - ``scan_en``
      - north
      - Metal2
      - 1
-     - x 1,694.88
+     - x 1,686.72
      -
+   * - ``haddr[7:0]``
+     - north
+     - Metal2 (5), Metal4 (3)
+     - 8
+     - x 1,688.64 (``haddr[2]``, ``haddr[4]``)
+     - x 1,702.08 (``haddr[7]``)
+   * - ``irq``
+     - north
+     - Metal2
+     - 1
+     - x 1,690.56
+     -
+   * - ``hrdata[31:0]``
+     - north
+     - Metal2 (19), Metal4 (13)
+     - 32
+     - x 1,695.36 (``hrdata[3]``)
+     - x 1,728.00 (``hrdata[16]``, ``hrdata[17]``)
    * - ``hready``
      - north
      - Metal2
      - 1
      - x 1,697.76
      -
-   * - ``haddr[7:0]``
+   * - ``hwrite``
      - north
-     - Metal2 (6), Metal4 (2)
-     - 8
-     - x 1,698.24 (``haddr[7]``)
-     - x 1,705.44 (``haddr[4]``)
-   * - ``hresetn``
-     - north
-     - Metal2
+     - Metal4
      - 1
-     - x 1,698.72
+     - x 1,697.76
      -
    * - ``hsize[2:0]``
      - north
-     - Metal2 (2), Metal4 (1)
+     - Metal2
      - 3
-     - x 1,698.72 (``hsize[0]``)
+     - x 1,698.24 (``hsize[0]``)
      - x 1,699.68 (``hsize[1]``)
-   * - ``hreadyout``
+   * - ``htrans[1:0]``
+     - north
+     - Metal2
+     - 2
+     - x 1,704.00 (``htrans[1]``)
+     - x 1,725.12 (``htrans[0]``)
+   * - ``hsel``
      - north
      - Metal2
      - 1
-     - x 1,709.76
+     - x 1,704.48
+     -
+   * - ``scan_out[7:0]``
+     - north
+     - Metal2 (5), Metal4 (3)
+     - 8
+     - x 1,706.40 (``scan_out[4]``)
+     - x 1,725.60 (``scan_out[5]``, ``scan_out[7]``)
+   * - ``hresp``
+     - north
+     - Metal2
+     - 1
+     - x 1,710.72
      -
    * - ``hclk``
      - north
      - Metal2
      - 1
-     - x 1,713.60
+     - x 1,711.20
      -
-   * - ``irq``
+   * - ``hreadyout``
      - north
      - Metal4
      - 1
-     - x 1,716.00
+     - x 1,711.20
      -
-   * - ``hwrite``
+   * - ``scan_in[7:0]``
      - north
-     - Metal2
-     - 1
-     - x 1,716.48
-     -
-   * - ``hresp``
-     - north
-     - Metal4
-     - 1
-     - x 1,717.44
-     -
-   * - ``hrdata[31:0]``
-     - north
-     - Metal2 (16), Metal4 (16)
-     - 32
-     - x 1,720.80 (``hrdata[8]``, ``hrdata[9]``)
-     - x 1,728.00 (``hrdata[0]``, ``hrdata[10]``)
+     - Metal2 (3), Metal4 (5)
+     - 8
+     - x 1,714.08 (``scan_in[7]``)
+     - x 1,716.96 (``scan_in[0]``)
 
 The west edge carries 35 pins, the east edge 33 and the north edge 103, which makes
 171 signal pins. With the two supplies the abstract has 173.
@@ -301,7 +305,7 @@ whole core, macros included. The chip meets them from TopMetal2.
      - 45, centred at x = 27.28 + 60k (k = 0 to 44, last at 2,667.28)
      - 5 in the channels between the bottom-row macros (x = 466.58, 943.10,
        1,811.20, 2,115.02 and 2,406.86, from y = 10.71 to about 227), and 1 in the
-       middle row's bus gap (x = 760.70, y = 320.67 to 503.37, r25)
+       middle row's bus gap (x = 760.70, y = 320.67 to 503.37, r26)
    * - VDD
      - 44, centred at x = 57.28 + 60k (k = 0 to 43, last at 2,637.28)
      - 6 in the channels between the bottom-row macros (x = 459.74, 936.26,
@@ -311,7 +315,7 @@ The straps are 3.2 um wide. Each supply repeats at a 60 um pitch, and a VDD stra
 lies 30 um east of each VSS strap. The full-height straps run from y = 11.12 to
 1,780.60, which is 11.12 um inside both the south and the north edge, so they map
 onto themselves in the mirrored instance. The abstract has 50 VDD and 51 VSS pin
-shapes (routed DEF of r12, and the abstract check).
+shapes (routed DEF and the abstract check, r26).
 
 Chip straps and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,8 +339,8 @@ Drop budget
 ~~~~~~~~~~~
 
 The limit is 3% of the 1.2 V supply on each rail (36 mV), shared between the chip's
-grid and the block's, whose drops add. The block uses 0.29% and leaves the chip
-2.71% (32.5 mV) on each rail, from the supply pads to the feed points above.
+grid and the block's, whose drops add. The block uses 0.28% and leaves the chip
+2.72% (32.7 mV) on each rail, from the supply pads to the feed points above.
 
 .. list-table::
    :header-rows: 1
@@ -346,40 +350,39 @@ grid and the block's, whose drops add. The block uses 0.29% and leaves the chip
      - worst point in the block
      - left to the chip
    * - VSS
-     - 0.29% (3.51 mV, r24)
+     - 0.28% (3.31 mV, r26)
      - (40.3, 223.3), beside the reorder banks at the west edge
-     - 2.71%
+     - 2.72%
    * - VDD
-     - 0.08% (0.98 mV, r25)
-     - (2,411.2, 1,526.8)
+     - 0.08% (1.02 mV, r26)
+     - (262.6, 1,452.0)
      - 2.92%
 
-The sign-off run of r25 stopped in its VSS analysis, so the VSS figures come from the
-sign-off run of r24 (attempt b), whose routed DEF is the same file as r25's. That run
-gave the same VDD figures as r25's.
+Both rails' figures come from the sign-off run on release 1.5's base (r26).
 
-The block draws 191.1 mW at the typical corner on the testbench's sustained workload
-(sign-off, release 1.4's base, r25), which is 159 mA from 1.2 V for each instance and
-382 mW for the chip's two. The clock tree takes 20.2 mW of it, the SRAMs 83.0 mW and
-the flops 52.0 mW. Release 1.3 drew 201.9 mW (r23), with 62.4 mW in the flops and
-22.3 mW in the clock tree. Most of the difference is in the flops, because release 1.4
-took 1,440 registers out of the median network and the twiddle multipliers. Release 1.2
-drew 233.5 mW (r20), with 28.3 mW in the clock tree. In release 1.3 both revisions
-drew the same as the base, to 0.1 mW (r23). Release 1.4's revisions have not been
-through sign-off's power analysis.
+The block draws 191.5 mW at the typical corner on the testbench's sustained workload
+(sign-off, release 1.5's base, r26), which is 160 mA from 1.2 V for each instance and
+383 mW for the chip's two. The clock tree takes 20.7 mW of it, the SRAMs 83.0 mW and
+the flops 52.1 mW. Release 1.4 drew 191.1 mW (r25), with 52.0 mW in the flops and
+20.2 mW in the clock tree. Release 1.3 drew 201.9 mW (r23), with 62.4 mW in the flops
+and 22.3 mW in the clock tree. Most of the difference from release 1.3 is in the
+flops, because release 1.4 took 1,440 registers out of the median network and the
+twiddle multipliers. Release 1.2 drew 233.5 mW (r20), with 28.3 mW in the clock
+tree. In release 1.3 both revisions drew the same as the base, to 0.1 mW (r23).
+In release 1.5 revision 1 draws 191.6 mW and revision 2 191.5 mW (r26).
 
 Decap and spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4's block holds 1,200 pF of decap between VDD and VSS at the slow corner,
-as release 1.3's did (release 1.2 held 1,500 pF), in 32,127 ``decap_8`` and 6,741
-``decap_4`` cells that fill 15.4% of its rows (r25). By cell area, 46% of it lies in
-the band between y = 1,200 and 1,600 um and 24% between y = 600 and 800 um, spread
+Release 1.5's block holds 1,200 pF of decap between VDD and VSS at the slow corner, as
+releases 1.3 and 1.4 did (release 1.2 held 1,500 pF), in 32,182 ``decap_8`` and 6,632
+``decap_4`` cells that fill 15.4% of its rows (r26). By cell area, 39% of it lies in
+the band between y = 1,200 and 1,600 um and 20% between y = 600 and 800 um, spread
 across the width of the block (specification, Decoupling capacitance). It leaks about
-28 uW at the typical corner (sign-off, r25). The chip's own decap and its package need
+28 uW at the typical corner (sign-off, r26). The chip's own decap and its package need
 not allow for the block's clock edge beyond that.
 
-The block also holds 2,003 spare cells and 666 tie cells for them (r25), which do
+The block also holds 2,003 spare cells and 666 tie cells for them (r26), which do
 not switch. The 135 spare flops are sinks of the clock trees and sit in the scan
 chains, so the clock power and the chains' lengths below include them.
 
@@ -387,7 +390,7 @@ TopMetal2, fill and density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 TopMetal2 belongs to the chip. The block has no shape on TopMetal2 or TopVia2 (layout
-check and sign-off's routing check, r12), and its abstract leaves TopMetal2 open. The
+check and sign-off's routing check, r26), and its abstract leaves TopMetal2 open. The
 straps, rings and long wires that the chip draws over the block must therefore meet
 the kit's rule TM2.bR by themselves. That rule asks for 5 um, instead of the 2 um of
 TM2.b, between two TopMetal2 lines that run side by side for more than 50 um where at
@@ -424,15 +427,15 @@ registers by this delay.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk``
-     - 2.084 ns
-     - 1.371 ns
-     - 0.963 ns
+     - 2.110 ns
+     - 1.395 ns
+     - 0.987 ns
    * - ``hclk``
-     - 0.791 ns
-     - 0.509 ns
-     - 0.349 ns
+     - 0.766 ns
+     - 0.493 ns
+     - 0.339 ns
 
-The figures are sign-off's ``clock_arrival`` figures of release 1.4's base (run r25),
+The figures are sign-off's ``clock_arrival`` figures of release 1.5's base (run r26),
 whose word gates' group taps set the ``clk`` tree's insertion (release 1.1 had
 1.837 ns and 0.959 ns at the slow corner, r17), and the ``func`` and ``shift`` modes
 give the same, since they share the tree. Release 1.0 had 1.783 ns and 0.661 ns at
@@ -441,15 +444,18 @@ network's gate, and ``hclk`` now leads its register file's gate by that gate's b
 (specification, Scan and clock trees). Release 1.4 kept the tree's design and built
 it again on the smaller placement, and at the slow corner it reaches the ``clk``
 registers 0.038 ns sooner and the ``hclk`` registers 0.024 ns later than release
-1.3's tree did (2.122 ns and 0.767 ns, r23). The hand-off SDC holds the arrivals
+1.3's tree did (2.122 ns and 0.767 ns, r23). Release 1.5 kept the tree's design
+again, and at the slow corner its tree reaches the ``clk`` registers 0.026 ns later
+and the ``hclk`` registers 0.025 ns sooner than release 1.4's did (2.084 ns and
+0.791 ns, r25). The hand-off SDC holds the arrivals
 measured on the hand-off parasitics, which read the ``clk`` insertion about 0.02 ns
 later than sign-off at the slow corner.
 
 Each clock pin drives one buffer beside it: ``clk`` the trunk's root
-(``sg13g2_buf_16``), 0.020 pF at the slow corner and 0.021 pF at the fast one in the
-timing models, and ``hclk`` its tree's root, 0.100 and 0.089 pF (release 1.4's models,
-r25). The block was timed with a clock slew of that driver's into these loads. The
-largest slew at a register clock pin is 57 ps at the typical corner (sign-off, r25,
+(``sg13g2_buf_16``), 0.020 pF at the slow corner and 0.022 pF at the fast one in the
+timing models, and ``hclk`` its tree's root, 0.078 and 0.066 pF (release 1.5's models,
+r26). The block was timed with a clock slew of that driver's into these loads. The
+largest slew at a register clock pin is 52 ps at the typical corner (sign-off, r26,
 limit 150 ps). The SRAMs' fast timing views are at -55 C, against -40 C for the cells;
 the kit has no SRAM view at -40 C. The extraction's resistance is nominal at every
 corner, and its capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast
@@ -461,31 +467,31 @@ one.
    * - skew figure
      - value
      - source
-   * - ``clk`` skew over its registers, slow corner
-     - 0.106 ns, against the plan's 0.15 ns
-     - sign-off ``clock_skew_ns``, r25
+   * - ``clk`` skew over its registers, largest of the three corners (typical)
+     - 0.142 ns, against the plan's 0.15 ns
+     - sign-off ``clock_skew_ns``, r26
    * - ``clk`` registers' clock arrival in sign-off's timing report, slow and fast
        corner
-     - 2.033 to 2.139 ns (0.106 ns) and 0.918 to 1.010 ns (0.092 ns)
-     - sign-off timing report, r25
+     - 2.060 to 2.193 ns (0.132 ns) and 0.924 to 1.064 ns (0.141 ns)
+     - sign-off timing report, r26
    * - ``hclk`` registers' clock arrival in sign-off's timing report, slow corner
-     - 0.774 to 0.831 ns (0.057 ns)
-     - sign-off timing report, r25
+     - 0.723 to 0.828 ns (0.106 ns)
+     - sign-off timing report, r26
    * - ``clk`` registers with the flow's extraction, slow corner
-     - 0.109 ns (2.047 to 2.156 ns)
-     - layout clock check, r25
+     - 0.136 ns (2.077 to 2.213 ns)
+     - layout clock check, r26
    * - ``hclk`` registers with the flow's extraction, slow corner
-     - 0.057 ns
-     - layout clock check, r25
+     - 0.107 ns
+     - layout clock check, r26
    * - ``clk`` port registers (79) around the mean, slow, typical and fast
-     - 0.055, 0.041 and 0.031 ns (limit 0.5 ns)
-     - sign-off, r25
-   * - ``hclk`` port registers (115) around the mean, slow, typical and fast
-     - 0.040, 0.022 and 0.026 ns (limit 0.6 ns)
-     - sign-off, r25
+     - 0.037, 0.052 and 0.057 ns (limit 0.5 ns)
+     - sign-off, r26
+   * - ``hclk`` port registers (116) around the mean, slow, typical and fast
+     - 0.062, 0.055 and 0.047 ns (limit 0.6 ns)
+     - sign-off, r26
    * - SRAM clock pins ahead of the ``clk`` register mean
-     - 0.378 ns at the slow corner (planned 0.4 ns within 0.075 ns)
-     - layout clock check, r25
+     - 0.382 ns at the slow corner (planned 0.4 ns within 0.075 ns)
+     - layout clock check, r26
 
 Release 1.0's ``clk`` tree spread over 0.356 ns at the slow corner, nearly all of it
 one branch routed round the middle macro row; release 1.1's designed trunk crosses
@@ -505,7 +511,7 @@ reference pin with the mean arrival as a number for its corner (``clk_arrival`` 
 ``hclk_arrival``), added to each port delay, and propagates the clocks.
 
 For example, at the slow corner the ``clk`` edge reaches the block's registers
-2.084 ns after it reaches the ``clk`` pin (r25). ``in_i`` must then be stable at its pin
+2.110 ns after it reaches the ``clk`` pin (r26). ``in_i`` must then be stable at its pin
 3.6 ns after that mean arrival, and may change from the mean arrival on (minimum
 delay 0). For an output, the chip has 3.2 ns from the pin to its capturing register,
 setup included, when that register's clock is aligned with the mean arrival.
@@ -649,31 +655,33 @@ lockup latch.
      - flops, base
      - revision 1
      - revision 2
-   * - 0 and 1
+   * - 0 to 4
      - ``clk``
-     - 1,435 each
-     - 1,435 each
-     - 1,435 each
-   * - 2 to 6
+     - 1,437 each
+     - 1,437 each
+     - 1,437 each
+   * - 5 and 6
      - ``clk``
-     - 1,436 each
-     - 1,436 each
-     - 1,436 each
+     - 1,438 each
+     - 1,438 each
+     - 1,438 each
    * - 7
      - ``hclk``
-     - 236
-     - 236
-     - 236
+     - 244
+     - 244
+     - 244
 
-The chains include the 135 spare flops (119 on ``clk`` and 16 on ``hclk``, 4 of
-them behind the register file's clock gate), and a revision's new registers are
-spare flops already in them, so the chains have the same order and length in all
-three layouts (release 1.4, run r25). Release 1.4's ``clk`` chains are about 200
-flops shorter than release 1.3's 1,641 and 1,642, for the registers that it took out
-of the median network and the twiddle multipliers. Release 1.2 had 1,620 flops in each
-``clk`` chain, and release 1.1 1,605 and 220 in chain 7. The scan shift simulation of
-each routed netlist passes through all eight chains. Each build writes its chain
-order, counted from ``scan_in``, next to its routed layout (``chains.txt``).
+The chains include the 135 spare flops (119 on ``clk`` and 16 on ``hclk``, 4 of them
+behind the register file's clock gate), and a revision's new registers are spare flops
+already in them, so the chains have the same order and length in all three layouts
+(release 1.5, run r26). Release 1.5 adds the probe tag's 19 flops, 11 in the ``clk``
+chains and 8 in chain 7, to release 1.4's 1,435 and 1,436 and 236 (r25). Release 1.4's
+``clk`` chains are about 200 flops shorter than release 1.3's 1,641 and 1,642, for the
+registers that it took out of the median network and the twiddle multipliers. Release
+1.2 had 1,620 flops in each ``clk`` chain, and release 1.1 1,605 and 220 in chain 7.
+The scan shift simulation of each routed netlist passes through all eight chains. Each
+build writes its chain order, counted from ``scan_in``, next to its routed layout
+(``chains.txt``).
 
 In shift, ``scan_en`` and ``test_mode`` are 1, and the tester runs both clocks at
 40 ns (25 MHz). It must hold ``rst_n`` and ``hresetn`` high for the whole shift,
@@ -710,16 +718,16 @@ and 3.
        threshold is zero where THRESHOLD is 1,021 or less.
      - only ID changes
      - ``u_flagger.state_word[15]`` on the spare flop
-       ``spare_flag_compare_246_sdfrbpq_1``, chain 5, position 440 (r25)
+       ``spare_flag_compare_245_sdfrbpq_1``, chain 5, position 334 (r26)
    * - revision 2, flag-count alarm (``eco2``)
      - 0x4C524603
      - A sticky status bit is set when one frame flags more than 64 bins, and is ORed
        into ``irq``.
      - STATUS bit 3 FLAG_ALARM (write 1 to clear), IRQ_ENABLE bit 3
-     - ``u_regs.status[3]`` on ``spare_register_file_135_sdfrbpq_1`` (chain 7,
-       position 21) and ``u_regs.irq_enable[3]`` on
-       ``spare_register_file_136_sdfrbpq_1`` (chain 7, position 23), on the register
-       gate's ``hclk`` leaf (r25)
+     - ``u_regs.status[3]`` on ``spare_register_file_138_sdfrbpq_1`` (chain 7,
+       position 22) and ``u_regs.irq_enable[3]`` on
+       ``spare_register_file_136_sdfrbpq_1`` (chain 7, position 24), on two of the
+       register gate's ``hclk`` leaves (r26)
 
 Neither revision changes a port, a pin, the outline, the power grid or the clock
 tree. In revision 2, ``hresetn`` clears FLAG_ALARM and its enable, and ``rst_n``
@@ -741,14 +749,11 @@ floorplan, grid and routing serve all three. Revision 1 needs the trigger group'
 approval on field data, and revision 2 the approval of the station controller's
 owner; both can come after the base's masks are made.
 
-The figures below are release 1.4's (run r25). Sign-off was not run on r25's
-revisions, so we measured them another way. The masks and the counts of cells and
-nets come from comparing each revision's routed DEF with the base's, a comparison
-that gives exactly the counts of sign-off's frozen check on r23's layouts (223 and
-146 nets). The slacks were read with OpenSTA from each revision's hand-off netlist,
-SPEF and ``func`` SDC at the slow and the fast corner. Read the same way, the base
-has +0.615 ns of setup and +0.087 ns of hold slack, against sign-off's +0.614 ns and
-+0.089 ns.
+The figures below are release 1.5's (run r26), from each revision's whole sign-off
+run with ``--record``: the masks and the counts of cells and nets from its ``frozen``
+check against the base's routed DEF, and the slacks from its timing, worst setup at
+the slow corner and worst hold at the fast corner. The spare cells used come from
+each revision's layout log.
 
 .. list-table::
    :header-rows: 1
@@ -763,14 +768,14 @@ has +0.615 ns of setup and +0.087 ns of hold slack, against sign-off's +0.614 ns
      - 0
      - 0
    * - spare cells used
-     - 113: 85 gates, the flop, 11 ``buf_2`` and 16 ``buf_8`` (the tap among them)
-     - 73: 49 gates, 2 flops, 7 ``buf_2``, 15 ``buf_8``
+     - 97: 85 gates, the flop, 6 ``buf_2`` and 5 ``buf_8``
+     - 83: 49 gates, 2 flops, 8 ``buf_2``, 24 ``buf_8``
    * - nets rerouted
-     - 218
-     - 147
+     - 192
+     - 170
    * - setup slack (slow corner) and hold slack (fast corner)
-     - +0.600 ns, +0.087 ns
-     - +0.615 ns, +0.087 ns
+     - +0.387 ns, +0.099 ns
+     - +0.387 ns, +0.099 ns
 
 Revision 1 misses the block's goal of Metal1 to Metal3: Metal2 and Metal3 are full at
 the flag compare, so its nets also run on Metal4 (specification, Revisions).

@@ -254,3 +254,16 @@ figures that later whole runs are held to.
      - 98,935 placed cells (96,266 function, 2,669 spare with ties), 38,868 decap,
        57.58% starting utilization, clk skew 0.106 ns, power 191.1 mW
      - r25_release
+   * - r26
+     - release 1.5: the probe's request tag and the release of ``hresetn`` as an
+       AHB-Lite input; the routed repair trims the clock gate groups' words; both
+       revisions; whole sign-off of all three with ``--record`` and the extra DRC
+       rules on the base
+     - +0.387 (revisions +0.387 ns, +0.387 ns)
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 98,767 placed cells (96,098 function, 2,669 spare with ties), 38,814 decap,
+       57.63% starting utilization, clk skew 0.142 ns, power 191.5 mW
+     - r26_release
